@@ -1,0 +1,436 @@
+Interface of the home directory slice
+=====================================
+
+The slice ``dir_slice`` is the home agent for one sixteenth of the physical address space.
+This document gives everything that is seen at its ports and its ring registers, and is the
+reference for the testbench. Sizes and rules that verification needs are stated once here.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 1.25 ns (800 MHz). Every port except the ring and scan ports is sampled and driven on its rising edge.
+   * - ``ring_clk``
+     - Register ring clock, 10 ns, asynchronous to ``clk``.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous assertion. It must stay low for at least 64 ``clk`` cycles.
+   * - ``ring_rst_n``
+     - Ring reset, active low, asynchronous assertion. It must stay low for at least 8 ``ring_clk`` cycles.
+
+Each reset is synchronized inside the slice by two flops, so its release takes effect on the
+second ``clk`` (or ``ring_clk``) edge after it rises.
+
+``rst_n`` is the reset of the chip's core clock domain. It resets the mesh stop and the memory
+controller's ports at the same time as the slice, so every transfer in flight on the mesh and
+memory ports is discarded on both sides. A reset of one slice alone is not supported.
+
+While ``rst_n`` is low, and until the directory sweep that follows it ends, the slice drives
+no valid, asserts no ready and returns no credit. The sweep writes every way of all 256 sets
+to the free state and takes 256 cycles after the synchronized release. At its end the slice
+returns its initial credits (8 request, 8 response and 8 data credits, one pulse a cycle on each
+credit output) and sets ``STATUS.ready``. A request may be sent in the cycle after its first credit
+pulse. The core reset does not touch the ring registers except that ``STATUS`` and the counters
+read their reset values once the next status snapshot is taken.
+
+``ring_rst_n`` resets the ring node and the ring registers. ``ring_out_valid`` is low while the
+ring is in reset. The core keeps running. A configuration value (``SLICE_ID``) that the core holds
+is kept through a ring reset. The ring side of each crossing returns to idle, and the core side
+sees the crossing idle within its synchronizer delay, so that a transfer cut by the reset is
+either completed in full or not at all.
+
+Message headers
+---------------
+
+Every mesh message has a 128-bit header with the fields below. Bits 127 to 78 are zero on
+outputs and ignored on inputs, as are fields that a message does not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - ``opcode``
+     - per channel, below
+   * - 11:4
+     - ``src``
+     - requester agent (requests, forwards, fills, responses to agents), or the sender of an acknowledgement or data
+   * - 19:12
+     - ``dst``
+     - agent that receives an output message
+   * - 27:20
+     - ``txn``
+     - the requester's transaction number, echoed in every message of the transaction
+   * - 32:28
+     - ``revision``
+     - directory revision (writebacks, clean evicts, forwards, grants and exclusive fills)
+   * - 38:33
+     - ``home``
+     - the slice's pending-table entry, sent on forwards and echoed on acknowledgements and downgrade data
+   * - 77:42
+     - ``pa``
+     - physical address bits 41 to 6 (a 64-byte line)
+
+PA[9:6] selects the slice. The slice ignores these bits on inputs and drives them from the
+``SLICE_ID`` ring register on outputs. The slice-local line address is PA[41:10]. The directory set
+is PA[17:10] and the tag is PA[41:18].
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Channel
+     - Opcode
+     - Message
+   * - ``mesh_in_req``
+     - 1, 2, 3, 4, 5
+     - ``RD_SHARED``, ``RD_OWN``, ``UPGRADE``, ``WRITEBACK``, ``CLEAN_EVICT``
+   * - ``mesh_in_rsp``
+     - 1, 2
+     - ``INV_ACK``, ``FWD_ACK``
+   * - ``mesh_in_dat``
+     - 1, 2
+     - ``WB_DATA``, ``DG_DATA``
+   * - ``mesh_out_fwd``
+     - 1, 2, 3
+     - ``INV``, ``FWD_SHARED``, ``FWD_OWN``
+   * - ``mesh_out_rsp``
+     - 1, 2, 3
+     - ``GRANT``, ``WB_ACK``, ``EVICT_ACK``
+   * - ``mesh_out_dat``
+     - 1, 2
+     - ``FILL_SHARED``, ``FILL_OWN``
+
+Any other opcode on an input, an acknowledgement for an entry that waits for none, and downgrade
+data for an entry that waits for none are unexpected. They are dropped, and counted and logged
+in ``ERROR_COUNT`` and ``ERROR_LOG``.
+
+Mesh ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mesh_in_req_valid``, ``mesh_in_req_hdr``
+     - in
+     - 1, 128
+     - requests
+   * - ``mesh_in_rsp_valid``, ``mesh_in_rsp_hdr``
+     - in
+     - 1, 128
+     - invalidation and forward acknowledgements
+   * - ``mesh_in_dat_valid``, ``mesh_in_dat_hdr``, ``mesh_in_dat_data``, ``mesh_in_dat_last``
+     - in
+     - 1, 128, 256, 1
+     - writeback and downgrade data, two beats a line; the header is repeated on both beats
+   * - ``mesh_in_req_credit``, ``mesh_in_rsp_credit``, ``mesh_in_dat_credit``
+     - out
+     - 1 each
+     - a pulse returns one message credit
+   * - ``mesh_out_fwd_valid``, ``mesh_out_fwd_hdr``
+     - out
+     - 1, 128
+     - invalidations and interventions
+   * - ``mesh_out_rsp_valid``, ``mesh_out_rsp_hdr``
+     - out
+     - 1, 128
+     - grants without data, writeback and evict acknowledgements
+   * - ``mesh_out_dat_valid``, ``mesh_out_dat_hdr``, ``mesh_out_dat_data``, ``mesh_out_dat_last``
+     - out
+     - 1, 128, 256, 1
+     - fills, two beats a line, header repeated
+   * - ``mesh_out_fwd_credit``, ``mesh_out_rsp_credit``, ``mesh_out_dat_credit``
+     - in
+     - 1 each
+     - a pulse gives the slice one message credit
+
+Credits count messages, and a data message is two beats on consecutive or separate cycles, the
+second with ``last``. The mesh stop sends a message only with a credit, and the slice takes every
+beat whose valid is high. The slice returns a credit for each message that leaves its input
+buffers: 8 request, 8 response and 8 data credits in all. For outputs, the slice starts with no
+credit after reset and the mesh stop gives its own count by pulses, at most 15 on each channel.
+One credit covers both beats of a data message, and the two beats may be separated by idle cycles.
+
+A beat of the 256-bit data holds bytes 0 to 31 of the line in the first beat and 32 to 63 in the
+second, with byte 0 in bits 7:0.
+
+Agent rules
+-----------
+
+The slice relies on these rules of the caching agents and the mesh.
+
+- An agent has at most one request outstanding for a line, and sends none for a line whose
+  writeback or clean evict has not been acknowledged.
+- A forward or invalidation is answered even while the agent's own writeback or evict for that
+  line is outstanding. An owner with a writeback outstanding answers ``FWD_OWN`` from its
+  writeback buffer.
+- An ``INV`` is answered by ``INV_ACK`` (``home`` echoed). ``FWD_OWN`` is answered by the line, sent
+  by the owner to the requester with the forward's revision, and ``FWD_ACK`` to the slice. ``FWD_SHARED``
+  is answered by the line to the requester and ``DG_DATA`` (the line, ``home`` echoed) to the slice;
+  the owner keeps a shared copy.
+- A forward that reaches an agent before the fill of its own outstanding request for that line is
+  handled after the fill.
+- Forwards to one agent are delivered in the order sent.
+- ``WB_DATA`` carries the ``src`` and ``txn`` of its ``WRITEBACK``. Header and data may arrive in
+  either order.
+
+Directory protocol
+------------------
+
+The slice keeps MSI at the home. A directory entry is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 23:0
+     - tag
+     - PA[41:18]
+   * - 25:24
+     - state
+     - 0 I (no copy), 1 S (shared), 2 M (one owner), 3 F (free way, only in the cache; read as I from DRAM)
+   * - 26
+     - format
+     - 0: four 8-bit pointers in bits 58:27; 1: coarse vector, bit g for agents 8g to 8g+7
+   * - 58:27
+     - sharers
+     - in pointer format, a slot other than slot 0 that equals slot 0 is unused; in M, every slot holds the owner
+   * - 63:59
+     - revision
+     - incremented on every grant of ownership, modulo 32
+
+Requests for one line are served one at a time, in the order the slice accepted them. Each
+request is answered as follows, where R is the requester and the revision after a grant of
+ownership is the entry's revision plus one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - State
+     - Messages
+     - Next state
+   * - ``RD_SHARED``
+     - I or S
+     - memory read, ``FILL_SHARED`` to R
+     - S, R added
+   * - ``RD_SHARED``
+     - M, owner O
+     - ``FWD_SHARED`` to O; ``DG_DATA`` from O is written to memory
+     - S {O, R}
+   * - ``RD_OWN``
+     - I
+     - memory read, ``FILL_OWN`` to R with the new revision
+     - M(R)
+   * - ``RD_OWN``
+     - S
+     - ``INV`` to every sharer but R; after all ``INV_ACK``: memory read, ``FILL_OWN``
+     - M(R)
+   * - ``RD_OWN``
+     - M, owner O
+     - ``FWD_OWN`` to O with the new revision; done at ``FWD_ACK``
+     - M(R)
+   * - ``UPGRADE``
+     - S, pointer format, R a sharer
+     - ``INV`` to every other sharer; after all ``INV_ACK``: ``GRANT`` with the new revision
+     - M(R)
+   * - ``UPGRADE``
+     - any other
+     - as ``RD_OWN``
+     - M(R)
+   * - ``WRITEBACK``
+     - M, owner R, revision equal
+     - memory write of its data, ``WB_ACK``
+     - I
+   * - ``WRITEBACK``
+     - any other (stale)
+     - data dropped, ``WB_ACK``
+     - unchanged
+   * - ``CLEAN_EVICT``
+     - S, pointer format
+     - ``EVICT_ACK``
+     - R removed; I if none is left
+   * - ``CLEAN_EVICT``
+     - M, owner R, revision equal
+     - ``EVICT_ACK``
+     - I
+   * - ``CLEAN_EVICT``
+     - any other
+     - ``EVICT_ACK``
+     - unchanged
+   * - ``RD_SHARED``, ``RD_OWN``
+     - M, owner R
+     - unexpected: counted, logged, no answer
+     - unchanged
+
+An entry in S with four distinct pointers that gains a fifth sharer switches to the coarse
+format. ``INV`` then goes to all eight agents of every set group except R, one forward a cycle. An
+``UPGRADE`` that finds the coarse format is served as ``RD_OWN`` and gets data, because the group
+bit cannot show whether R still holds the line. A grant of ownership sets the pointer format.
+
+A ``CLEAN_EVICT`` of a coarse entry leaves it unchanged, so later invalidations reach agents that
+no longer hold the line; they answer ``INV_ACK`` as usual.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - two requests for one line
+     - served in acceptance order; the second waits in the line's queue, no NACK
+   * - a writeback and a forward for one line
+     - the forward is answered from the writeback buffer; the writeback, served later, is stale and dropped
+   * - requests for different lines of one set
+     - independent; each uses its own way, and the order of their answers is free
+   * - a request for a line whose entry is being replaced
+     - the request misses, and its DRAM directory read follows the victim's directory write
+   * - fills and writebacks competing for the line buffer
+     - each gets its own line; the order of fills to different requesters is free
+   * - two reads with one memory tag
+     - cannot happen: a tag is reused only after the last beat of its read returned
+   * - ring access to a register while the core updates it
+     - the ring reads a snapshot taken at its request; order between a ring write and core traffic is free
+
+Memory port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mem_cmd_valid``, ``mem_cmd_ready``
+     - out, in
+     - 1, 1
+     - command handshake
+   * - ``mem_cmd_op``
+     - out
+     - 2
+     - 0 read line, 1 write line, 2 read directory, 3 write directory
+   * - ``mem_cmd_addr``
+     - out
+     - 32
+     - slice-local line address PA[41:10]
+   * - ``mem_cmd_tag``
+     - out
+     - 8
+     - read tag, returned with the read data
+   * - ``mem_cmd_spare``
+     - out
+     - 1
+     - 0 in this revision
+   * - ``mem_wr_valid``, ``mem_wr_ready``, ``mem_wr_data``, ``mem_wr_last``
+     - out, in, out, out
+     - 1, 1, 256, 1
+     - write data in command order: two beats for a line, one for a directory entry (bits 63:0)
+   * - ``mem_rd_valid``, ``mem_rd_ready``, ``mem_rd_data``, ``mem_rd_tag``, ``mem_rd_last``
+     - in, out, in, in, in
+     - 1, 1, 256, 8, 1
+     - read data: two beats for a line, one for a directory entry (bits 63:0)
+
+A transfer takes place in a cycle where valid and ready are both high. The controller returns the
+beats of one read together, and reads with different tags in any order. Line commands to one
+address take effect in command order, and so do directory commands to one address. The
+controller initializes every directory word to zero (state I) during its own initialization,
+and keeps ``mem_cmd_ready`` low until that is done. ``mem_rd_ready`` does not wait on mesh credits,
+because each line read is issued only with a line of the line buffer reserved for it.
+
+Register ring
+-------------
+
+The ring carries packets of two 16-bit flits, with ``valid`` high on both, in consecutive
+``ring_clk`` cycles. Each slice adds one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Bits
+     - Field
+   * - 0
+     - 15:14
+     - command: 1 read, 2 write, 3 read response (0 is passed on unchanged)
+   * - 0
+     - 13:8
+     - hop count
+   * - 0
+     - 7:0
+     - register address
+   * - 1
+     - 15:0
+     - write data, or read data in a response
+
+A node that receives a read or write with hop count 0 carries it out. A write is passed on
+unchanged, and a read is passed on as a response with the register's value. Any other read or
+write is passed on with the hop count less one. Responses are passed on unchanged.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xD105
+     - block identifier
+   * - 0x01
+     - ``SLICE_ID``
+     - RW
+     - 0
+     - bits 3:0 drive PA[9:6] of output headers; the core takes a written value within 8 ``clk`` cycles
+   * - 0x02
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ready (the sweep has ended), bit 1 table full, bit 2 line buffer full
+   * - 0x04
+     - ``ERROR_COUNT``
+     - RO, write clears
+     - 0
+     - unexpected messages, saturating at 0xFFFF
+   * - 0x05
+     - ``ERROR_LOG``
+     - RO
+     - 0
+     - last unexpected message: bits 1:0 channel (0 request, 1 response, 2 data), bits 5:2 opcode, bits 13:6 ``src``
+   * - 0x06
+     - ``REQUEST_COUNT``
+     - RO
+     - 0
+     - requests accepted, modulo 65536
+
+Status registers are read from a snapshot that the core takes when the ring asks for it, so a read
+response reflects the core within 8 ``clk`` and 4 ``ring_clk`` cycles of the read. A read of any other
+address returns 0, and a write to it is ignored.
+
+Scan
+----
+
+``scan_en`` selects shift in every scan flop of both domains. ``scan_in[15:0]`` and ``scan_out[15:0]``
+are the 16 chains. Chain 15 holds the ring domain. In functional mode ``scan_en`` is 0. In the RTL the
+scan outputs are tied low; the chains are stitched during layout.

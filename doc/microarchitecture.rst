@@ -1,0 +1,225 @@
+Microarchitecture of the home directory slice
+=============================================
+
+This note fixes the units of ``dir_slice`` and the signals between them. Types and field
+positions are in ``rtl/dir_pkg.sv``. Every unit runs on ``clk`` with the synchronized core reset
+``core_rst_n`` (active low, synchronous inside the units), except the ring units. No register has
+an asynchronous reset, because no ASAP7 scan flop has one.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``dir_slice``
+     - top level: ports, reset synchronizers, unit instances
+   * - ``mesh_ingress``
+     - west input registers, 8-entry request FIFO, 8-entry writeback queue, 8-entry response FIFO, the 8 ingress data lines (lines 0 to 7 of the line buffer) and their keys, credit return
+   * - ``mesh_egress``
+     - credit counters, forward and response queues, west output registers
+   * - ``pending_table``
+     - line-address CAM in flops, accept stage, allocation with 8 entries reserved for writebacks, per-line queues and the link queue, way reservations, wait state of each entry, scheduler, hand-over, the ``pending_sram`` payload macro
+   * - ``directory_cache``
+     - eight ``way_sram`` macros, the clear sweep after reset, lookup register, tag compare, hit select, replacement, update buffer
+   * - ``protocol_engine``
+     - protocol pass (next state and actions), invalidation fan-out, output registers towards the egress and memory port
+   * - ``line_buffer``
+     - four ``line_sram`` macros, fill lines 8 to 63 and their fill headers, fill bypass, read and write port arbitration
+   * - ``memory_port``
+     - command queue and arbiter, east command register, write data sequencing, read data steering by tag
+   * - ``ring_node``, ``ring_registers``
+     - ring hop logic on ``ring_clk``, ring registers, handshake crossings to ``clk``
+   * - ``way_sram``, ``line_sram``, ``pending_sram``, ``synchronizer``, ``reset_synchronizer``
+     - wrappers of the macros and of the synchronizing flops
+
+Clock gates are not written in the RTL. Synthesis infers them per enable group with
+``ICGx1_ASAP7_75t_R``, and their test enable is tied to ``scan_en`` during scan insertion.
+
+Request pipeline
+----------------
+
+Edges are counted from E0, the edge that loads ``mesh_in_req_hdr`` into the ingress input
+register.
+
+- E0: ``mesh_ingress`` registers the header. With its FIFO empty, the register drives the
+  request head directly (bypass), so the request can be accepted at E1.
+- E1: ``pending_table`` accepts: CAM match against every valid entry, join or allocate, payload
+  write. In the cycle before E1 the way macros are read at the candidate's set (``way_read_*``).
+- E2: ``directory_cache`` registers the compare result: hit, hit way, hit entry, victim way
+  and victim entry. Update-buffer entries of the set replace the macro words. Hits on ways
+  reserved by other table entries are masked.
+- E3: ``protocol_engine`` registers the pass: entry update into the update buffer, messages to
+  ``mesh_egress``, commands to ``memory_port``, the entry's wait state to ``pending_table``.
+- E4: ``memory_port`` loads the command queue (bypassed when empty).
+- E5: ``memory_port`` loads the east command register.
+
+A fill beat is registered by ``memory_port`` at F0, by ``line_buffer`` at F1 (written into the
+line), selected against staged fills at F2, and loaded into ``mesh_egress``'s output register at F3.
+
+Accept stage rules
+------------------
+
+- A writeback head (data complete) has priority over a request head.
+- A request that matches a valid entry's line joins behind the line's tail. Its payload is
+  written to the macro and the old tail's link goes into a four-entry link queue, which drains
+  into the macro's link field when the write port is free. Acceptance stalls while the link queue
+  is full.
+- A request whose matched tail is the head retiring at the same edge is accepted as a new
+  head, and its own lookup is used.
+- A new head is not accepted when the lookup of the previous cycle was for the same set
+  (same-set hold), when the way port is given to an update-buffer drain, when eight heads
+  already hold ways in its set, or when ``protocol_engine`` reports too little room downstream.
+- Ordinary requests use at most ``PENDING_ENTRIES - 8`` entries. Writebacks may use any entry.
+
+Wait state and scheduling
+-------------------------
+
+After its pass, an entry either retires or waits for some of: a count of ``INV_ACK``, a
+``FWD_ACK``, ``DG_DATA``, its DRAM directory word, or the end of its fill. When the waits clear it
+retires or is scheduled for another pass. The scheduler sends one entry a cycle to
+``protocol_engine``, with its payload read from the macro, in a cycle where no lookup result
+takes the pass. Kinds of pass: ``FRESH`` (lookup result), ``INFO`` (directory word from DRAM, or
+the entry handed over by a retiring head), ``COMPLETE`` (after acknowledgements or downgrade
+data).
+
+A retiring head with a successor copies its directory information and way to the successor,
+which is scheduled with an ``INFO`` pass. The successor is found from the link field of the
+macro or from the link queue.
+
+Signals between units
+---------------------
+
+``mesh_ingress`` to ``pending_table``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Type
+     - Meaning
+   * - ``req_valid``, ``req``, ``req_ready``
+     - out, out, in
+     - 1, ``ingress_request_t``, 1
+     - head of the request FIFO (not writebacks)
+   * - ``wb_valid``, ``wb``, ``wb_ready``
+     - out, out, in
+     - 1, ``ingress_request_t``, 1
+     - head of the writeback queue, valid only once both data beats are in ``wb.data_line``
+   * - ``rsp_valid``, ``rsp``
+     - out, out
+     - 1, ``ingress_response_t``
+     - acknowledgement, always taken
+   * - ``dg_valid``, ``dg_home``, ``dg_line``
+     - out
+     - 1, 6, 3
+     - downgrade data complete in an ingress line, always taken
+
+``mesh_ingress`` and the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``sweep_done``
+     - ``directory_cache`` to ``mesh_ingress``
+     - credits are returned only once the sweep after reset has ended
+   * - ``ingress_wr_valid``, ``ingress_wr_line``, ``ingress_wr_beat``, ``ingress_wr_data``, ``ingress_wr_ready``
+     - ``mesh_ingress`` to ``line_buffer``
+     - data beat into an ingress line (line 0 to 7)
+   * - ``line_write_done_valid``, ``line_write_done_line``
+     - ``memory_port`` to ``mesh_ingress``
+     - both beats of an ingress line have gone to ``mem_wr``; the line and its data credit are free
+   * - ``line_drop_valid``, ``line_drop_line``
+     - ``protocol_engine`` to ``mesh_ingress``
+     - a stale writeback's data is dropped; the line and its data credit are free
+   * - ``unexpected_valid``, ``unexpected_info``
+     - ``mesh_ingress`` and ``pending_table`` to ``ring_registers``
+     - an unexpected message, with the ``ERROR_LOG`` layout in 14 bits
+
+``protocol_engine`` to ``mesh_egress`` and ``memory_port``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Type
+     - Meaning
+   * - ``fwd_push``, ``fwd_msg``
+     - out
+     - 1, ``egress_msg_t``
+     - one forward or invalidation
+   * - ``rsp_push``, ``rsp_msg``
+     - out
+     - 1, ``egress_msg_t``
+     - one grant or acknowledgement
+   * - ``fwd_space``, ``rsp_space``
+     - in
+     - 4, 4
+     - free queue slots, not counting a push visible in the same cycle
+   * - ``cmd_push[1:0]``, ``cmd[0:1]``
+     - out
+     - 2, ``mem_request_t``
+     - up to two commands a cycle, slot 0 first (a victim's directory write ahead of the directory read)
+   * - ``cmd_space``
+     - in
+     - 4
+     - free command queue slots, not counting pushes visible in the same cycle
+   * - ``fill_lines_free``
+     - in
+     - 6
+     - free fill lines in ``line_buffer``, not counting reads visible in the same cycle
+
+``memory_port``, ``line_buffer`` and ``pending_table``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``fill_alloc_valid``, ``fill_alloc_header``, ``fill_alloc_line``
+     - ``memory_port`` and ``line_buffer``
+     - a line read takes the free fill line that ``line_buffer`` offers and stores its fill header (``egress_msg_t``, ``home`` included)
+   * - ``fill_beat_valid``, ``fill_beat_line``, ``fill_beat_index``, ``fill_beat_data``
+     - ``memory_port`` to ``line_buffer``
+     - a line read beat from the F0 register; always taken
+   * - ``line_read_valid``, ``line_read_line``, ``line_read_beat``, ``line_read_ready``, ``line_read_data``
+     - ``memory_port`` and ``line_buffer``
+     - a beat of an ingress line for ``mem_wr``; data one cycle after the accepted request
+   * - ``dat_valid``, ``dat_msg``, ``dat_data``, ``dat_last``, ``dat_ready``
+     - ``line_buffer`` to ``mesh_egress``
+     - a fill beat into the west data register (F3)
+   * - ``fill_done_valid``, ``fill_done_home``
+     - ``line_buffer`` to ``pending_table``
+     - the last beat of a fill has gone to the egress; its line is free
+   * - ``dir_read_valid``, ``dir_read_home``, ``dir_read_data``
+     - ``memory_port`` to ``pending_table``
+     - a DRAM directory word for a waiting entry; always taken
+
+``ring_registers`` (core side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``slice_id[3:0]``
+     - out
+     - ``SLICE_ID``, held in the core domain
+   * - ``status_ready``, ``status_table_full``, ``status_lines_full``
+     - in
+     - ``STATUS`` bits
+   * - ``request_accepted``
+     - in
+     - pulse for ``REQUEST_COUNT``
+   * - ``unexpected_valid[1:0]``, ``unexpected_info[0:1]``
+     - in
+     - two reporters (0 ``mesh_ingress``, 1 ``pending_table``); both may report in one cycle and both are counted
