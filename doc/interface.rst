@@ -348,7 +348,8 @@ A transfer takes place in a cycle where valid and ready are both high. The contr
 beats of one read together, and reads with different tags in any order. Line commands to one
 address take effect in command order, and so do directory commands to one address. The
 controller initializes every directory word to zero (state I) during its own initialization,
-and keeps ``mem_cmd_ready`` low until that is done. ``mem_rd_ready`` does not wait on mesh credits,
+which follows every ``rst_n`` because the agents' caches are reset with it, and keeps
+``mem_cmd_ready`` low until that is done. ``mem_rd_ready`` does not wait on mesh credits,
 because each line read is issued only with a line of the line buffer reserved for it.
 
 Register ring

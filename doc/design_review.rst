@@ -1,0 +1,103 @@
+Design review of the plan
+=========================
+
+The plan of ``dir_slice`` was reviewed once before any design work, by reviewers who had no part in
+writing it and who had only the requirements and the plan. They tried to break it by working
+concrete cases through it step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults
+shown with a failing case were reported (R1 to R11), and the plan was corrected for each. A second
+reading of the corrected plan found four more cases (R12 to R15). One weakness found by reasoning is
+open (R16). No requirement was eased.
+
+Testbench runs are named by their ``+test`` value. The message model and the pipeline model are the two
+Murphi models described in *Specification of the home directory slice*, section Protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An owned line is evicted from the cache, so DRAM holds M for its owner. The owner then writes the line back, the writeback misses, loads that word and leaves the cached entry in I. As first planned, an I entry was replaced without a write, so DRAM kept the old owner, and a later read sent an intervention to an agent that held nothing and never completed.
+     - high
+     - Every replaced way that holds a line is written to DRAM, state I included. The spare state code became F (free way), set by the sweep after reset, and only F ways are replaced without a write.
+     - pipeline model, misses run
+   * - R2
+     - Two requests for different lines of one set are accepted on consecutive cycles. The first picks a free way or a victim, but its update reaches the update buffer only after the second request's compare, so the second picks the same way or hits the victim being evicted, and an entry is overwritten without a DRAM write.
+     - high
+     - A request whose set equals that of the lookup one cycle ahead holds its way read for one cycle, so that the update ahead is in the update buffer when its compare runs.
+     - pipeline model, burst run
+   * - R3
+     - A writeback's write command enters the memory port while its data is still in the mesh. Data of later writebacks then takes every data credit and line, and since write data follows command order, the first writeback's data can never enter.
+     - high
+     - A writeback's write command goes to the memory port only once both of its beats are in its line.
+     - credits run
+   * - R4
+     - A request joins a line's queue at the edge where the line's head retires. The head is freed with its tail flag still set, so no successor is recorded and the request waits for ever, holding its entry.
+     - high
+     - A join that meets the retirement of its head at the same edge becomes a new head from the accept logic, with its own lookup.
+     - pipeline model, races run
+   * - R5
+     - As first planned, a miss used the single-port ways five times (lookup, busy mark, fill write, replay lookup, update) and a join three times. With 10% misses that is 2.3 port cycles a request, so one request every two cycles could not be sustained.
+     - high
+     - Way reservations are kept in flops beside the table, the DRAM word goes straight to the protocol stage and is written once as the request's update, and a retiring head hands its final entry and way to its successor without a second lookup. Every request then uses the port at most twice.
+     - workload run, with about 10% directory misses and 25% same-line joins, at 2.0 cycles a request
+   * - R6
+     - Reads of owned lines fill the table and wait for downgrade data. Other owners evict, and their data takes the data credits, but the writeback headers wait in the request FIFO behind a request that needs a free entry. No entry frees and no credit returns.
+     - high
+     - Writebacks have their own ingress queue and as many reserved table entries as there are ingress data lines, so a writeback whose data has arrived always enters the table and frees its line.
+     - credits run, with the table full of reads of owned lines and the downgrade data last
+   * - R7
+     - After power-up or scan shift the way macros hold random words. Clearing 256 sets takes longer than the minimum reset, so a request in the first cycle after reset reads garbage and may write a random victim to DRAM.
+     - medium
+     - The slice sweeps all sets to F after ``rst_n`` and returns its initial credits only when the sweep ends. The interface gives the sweep time.
+     - reset_core run, reset at its minimum length from a random state, then a request in the first cycle that credits allow
+   * - R8
+     - If ``rst_n`` reset one slice alone, a line write cut after its first beat would shift every later write at the memory controller by a beat, and read data from before the reset would be taken by a new read with the same tag.
+     - high
+     - ``rst_n`` is the reset of the chip's core clock domain, which resets the mesh stop and the memory controller's ports with the slice. A reset of one slice alone is not supported, and the interface says so. A reset of the ring domain alone remains supported.
+     - reset_core run (mesh and memory models reset with the slice, ring running), reset_ring run (core traffic running)
+   * - R9
+     - Every line-buffer macro holds 64 bits of each beat, so a vertical cut through the buffer crosses at least 512 data wires. In a 36 um south band only M6 and a thin M4 strip cross the macros, and over 100 wires spill into the middle band where the way outputs converge.
+     - medium
+     - The south band is 42 um, with a 6 um routing strip above the line-buffer macros kept free of way outputs.
+     - global-route congestion map of the first routed run
+   * - R10
+     - The block was given the whole static IR limit of 2.5% from its M9 pins, while the chip's grid above adds its own drop in series.
+     - medium
+     - The limit stays as it is, because the requirements give it per rail for this block and it is measured from the block's supply pins. The grid is planned for 1.5%, so that the chip's grid keeps a share, and the integration notes state the block's figure.
+     - ir check, with the measured drop recorded against the 1.5% plan
+   * - R11
+     - In ``spec`` a read of an owned line writes its speculative fill and the owner's downgrade data into the line buffer, four write beats a request on one write port, so such reads run at one every four cycles.
+     - medium
+     - A speculative fill for an owned line is squashed at F1 without a write unless the owner has already answered without data. An ordinary read follows if the owner answers without data later.
+     - workload run of ``spec`` with reads of owned lines, at 2.0 cycles a request
+   * - R12
+     - A request for a line whose way is reserved as a victim by a miss in progress hits that old way. Its update then lands in a way that is being replaced, and the line's directory update is lost.
+     - high
+     - Hits on ways reserved by other table entries are masked. The request misses and picks another victim, and its DRAM directory read follows the victim's directory write in the memory port's in-order queue.
+     - pipeline model, misses run
+   * - R13
+     - An upgrade finds a coarse-vector entry. The group bit cannot tell whether the requester still holds the line, so a grant of ownership without data could go to an agent that no longer has it.
+     - high
+     - An upgrade that finds the coarse format, or comes from an agent that is not among the pointers, is served as a read for ownership with data.
+     - message model (with a cut-down coarse format), fanout run
+   * - R14
+     - The memory port had no ordering rule for a write and a later read of one address, so a directory read after a victim's directory write, or a line read after a writeback, could return the old word or data.
+     - high
+     - The interface states that line commands to one address, and directory commands to one address, take effect in command order. The slice keeps one in-order command queue. The testbench's memory model reorders everything else.
+     - misses run
+   * - R15
+     - Nothing initialized the directory words in DRAM, so the first miss to a line could load a random state and sharer set.
+     - high
+     - The all-zero word encodes I. The memory controller writes the directory words to zero during its own initialization and holds ``mem_cmd_ready`` low until done, and a later ``rst_n`` resets the whole core clock domain of the chip, the memory controller included. The slice does not write the DRAM directory at reset and relies on the controller for this.
+     - reset_core run, with the memory model's directory store starting at zero and kept through ``rst_n``
+   * - R16
+     - Each message class has one untyped credit pool. Writeback data that arrives before its header can fill every ingress data line, while the request class is blocked behind reads that wait in a full table for downgrade data, which needs a data credit. Writebacks have reserved table entries, but a writeback header still needs a request credit, and every request credit is held by a request waiting for a free entry, so nothing moves.
+     - high
+     - Open. It needs either header-before-data ordering of writebacks at the mesh stop, or a separate credit for writeback data.
+     - credits run covers the reordered case only with the table not full. The full-table case is not covered.
