@@ -356,7 +356,9 @@ Register ring
 -------------
 
 The ring carries packets of two 16-bit flits, with ``valid`` high on both, in consecutive
-``ring_clk`` cycles. Each slice adds one cycle.
+``ring_clk`` cycles. Each slice adds one cycle. Both ring ports are registered, so a flit sampled
+at ``ring_in`` on one ``ring_clk`` edge is driven on ``ring_out`` from the next edge. The only
+exception is a held read, described below. ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +368,7 @@ The ring carries packets of two 16-bit flits, with ``valid`` high on both, in co
      - Field
    * - 0
      - 15:14
-     - command: 1 read, 2 write, 3 read response (0 is passed on unchanged)
+     - command: 1 read, 2 write, 3 response (0 is passed on unchanged)
    * - 0
      - 13:8
      - hop count
@@ -377,9 +379,15 @@ The ring carries packets of two 16-bit flits, with ``valid`` high on both, in co
      - 15:0
      - write data, or read data in a response
 
-A node that receives a read or write with hop count 0 carries it out. A write is passed on
-unchanged, and a read is passed on as a response with the register's value. Any other read or
-write is passed on with the hop count less one. Responses are passed on unchanged.
+A node that receives a read or write with hop count 0 carries it out and passes it on as a
+response with hop count 0 and the same address. The response to a read carries the register's
+value, and the response to a write carries the data written. Any other read or write is passed
+on with the hop count less one, and responses are passed on unchanged. A write therefore takes
+effect in exactly one slice, and a read or write that returns to the master with its own command
+found no slice at its hop count.
+
+The ring master has one packet on the ring at a time, and it sends the next packet only after
+the previous one has come back. A slice relies on this rule whenever it holds a read.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -398,7 +406,7 @@ write is passed on with the hop count less one. Responses are passed on unchange
      - ``SLICE_ID``
      - RW
      - 0
-     - bits 3:0 drive PA[9:6] of output headers; the core takes a written value within 8 ``clk`` cycles
+     - bits 3:0 drive PA[9:6] of output headers, bits 15:4 read as 0
    * - 0x02
      - ``SCRATCH``
      - RW
@@ -425,9 +433,46 @@ write is passed on with the hop count less one. Responses are passed on unchange
      - 0
      - requests accepted, modulo 65536
 
-Status registers are read from a snapshot that the core takes when the ring asks for it, so a read
-response reflects the core within 8 ``clk`` and 4 ``ring_clk`` cycles of the read. A read of any other
-address returns 0, and a write to it is ignored.
+A read of any other address returns 0, and a write to it or to a read-only register is ignored.
+``ERROR_COUNT`` counts every unexpected message, also when two are found in the same ``clk`` cycle.
+``ERROR_LOG`` then keeps either of the two.
+
+Held reads
+~~~~~~~~~~
+
+``STATUS``, ``ERROR_COUNT``, ``ERROR_LOG`` and ``REQUEST_COUNT`` are kept in the core clock domain. A
+read of one of them with hop count 0 is held in the slice while the core takes a snapshot of the
+register. The slice drops the read's flit 1 and sends the response once the snapshot has crossed
+back. The timing of a held read, counted from the ``ring_clk`` edge that samples its flit 0, is:
+
+- the slice asks the core on the next ``ring_clk`` edge,
+- the core takes the snapshot within 4 ``clk`` cycles of that edge,
+- flit 0 of the response is driven on ``ring_out`` at most 4 ``ring_clk`` edges after the snapshot.
+
+With the clocks of this slice (8 ``clk`` cycles per ``ring_clk`` cycle), flit 0 of the response is
+driven at most 5 ``ring_clk`` cycles after flit 0 of the read was sampled, which is at most 4 cycles
+later than an ordinary read. The response reflects the core at the time of the snapshot. One more
+cycle is possible when the read arrives less than 3 ``ring_clk`` cycles after the slice's previous
+held response left, which only a ring of one slice with a master that turns round within a cycle
+can cause.
+
+A write of ``SLICE_ID`` reaches the core within one ``ring_clk`` cycle and 4 ``clk`` cycles of the
+``ring_clk`` edge that samples its flit 1. A second ``SLICE_ID`` write that follows within 8
+``ring_clk`` cycles waits for the first to reach the core, and the core always ends with the last
+value written. A write of ``ERROR_COUNT`` clears the count with the same timing.
+
+Ring and core resets
+~~~~~~~~~~~~~~~~~~~~
+
+A ring reset returns ``SLICE_ID`` and ``SCRATCH`` to 0 and discards any packet inside the slice, a
+held read included. Because the core keeps its copy of ``SLICE_ID``, a ring reset alone leaves
+``SLICE_ID`` reading 0 while output headers still carry the value written before.
+
+After a core reset the core loads ``SLICE_ID`` again from the ring register, within 4 ``clk`` cycles
+of the rise of ``rst_n`` if the ring has been out of reset for 4 ``ring_clk`` cycles by then. This is
+long before the sweep ends and the first output header can be sent. A held read that meets a core
+reset waits until the reset has ended. Its response then carries either the value from before the
+reset or the reset value.
 
 Scan
 ----
