@@ -1,0 +1,241 @@
+Verification of the home directory slice
+=========================================
+
+The slice is verified by one self-checking testbench, ``dir_slice_tb``, written from
+*Interface of the home directory slice* without reference to the RTL's internals. It drives every
+port of ``dir_slice`` through models of the parts of the chip around it, and a reference model of
+the home inside the testbench predicts every message, memory command and directory word. The
+same protocol is kept in ``model/dir_ref.py``, a transaction-level model in Python that also
+writes the reference steps that one run plays.
+
+Testbench
+---------
+
+The testbench is built by Verilator (``--binary --timing``, timescale 1ns/1ps) and runs from the
+repository root, once for each run below. ``clk`` runs at the period given by ``+period_ns``
+(1.25 ns) and ``ring_clk`` at 10 ns with a start offset drawn from the seed, so the two clocks are
+asynchronous. Inputs are driven on the falling edge of their clock and outputs are sampled on the
+rising edge. ``scan_en`` and ``scan_in`` are held at 0. A run ends with ``BENCH PASS`` only when no
+check has failed, and it prints ``FIGURE cycles N``. ``+trace`` prints every message at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/dir_slice_tb.sv``
+     - top module, the mesh stop, the caching agents, the reference model, the scoreboards and the runs
+   * - ``tb/memory_model.sv``
+     - the memory controller
+   * - ``tb/ring_master.sv``
+     - the ring master
+   * - ``tb/dir_slice_tb_pkg.sv``
+     - opcodes, header fields and the line data pattern
+   * - ``tests/cases/protocol_steps.hex``
+     - reference steps written by ``python3 model/dir_ref.py --vectors tests/cases/protocol_steps.hex``
+
+The models work as follows.
+
+- The mesh stop counts the credits that the slice returns for its three input channels and sends
+  a message only with a credit. It gives the slice 4 or 15 credits on each output channel, returns
+  them after a random delay, and can withhold them. Fields that a message does not use, bits 127
+  to 78 and PA[9:6] are driven with random values, and so are the inputs when valid is low.
+- Up to 256 caching agents keep a state per line and follow the agent rules of the interface. An
+  ``INV`` is answered at once. An ``INV`` that meets an outstanding ``RD_SHARED`` makes the agent use
+  the coming fill once and not keep the line, as the message model does. ``FWD_SHARED`` and
+  ``FWD_OWN`` wait until the agent's own request has been answered. Forwards to one agent are
+  delivered in order per line, and every other message after a random delay. An owner that is
+  evicting answers forwards from its writeback buffer. Writeback data goes before or after its
+  header.
+- The memory controller accepts commands into a queue with random ``mem_cmd_ready`` and
+  ``mem_wr_ready``, gives each command a random latency, and returns reads of different tags in
+  random order. Line commands to one address and directory commands to one address take effect in
+  order. Directory words start at zero and line data at a fixed pattern. Both stores keep their
+  contents through ``rst_n``, while everything in flight is discarded. ``mem_cmd_ready`` stays low
+  for 12 cycles after ``rst_n`` rises.
+- The ring master sends one packet at a time on ``ring_clk``.
+
+Every line value is a version number expanded into 64 bytes that also carry the line address, so
+that any fill, write or downgrade names exactly the value that it holds.
+
+Checks
+------
+
+The reference model takes the requests of one line in the order that the slice must serve them.
+Requests other than writebacks are taken in their arrival order at the west edge. A writeback waits
+for its data in its own queue, so it may be served at any point after its header and both data
+beats have arrived. The model decides which request the slice has served from the first output
+that names it, so each output is compared with exactly one expected message.
+
+- **Messages.** Every forward, invalidation, grant, acknowledgement and fill must be expected by the
+  reference model, and every expected one must come exactly once. Headers are compared field by
+  field: ``opcode``, ``src`` (the requester), ``dst``, ``txn``, ``revision``, ``home`` and PA[41:6],
+  with PA[9:6] equal to ``SLICE_ID`` and bits 127 to 78 zero. A grant comes only after every
+  ``INV_ACK`` has been delivered, and a line read for ownership likewise.
+- **Order of service.** The next request of a line is served only after the previous one has
+  received what it waits for (its fill, its acknowledgements or its downgrade data).
+- **Data.** Every fill and every owner's answer must hold the value of the last store. Every line
+  write must hold the data of the writeback or downgrade that caused it. A stale writeback must not
+  be written.
+- **Single owner.** An agent in M is the only holder of its line, checked at every change of an
+  agent's copy.
+- **Directory cache.** A directory read is allowed only for a line that is not cached, and at most
+  eight lines of a set may be cached. A directory write is allowed only for a cached line whose
+  last request has finished, and its word must equal the reference entry: tag, state, format,
+  sharers and revision. A request may be served only while its line is cached.
+- **Table entries.** All forwards of one request carry the same ``home``, and two requests that
+  wait for answers never share one.
+- **Credits.** The slice never holds more than 8 credits' worth of input messages, sends an output
+  message only with a credit, and returns all 8 credits of each class when idle.
+- **Memory port.** ``mem_cmd_spare`` is 0 in every cycle. A read tag is not reused before its last
+  beat has returned. A command or a write beat waiting for ready is held unchanged. ``mem_wr_last``
+  marks the second beat of a line and the only beat of a directory word.
+- **Resets.** From the 8th edge after ``rst_n`` falls until the sweep has ended, no valid, no ready
+  and no credit is driven. The first credit comes 255 to 268 edges after ``rst_n`` rises, and the
+  first 8 credits of each class come one a cycle. ``ring_out_valid`` is low from the 4th edge of a
+  ring reset.
+- **Ring.** Each packet comes back after exactly one node delay: a flit that the node takes at
+  edge N is in its output register at edge N + 1. Reads at hop 0 return a response with the
+  register's value, writes at hop 0 pass unchanged, other reads and writes pass with the hop count
+  less one, and commands 0 and 3 pass unchanged.
+
+Readings of the interface
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the interface leaves a choice, the testbench takes the reading below.
+
+- Fields that a message does not use are zero on outputs. ``home`` is used only on forwards, and
+  ``revision`` only on forwards, grants and ``FILL_OWN``, so both are zero on ``FILL_SHARED``.
+  ``WB_ACK`` and ``EVICT_ACK`` may carry 0, the request's revision or the entry's revision.
+- An ``INV`` may carry the entry's revision or the new one.
+- The acceptance order of requests other than writebacks is their arrival order.
+- ``STATUS`` bit 1 is set while the table cannot take a request.
+- The beats of two data messages are not interleaved, on inputs or outputs.
+- ``SLICE_ID`` is kept through a core reset, which touches only ``STATUS`` and the counters.
+- Messages with a bad opcode on the request channel are not counted in ``REQUEST_COUNT``, so that
+  count is checked only before such messages are sent. Unexpected ``DG_DATA`` counts once per
+  message.
+
+Runs
+----
+
+Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=workload +seed=1``
+     - Sustained traffic from 64 agents over 16 sets of 9 lines, about 10% directory misses and a
+       quarter of requests joining a busy line, with requests chosen so that nearly every one moves a
+       line. After 700 requests, a window of 1,900 requests gives ``FIGURE cycles_per_request`` (from
+       the request credits, one per accepted request) and ``FIGURE cycles_per_line`` (from the last
+       beats of fills on ``mesh_out_dat`` and of line writes on ``mem_wr``), each the last event less
+       the first, divided by the count less one. The run fails above 2.0. It also gives the
+       activity for power.
+   * - ``+test=latency +seed=2``
+     - Requests alone with memory always ready: ``FIGURE request_latency_cycles`` from the edge that
+       takes the request to the edge that loads ``mem_cmd_valid`` (misses into free and used ways,
+       hits that read memory), and ``FIGURE fill_latency_cycles`` from the edge that takes a
+       ``mem_rd`` beat to the edge that loads it on ``mesh_out_dat``. The worst of each must be at most
+       6 and 4.
+   * - ``+test=burst +seed=3``
+     - 24 hits queued at once, same-line requests back to back, different lines of one set back to
+       back (free ways, then a miss followed at once by requests for every cached line of the set),
+       and a join arriving at every offset from its head's retirement for clean evict, grant and
+       fill heads.
+   * - ``+test=fanout +seed=4``
+     - The 146 reference steps, pointer fan-out, all 256 agents sharing one line and an upgrade
+       that finds the coarse vector (255 invalidations and a fill), a clean evict of a coarse entry,
+       an upgrade from an agent that lost its copy, interventions, and mixed traffic from 256 agents
+       on six lines.
+   * - ``+test=races +seed=5``
+     - Writebacks and clean evicts racing reads and reads for ownership, two sharers upgrading
+       together, a revision wrap over 40 grants, an owner's writeback after its entry was evicted
+       followed by the eviction of the I entry and a read, writeback heads with a join at every
+       offset, and every request type on four lines.
+   * - ``+test=misses +seed=6``
+     - Requests for every cached line of a set right behind a miss that replaces one of them, with
+       the victim's directory write held in the command queue, the evicted-owner case, and random
+       traffic over 4 sets of 20 lines with memory latency from 1 to 60 cycles and back-pressure.
+   * - ``+test=credits +seed=7``
+     - Output credits limited to 4, writeback data ahead of the headers with every data credit in
+       use and headers in reverse order, headers ahead of data, a table full of reads of owned lines
+       whose owners hold their answers while other owners write back (``STATUS`` bit 1 is read), fills
+       held by the data credit, and traffic with each credit class, the memory ports and the inputs
+       throttled in turn.
+   * - ``+test=reset_core +seed=8``
+     - Power-up with ``rst_n`` at its minimum of 64 cycles and a request sent in the first credited
+       cycle, then twice ``rst_n`` alone in mid-traffic at 64 cycles, at a random point and phase,
+       with ring reads running. The mesh and memory models are reset with the slice, traffic after the
+       reset uses lines never touched before, and a request goes in the first credited cycle again.
+       ``REQUEST_COUNT`` and ``SLICE_ID`` are read after each reset.
+   * - ``+test=reset_ring +seed=9``
+     - ``ring_rst_n`` alone for 8 ring cycles three times in mid-traffic, cutting a ring packet, with
+       the core traffic checked throughout. A ring reset at each half cycle from the start of a
+       ``SLICE_ID`` write, after which the headers must carry the old or the new value, never another.
+       Both resets together in mid-traffic.
+   * - ``+test=registers +seed=10``
+     - ``ID``, read-only and unused addresses, ``SCRATCH``, ``SLICE_ID`` in the headers, hop counts and
+       pass-through, ``STATUS``, ``REQUEST_COUNT``, and ``ERROR_COUNT`` and ``ERROR_LOG`` for each kind of
+       unexpected message on each channel, including a read from the line's owner. A write clears
+       ``ERROR_COUNT``.
+
+Every run ends by waiting until all traffic has drained, then reads ``STATUS`` (0x0001) and, except
+in the registers run, ``REQUEST_COUNT``.
+
+Design review findings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Runs
+   * - R1, evicted I entry dropped
+     - races, misses
+   * - R2, lookup one cycle behind
+     - burst
+   * - R3, writeback command ahead of its data
+     - credits
+   * - R4, join at its head's retirement
+     - burst (clean evict, grant and fill heads), races (writeback heads)
+   * - R5, two way accesses a request
+     - workload
+   * - R6, writebacks behind a full table
+     - credits
+   * - R7, first access after reset
+     - reset_core
+   * - R8, core reset alone
+     - reset_core, reset_ring
+   * - R12, hit on a reserved victim way
+     - misses, burst
+   * - R13, upgrade on the coarse vector
+     - fanout
+   * - R14, memory command order
+     - misses
+   * - R15, directory words after reset
+     - reset_core
+
+R16 is open, so the credits run sends writeback headers ahead of their data whenever the table is
+full, and sends data ahead of headers only with the table not full.
+
+Reference model
+---------------
+
+``model/dir_ref.py`` serves one request at a time against an entry and gives the outcome, the
+messages and the next entry, with the sharer field in the slice's word layout. ``--check`` runs its
+own invariants over the reference steps and over the legal requests among 20,000 random draws. ``--vectors`` writes the steps
+that the fanout run plays, each served alone and compared with the testbench's own model after it
+completes: state, format, revision, owner, sharers, the number of invalidations and the outcome.
+The file states its generator in its first line.
+
+What is not covered
+-------------------
+
+- The ``spec`` revision's speculative reads. ``mem_cmd_spare`` is checked to be 0.
+- ``ERROR_COUNT`` saturation at 0xFFFF and ``REQUEST_COUNT`` wrap, which need 65,536 events.
+- ``STATUS`` bit 2 set, since the table size keeps reads below the 56 fill lines.
+- Scan, which the RTL ties off.
+- The reset lengths are tested at their minimum only, not shorter.
