@@ -70,8 +70,9 @@ Accept stage rules
 - A request whose matched tail is the head retiring at the same edge is accepted as a new
   head, and its own lookup is used.
 - A new head is not accepted when the lookup of the previous cycle was for the same set
-  (same-set hold), when the way port is given to an update-buffer drain, when eight heads
-  already hold ways in its set, or when ``protocol_engine`` reports too little room downstream.
+  (same-set hold), when the way port is given to an update-buffer drain, when seven heads
+  already hold ways in its set (a writeback may take the eighth, so that reads waiting for
+  downgrade data never block the writebacks whose data holds the data credits), or when ``protocol_engine`` reports too little room downstream.
 - Ordinary requests use at most ``PENDING_ENTRIES - 8`` entries. Writebacks may use any entry.
 
 Wait state and scheduling
@@ -113,10 +114,10 @@ Signals between units
      - out, out
      - 1, ``ingress_response_t``
      - acknowledgement, always taken
-   * - ``dg_valid``, ``dg_home``, ``dg_line``
+   * - ``dg_valid``, ``dg_home``, ``dg_src``, ``dg_line``
      - out
-     - 1, 6, 3
-     - downgrade data complete in an ingress line, always taken
+     - 1, 6, 8, 3
+     - downgrade data complete in an ingress line, with its sender (``dg_src``), always taken
 
 ``mesh_ingress`` and the others:
 

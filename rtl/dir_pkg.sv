@@ -88,7 +88,7 @@ package dir_pkg;
     logic [1:0] state;
   } dir_info_t;
 
-  localparam dir_entry_t FREE_ENTRY = '{revision: '0, sharers: '0, coarse: 1'b0, state: STATE_F, tag: '0};
+  localparam dir_entry_t FREE_ENTRY = {5'd0, 32'd0, 1'b0, STATE_F, 24'd0};
 
   // MESSAGE FIELDS AS UNITS PASS THEM
   typedef struct packed {
@@ -151,12 +151,14 @@ package dir_pkg;
 
   function automatic logic is_sharer(input dir_info_t info, input logic [7:0] agent);
     logic found;
+    logic [31:0] old_sharers;
+    old_sharers = info.sharers;
     found = 1'b0;
     if (info.coarse) begin
-      found = info.sharers[agent[7:3]];
+      found = old_sharers[agent[7:3]];
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
-        if (info.sharers[8*slot +: 8] == agent) found = 1'b1;
+        if (old_sharers[8*slot +: 8] == agent) found = 1'b1;
       end
     end
     return found;
@@ -165,21 +167,23 @@ package dir_pkg;
   // Invalidations the home sends for a sharer set, leaving out the requester.
   function automatic logic [8:0] invalidation_count(input dir_info_t info, input logic [7:0] requester);
     logic [8:0] count;
+    logic [31:0] old_sharers;
+    old_sharers = info.sharers;
     count = '0;
     if (info.coarse) begin
       for (int group = 0; group < 32; group++) begin
-        if (info.sharers[group]) count = count + 9'd8;
+        if (old_sharers[group]) count = count + 9'd8;
       end
-      if (info.sharers[requester[7:3]]) count = count - 9'd1;
+      if (old_sharers[requester[7:3]]) count = count - 9'd1;
     end else begin
-      if (info.sharers[7:0] != requester) count = count + 9'd1;
+      if (old_sharers[7:0] != requester) count = count + 9'd1;
       for (int slot = 1; slot < 4; slot++) begin
         logic duplicate;
-        duplicate = (info.sharers[8*slot +: 8] == info.sharers[7:0]);
+        duplicate = (old_sharers[8*slot +: 8] == old_sharers[7:0]);
         for (int earlier = 1; earlier < slot; earlier++) begin
-          if (info.sharers[8*slot +: 8] == info.sharers[8*earlier +: 8]) duplicate = 1'b1;
+          if (old_sharers[8*slot +: 8] == old_sharers[8*earlier +: 8]) duplicate = 1'b1;
         end
-        if (!duplicate && info.sharers[8*slot +: 8] != requester) count = count + 9'd1;
+        if (!duplicate && old_sharers[8*slot +: 8] != requester) count = count + 9'd1;
       end
     end
     return count;
@@ -189,26 +193,31 @@ package dir_pkg;
   function automatic dir_info_t add_sharer(input dir_info_t info, input logic [7:0] agent);
     dir_info_t result;
     logic placed;
+    logic [31:0] old_sharers;
+    logic [31:0] new_sharers;
     result = info;
+    old_sharers = info.sharers;
+    new_sharers = info.sharers;
     placed = 1'b0;
     if (info.coarse) begin
-      result.sharers[agent[7:3]] = 1'b1;
+      new_sharers[agent[7:3]] = 1'b1;
     end else if (!is_sharer(info, agent)) begin
       for (int slot = 1; slot < 4; slot++) begin
-        if (!placed && info.sharers[8*slot +: 8] == info.sharers[7:0]) begin
-          result.sharers[8*slot +: 8] = agent;
+        if (!placed && old_sharers[8*slot +: 8] == old_sharers[7:0]) begin
+          new_sharers[8*slot +: 8] = agent;
           placed = 1'b1;
         end
       end
       if (!placed) begin
         result.coarse = 1'b1;
-        result.sharers = '0;
+        new_sharers = '0;
         for (int slot = 0; slot < 4; slot++) begin
-          result.sharers[info.sharers[8*slot+3 +: 5]] = 1'b1;
+          new_sharers[old_sharers[8*slot+3 +: 5]] = 1'b1;
         end
-        result.sharers[agent[7:3]] = 1'b1;
+        new_sharers[agent[7:3]] = 1'b1;
       end
     end
+    result.sharers = new_sharers;
     return result;
   endfunction
 
@@ -217,31 +226,36 @@ package dir_pkg;
     dir_info_t result;
     logic [7:0] keep;
     logic any_left;
+    logic [31:0] old_sharers;
+    logic [31:0] new_sharers;
     result = info;
+    old_sharers = info.sharers;
+    new_sharers = info.sharers;
     if (!info.coarse && is_sharer(info, agent)) begin
-      keep = info.sharers[7:0];
+      keep = old_sharers[7:0];
       any_left = 1'b0;
       for (int slot = 0; slot < 4; slot++) begin
-        if (!any_left && info.sharers[8*slot +: 8] != agent) begin
-          keep = info.sharers[8*slot +: 8];
+        if (!any_left && old_sharers[8*slot +: 8] != agent) begin
+          keep = old_sharers[8*slot +: 8];
           any_left = 1'b1;
         end
       end
       if (!any_left) begin
         result.state = STATE_I;
-        result.sharers = '0;
+        new_sharers = '0;
       end else begin
         for (int slot = 0; slot < 4; slot++) begin
-          if (info.sharers[8*slot +: 8] == agent) result.sharers[8*slot +: 8] = keep;
+          if (old_sharers[8*slot +: 8] == agent) new_sharers[8*slot +: 8] = keep;
         end
         // slot 0 must hold a live sharer, so that unused slots equal it
-        if (info.sharers[7:0] == agent) begin
+        if (old_sharers[7:0] == agent) begin
           for (int slot = 1; slot < 4; slot++) begin
-            if (result.sharers[8*slot +: 8] == agent) result.sharers[8*slot +: 8] = keep;
+            if (new_sharers[8*slot +: 8] == agent) new_sharers[8*slot +: 8] = keep;
           end
         end
       end
     end
+    result.sharers = new_sharers;
     return result;
   endfunction
 

@@ -1,0 +1,506 @@
+// West input registers, request, writeback and data steering, and credit return.
+module mesh_ingress
+  import dir_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // WEST PORTS
+  input  logic                      mesh_in_req_valid,
+  input  logic [HDR_BITS-1:0]       mesh_in_req_hdr,
+  input  logic                      mesh_in_rsp_valid,
+  input  logic [HDR_BITS-1:0]       mesh_in_rsp_hdr,
+  input  logic                      mesh_in_dat_valid,
+  input  logic [HDR_BITS-1:0]       mesh_in_dat_hdr,
+  input  logic [BEAT_BITS-1:0]      mesh_in_dat_data,
+  input  logic                      mesh_in_dat_last,
+  output logic                      mesh_in_req_credit,
+  output logic                      mesh_in_rsp_credit,
+  output logic                      mesh_in_dat_credit,
+
+  // PENDING TABLE
+  output logic                      req_valid,
+  output ingress_request_t          req,
+  input  logic                      req_ready,
+  output logic                      wb_valid,
+  output ingress_request_t          wb,
+  input  logic                      wb_ready,
+  output logic                      rsp_valid,
+  output ingress_response_t         rsp,
+  output logic                      dg_valid,
+  output logic [HOME_ENTRY_BITS-1:0] dg_home,
+  output logic [AGENT_BITS-1:0]      dg_src,
+  output logic [2:0]                dg_line,
+
+  input  logic                      sweep_done,
+
+  // LINE BUFFER
+  output logic                      ingress_wr_valid,
+  output logic [2:0]                ingress_wr_line,
+  output logic                      ingress_wr_beat,
+  output logic [BEAT_BITS-1:0]      ingress_wr_data,
+  input  logic                      ingress_wr_ready,
+
+  // LINE RELEASE
+  input  logic                      line_write_done_valid,
+  input  logic [2:0]                line_write_done_line,
+  input  logic                      line_drop_valid,
+  input  logic [2:0]                line_drop_line,
+
+  // ERROR LOG
+  output logic                      unexpected_valid,
+  output logic [13:0]               unexpected_info
+);
+
+  localparam int REQ_DEPTH = 8;
+  localparam int WB_DEPTH = 8;
+  localparam int BEAT_DEPTH = 4;
+  localparam logic [1:0] CHANNEL_REQ = 2'd0;
+  localparam logic [1:0] CHANNEL_RSP = 2'd1;
+  localparam logic [1:0] CHANNEL_DAT = 2'd2;
+
+  typedef struct packed {
+    logic [2:0] line;
+    logic beat;
+    logic [BEAT_BITS-1:0] data;
+  } ingress_beat_t;
+
+  function automatic ingress_request_t request_fields(input msg_t m);
+    ingress_request_t r;
+    r.opcode = m.opcode;
+    r.src = m.src;
+    r.txn = m.txn;
+    r.revision = m.revision;
+    r.line = pa_line(m.pa);
+    r.data_line = '0;
+    return r;
+  endfunction
+
+  function automatic logic [13:0] log_info(input msg_t m, input logic [1:0] channel);
+    return {m.src, m.opcode, channel};
+  endfunction
+
+  // Lowest set bit of eight, with a flag for none.
+  function automatic logic [3:0] lowest_of_eight(input logic [7:0] bits);
+    logic [3:0] result;
+    result = 4'b1000;
+    for (int index = 7; index >= 0; index--) begin
+      if (bits[index]) result = {1'b0, 3'(index)};
+    end
+    return result;
+  endfunction
+
+  // INPUT REGISTERS (E0)
+  // Nothing is taken before the sweep ends, because no credit has been given until then.
+  logic                  req_in_valid;
+  logic [HDR_BITS-1:0]   req_in_hdr;
+  logic                  rsp_in_valid;
+  logic [HDR_BITS-1:0]   rsp_in_hdr;
+  logic                  dat_in_valid;
+  logic [HDR_BITS-1:0]   dat_in_hdr;
+  logic [BEAT_BITS-1:0]  dat_in_data;
+  logic                  dat_in_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_in_valid <= 1'b0;
+      rsp_in_valid <= 1'b0;
+      dat_in_valid <= 1'b0;
+    end else begin
+      req_in_valid <= mesh_in_req_valid && sweep_done;
+      rsp_in_valid <= mesh_in_rsp_valid && sweep_done;
+      dat_in_valid <= mesh_in_dat_valid && sweep_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mesh_in_req_valid) begin
+      req_in_hdr <= mesh_in_req_hdr;
+    end
+    if (mesh_in_rsp_valid) begin
+      rsp_in_hdr <= mesh_in_rsp_hdr;
+    end
+    if (mesh_in_dat_valid) begin
+      dat_in_hdr <= mesh_in_dat_hdr;
+      dat_in_data <= mesh_in_dat_data;
+      dat_in_last <= mesh_in_dat_last;
+    end
+  end
+
+  // REQUEST DECODE
+  msg_t req_in;
+  logic req_in_is_request;
+  logic req_in_is_writeback;
+  logic req_in_unexpected;
+
+  assign req_in = hdr_unpack(req_in_hdr);
+
+  always_comb begin
+    req_in_is_request = 1'b0;
+    req_in_is_writeback = 1'b0;
+    case (req_in.opcode)
+      REQ_RD_SHARED,
+      REQ_RD_OWN,
+      REQ_UPGRADE,
+      REQ_CLEAN_EVICT: req_in_is_request = req_in_valid;
+      REQ_WRITEBACK: req_in_is_writeback = req_in_valid;
+      default: ;
+    endcase
+  end
+
+  assign req_in_unexpected = req_in_valid && !req_in_is_request && !req_in_is_writeback;
+
+  // REQUEST FIFO
+  // An empty FIFO is bypassed, so a request loaded at E0 can be accepted at E1.
+  ingress_request_t       req_queue [REQ_DEPTH];
+  logic [2:0]             req_head;
+  logic [2:0]             req_tail;
+  logic [3:0]             req_count;
+  logic                   req_take;
+  logic                   req_push;
+  logic                   req_pop;
+
+  assign req_valid = (req_count != 0) || req_in_is_request;
+  assign req = (req_count != 0) ? req_queue[req_head] : request_fields(req_in);
+  assign req_take = req_valid && req_ready;
+  assign req_pop = (req_count != 0) && req_ready;
+  assign req_push = req_in_is_request && !((req_count == 0) && req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_head <= '0;
+      req_tail <= '0;
+      req_count <= '0;
+    end else begin
+      if (req_push) begin
+        req_tail <= req_tail + 3'd1;
+      end
+      if (req_pop) begin
+        req_head <= req_head + 3'd1;
+      end
+      req_count <= req_count + 4'(req_push) - 4'(req_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_push) begin
+      req_queue[req_tail] <= request_fields(req_in);
+    end
+  end
+
+  // RESPONSES
+  msg_t rsp_in;
+  logic rsp_in_unexpected;
+
+  assign rsp_in = hdr_unpack(rsp_in_hdr);
+  assign rsp_valid = rsp_in_valid && ((rsp_in.opcode == RSP_INV_ACK) || (rsp_in.opcode == RSP_FWD_ACK));
+  assign rsp.opcode = rsp_in.opcode;
+  assign rsp.src = rsp_in.src;
+  assign rsp.home = rsp_in.home;
+  assign rsp_in_unexpected = rsp_in_valid && !rsp_valid;
+
+  // INGRESS LINES
+  logic [7:0]                 line_busy;
+  logic [7:0]                 line_is_writeback;
+  logic [7:0]                 line_has_last;
+  logic [7:0]                 line_written0;
+  logic [7:0]                 line_written1;
+  logic [7:0]                 line_claimed;
+  logic [AGENT_BITS-1:0]      line_src [8];
+  logic [TXN_BITS-1:0]        line_txn [8];
+  logic [HOME_ENTRY_BITS-1:0] line_home [8];
+
+  // DATA STEERING
+  // The first beat of a message takes the lowest free line, and the last beat finds the
+  // line whose key matches and which still waits for it.
+  msg_t       dat_in;
+  logic       dat_in_writeback;
+  logic       dat_in_known;
+  logic       dat_first;
+  logic       dat_second;
+  logic [7:0] second_match;
+  logic [3:0] free_pick;
+  logic [3:0] second_pick;
+  logic       steer_valid;
+  logic [2:0] steer_line;
+  logic       dat_in_unexpected;
+  logic       dat_unexpected_credit;
+
+  assign dat_in = hdr_unpack(dat_in_hdr);
+  assign dat_in_writeback = (dat_in.opcode == DAT_WB_DATA);
+  assign dat_in_known = dat_in_writeback || (dat_in.opcode == DAT_DG_DATA);
+  assign dat_first = dat_in_valid && dat_in_known && !dat_in_last;
+  assign dat_second = dat_in_valid && dat_in_known && dat_in_last;
+
+  always_comb begin
+    for (int line = 0; line < 8; line++) begin
+      second_match[line] = line_busy[line] && !line_has_last[line]
+                           && (line_is_writeback[line] == dat_in_writeback)
+                           && (line_src[line] == dat_in.src)
+                           && (dat_in_writeback ? (line_txn[line] == dat_in.txn) : (line_home[line] == dat_in.home));
+    end
+  end
+
+  assign free_pick = lowest_of_eight(~line_busy);
+  assign second_pick = lowest_of_eight(second_match);
+  assign steer_valid = (dat_first && !free_pick[3]) || (dat_second && !second_pick[3]);
+  assign steer_line = dat_first ? free_pick[2:0] : second_pick[2:0];
+
+  // A message of unknown opcode is logged at its last beat. A first beat without a free line
+  // breaks the credit rule and is dropped without a credit; its last beat then finds no line.
+  assign dat_in_unexpected = dat_in_valid && !steer_valid && (dat_in_last || dat_in_known);
+  assign dat_unexpected_credit = dat_in_valid && dat_in_last && !steer_valid;
+
+  // BEAT FIFO
+  // Memory fill beats win the write port. The line buffer holds memory read data back while
+  // a beat waits here, and the fill beats already in flight take up to three more cycles.
+  ingress_beat_t beat_queue [BEAT_DEPTH];
+  ingress_beat_t beat_in;
+  ingress_beat_t beat_out;
+  logic [1:0]    beat_head;
+  logic [1:0]    beat_tail;
+  logic [2:0]    beat_count;
+  logic          beat_push;
+  logic          beat_pop;
+  logic          beat_write;
+
+  assign beat_in.line = steer_line;
+  assign beat_in.beat = dat_in_last;
+  assign beat_in.data = dat_in_data;
+  assign beat_out = (beat_count != 0) ? beat_queue[beat_head] : beat_in;
+
+  assign ingress_wr_valid = (beat_count != 0) || steer_valid;
+  assign ingress_wr_line = beat_out.line;
+  assign ingress_wr_beat = beat_out.beat;
+  assign ingress_wr_data = beat_out.data;
+
+  assign beat_write = ingress_wr_valid && ingress_wr_ready;
+  assign beat_pop = (beat_count != 0) && ingress_wr_ready;
+  assign beat_push = steer_valid && !((beat_count == 0) && ingress_wr_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_head <= '0;
+      beat_tail <= '0;
+      beat_count <= '0;
+    end else begin
+      if (beat_push) begin
+        beat_tail <= beat_tail + 2'd1;
+      end
+      if (beat_pop) begin
+        beat_head <= beat_head + 2'd1;
+      end
+      beat_count <= beat_count + 3'(beat_push) - 3'(beat_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_push) begin
+      beat_queue[beat_tail] <= beat_in;
+    end
+  end
+
+  // WRITEBACK QUEUE
+  // The head is offered once a line with its key holds both beats. The match is registered
+  // and tagged with the head pointer, so the cycle after a pop is a bubble.
+  ingress_request_t  wb_queue [WB_DEPTH];
+  ingress_request_t  wb_head_request;
+  logic [2:0]        wb_head;
+  logic [2:0]        wb_tail;
+  logic [3:0]        wb_count;
+  logic [7:0]        wb_match;
+  logic [3:0]        wb_pick;
+  logic              wb_match_valid;
+  logic [2:0]        wb_match_line;
+  logic [2:0]        wb_match_head;
+  logic              wb_take;
+
+  assign wb_head_request = wb_queue[wb_head];
+
+  always_comb begin
+    for (int line = 0; line < 8; line++) begin
+      wb_match[line] = line_busy[line] && line_is_writeback[line]
+                       && line_written0[line] && line_written1[line] && !line_claimed[line]
+                       && (line_src[line] == wb_head_request.src)
+                       && (line_txn[line] == wb_head_request.txn);
+    end
+  end
+
+  assign wb_pick = lowest_of_eight(wb_match);
+  assign wb_valid = wb_match_valid && (wb_match_head == wb_head);
+  assign wb_take = wb_valid && wb_ready;
+
+  always_comb begin
+    wb = wb_head_request;
+    wb.data_line = wb_match_line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_head <= '0;
+      wb_tail <= '0;
+      wb_count <= '0;
+      wb_match_valid <= 1'b0;
+    end else begin
+      if (req_in_is_writeback) begin
+        wb_tail <= wb_tail + 3'd1;
+      end
+      if (wb_take) begin
+        wb_head <= wb_head + 3'd1;
+      end
+      wb_count <= wb_count + 4'(req_in_is_writeback) - 4'(wb_take);
+      wb_match_valid <= (wb_count != 0) && !wb_pick[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_in_is_writeback) begin
+      wb_queue[wb_tail] <= request_fields(req_in);
+    end
+    wb_match_line <= wb_pick[2:0];
+    wb_match_head <= wb_head;
+  end
+
+  // LINE STATE
+  logic       write_completes;
+  logic [2:0] write_line;
+
+  assign write_line = ingress_wr_line;
+  assign write_completes = beat_write && (ingress_wr_beat ? line_written0[write_line] : line_written1[write_line]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_busy <= '0;
+      line_claimed <= '0;
+      line_has_last <= '0;
+      line_written0 <= '0;
+      line_written1 <= '0;
+    end else begin
+      if (dat_first && steer_valid) begin
+        line_busy[steer_line] <= 1'b1;
+        line_claimed[steer_line] <= 1'b0;
+        line_has_last[steer_line] <= 1'b0;
+        line_written0[steer_line] <= 1'b0;
+        line_written1[steer_line] <= 1'b0;
+      end
+      if (dat_second && steer_valid) begin
+        line_has_last[steer_line] <= 1'b1;
+      end
+      if (beat_write && !ingress_wr_beat) begin
+        line_written0[write_line] <= 1'b1;
+      end
+      if (beat_write && ingress_wr_beat) begin
+        line_written1[write_line] <= 1'b1;
+      end
+      if (wb_take) begin
+        line_claimed[wb_match_line] <= 1'b1;
+      end
+      if (line_write_done_valid) begin
+        line_busy[line_write_done_line] <= 1'b0;
+        line_written0[line_write_done_line] <= 1'b0;
+        line_written1[line_write_done_line] <= 1'b0;
+      end
+      if (line_drop_valid) begin
+        line_busy[line_drop_line] <= 1'b0;
+        line_written0[line_drop_line] <= 1'b0;
+        line_written1[line_drop_line] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dat_first && steer_valid) begin
+      line_is_writeback[steer_line] <= dat_in_writeback;
+      line_src[steer_line] <= dat_in.src;
+      line_txn[steer_line] <= dat_in.txn;
+      line_home[steer_line] <= dat_in.home;
+    end
+  end
+
+  // DOWNGRADE DATA COMPLETE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dg_valid <= 1'b0;
+    end else begin
+      dg_valid <= write_completes && !line_is_writeback[write_line];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dg_home <= line_home[write_line];
+    dg_src <= line_src[write_line];
+    dg_line <= write_line;
+  end
+
+  // UNEXPECTED MESSAGES
+  // One report a cycle, lowest channel first. A channel that reports again before it is served
+  // overwrites its pending report, so only a flood on several channels at once loses counts.
+  logic [2:0]  unexpected_event;
+  logic [13:0] event_info [3];
+  logic [2:0]  unexpected_pending;
+  logic [13:0] pending_info [3];
+  logic [3:0]  serve_pick;
+
+  assign unexpected_event = {dat_in_unexpected, rsp_in_unexpected, req_in_unexpected};
+  assign event_info[0] = log_info(req_in, CHANNEL_REQ);
+  assign event_info[1] = log_info(rsp_in, CHANNEL_RSP);
+  assign event_info[2] = log_info(dat_in, CHANNEL_DAT);
+  assign serve_pick = lowest_of_eight({5'b0, unexpected_pending});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unexpected_pending <= '0;
+      unexpected_valid <= 1'b0;
+    end else begin
+      for (int channel = 0; channel < 3; channel++) begin
+        if (unexpected_event[channel]) begin
+          unexpected_pending[channel] <= 1'b1;
+        end else if (!serve_pick[3] && (serve_pick[1:0] == 2'(channel))) begin
+          unexpected_pending[channel] <= 1'b0;
+        end
+      end
+      unexpected_valid <= !serve_pick[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      if (unexpected_event[channel]) begin
+        pending_info[channel] <= event_info[channel];
+      end
+    end
+    unexpected_info <= pending_info[serve_pick[1:0]];
+  end
+
+  // CREDIT RETURN
+  // Each counter starts with the full pool and pulses it out one a cycle once the sweep ends.
+  logic [3:0] req_owed;
+  logic [3:0] rsp_owed;
+  logic [3:0] dat_owed;
+  logic       req_pulse;
+  logic       rsp_pulse;
+  logic       dat_pulse;
+
+  assign req_pulse = sweep_done && (req_owed != 0);
+  assign rsp_pulse = sweep_done && (rsp_owed != 0);
+  assign dat_pulse = sweep_done && (dat_owed != 0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_owed <= 4'(REQ_CREDITS);
+      rsp_owed <= 4'(RSP_CREDITS);
+      dat_owed <= 4'(DAT_CREDITS);
+      mesh_in_req_credit <= 1'b0;
+      mesh_in_rsp_credit <= 1'b0;
+      mesh_in_dat_credit <= 1'b0;
+    end else begin
+      req_owed <= req_owed + 4'(req_take) + 4'(wb_take) + 4'(req_in_unexpected) - 4'(req_pulse);
+      rsp_owed <= rsp_owed + 4'(rsp_in_valid) - 4'(rsp_pulse);
+      dat_owed <= dat_owed + 4'(line_write_done_valid) + 4'(line_drop_valid) + 4'(dat_unexpected_credit) - 4'(dat_pulse);
+      mesh_in_req_credit <= req_pulse;
+      mesh_in_rsp_credit <= rsp_pulse;
+      mesh_in_dat_credit <= dat_pulse;
+    end
+  end
+
+endmodule
