@@ -187,7 +187,6 @@ module pending_table
   assign candidate = wb_valid ? wb : req;
   assign candidate_set = line_set(candidate.line);
 
-  assign way_read_valid = candidate_valid && sweep_done;
   assign way_read_set = candidate_set;
 
   // LINE MATCH
@@ -275,6 +274,12 @@ module pending_table
   assign join_ok = (link_count != 3'(LINK_DEPTH));
 
   assign accept_fire = candidate_valid && sweep_done && entry_room && (joins_line ? join_ok : head_ok);
+
+  // A candidate that cannot be accepted for want of an entry, or that is held behind its set,
+  // leaves the way port to the update buffer. Neither term depends on the CAM match, so the
+  // macro enable stays off the accept path.
+  assign way_read_valid = candidate_valid && sweep_done && entry_room && !same_set_hold;
+
   assign accept_head = accept_fire && !joins_line;
   assign accept_join = accept_fire && joins_line;
   assign alloc_onehot = free_onehot & {ENTRIES{accept_fire}};
