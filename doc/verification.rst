@@ -50,10 +50,13 @@ The models work as follows.
 - The memory controller accepts commands into a queue with random ``mem_cmd_ready`` and
   ``mem_wr_ready``, gives each command a random latency, and returns reads of different tags in
   random order. Line commands to one address and directory commands to one address take effect in
-  order. Directory words start at zero and line data at a fixed pattern. Both stores keep their
-  contents through ``rst_n``, while everything in flight is discarded. ``mem_cmd_ready`` stays low
-  for 12 cycles after ``rst_n`` rises.
-- The ring master sends one packet at a time on ``ring_clk``.
+  order. Line data starts at a fixed pattern and is kept through ``rst_n``. Every ``rst_n`` starts the
+  controller's own initialization, which clears every directory word to zero and discards everything
+  in flight. ``mem_cmd_ready``, ``mem_wr_ready`` and ``mem_rd_valid`` stay low for a set time after
+  ``rst_n`` rises. This is 40 cycles in most runs and 20 to 420 cycles in the reset runs, so that
+  it ends before the sweep in some resets and later in others.
+- The ring master has one packet on the ring at a time on ``ring_clk`` and sends the next only
+  after the previous one has come back, one idle cycle later by default.
 
 Every line value is a version number expanded into 64 bytes that also carry the line address, so
 that any fill, write or downgrade names exactly the value that it holds.
@@ -94,10 +97,15 @@ that names it, so each output is compared with exactly one expected message.
   and no credit is driven. The first credit comes 255 to 268 edges after ``rst_n`` rises, and the
   first 8 credits of each class come one a cycle. ``ring_out_valid`` is low from the 4th edge of a
   ring reset.
-- **Ring.** Each packet comes back after exactly one node delay: a flit that the node takes at
-  edge N is in its output register at edge N + 1. Reads at hop 0 return a response with the
-  register's value, writes at hop 0 pass unchanged, other reads and writes pass with the hop count
-  less one, and commands 0 and 3 pass unchanged.
+- **Ring.** Every packet except a held read comes back after exactly one node delay: a flit that
+  the node takes at edge N is in its output register at edge N + 1. A read or write at hop 0 comes
+  back as a response (command 3, hop 0, the same address), whose flit 1 is the register's value for a
+  read and the written data for a write. Other reads and writes pass with the hop count less one, and
+  commands 0 and 3 pass unchanged. A held read (``STATUS``, ``ERROR_COUNT``, ``ERROR_LOG`` or
+  ``REQUEST_COUNT`` at hop 0) drives flit 0 of its response at most 5 ``ring_clk`` cycles after its own
+  flit 0 was sampled, or 6 when it arrives less than 3 cycles after the previous held response left.
+  Nothing else leaves the node while it waits, and flit 1 follows on the next cycle.
+  ``ring_out_data`` is 0 whenever ``ring_out_valid`` is low.
 
 Readings of the interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,6 +123,13 @@ Where the interface leaves a choice, the testbench takes the reading below.
 - Messages with a bad opcode on the request channel are not counted in ``REQUEST_COUNT``, so that
   count is checked only before such messages are sent. Unexpected ``DG_DATA`` counts once per
   message.
+- The response to a write carries flit 1 of the write as it was sent, also for a read-only or unused
+  address and for the bits of ``SLICE_ID`` that read as 0.
+- A held response has left when the edge that drives its flit 1 has passed, so the extra cycle is
+  allowed when the read's flit 0 is sampled at most 2 edges later.
+- A held read that meets a core reset is timed from the first ``ring_clk`` edge that samples
+  ``rst_n`` high, with the same 5 cycles. Its value is checked only for bits 15 to 3 of ``STATUS``
+  being zero, since the value before the reset is not known.
 
 Runs
 ----
@@ -127,13 +142,18 @@ Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each.
    * - Run
      - Checks
    * - ``+test=workload +seed=1``
-     - Sustained traffic from 64 agents over 16 sets of 9 lines, about 10% directory misses and a
+     - Sustained traffic from 64 agents over 16 sets of 9 lines, about 12% directory misses and a
        quarter of requests joining a busy line, with requests chosen so that nearly every one moves a
-       line. After 700 requests, a window of 1,900 requests gives ``FIGURE cycles_per_request`` (from
-       the request credits, one per accepted request) and ``FIGURE cycles_per_line`` (from the last
-       beats of fills on ``mesh_out_dat`` and of line writes on ``mem_wr``), each the last event less
-       the first, divided by the count less one. The run fails above 2.0. It also gives the
-       activity for power.
+       line. A line that has four holders, counting the requests in flight for it, takes no further
+       reads until a read for ownership clears it, so invalidations stay in the pointer format. Without
+       this limit lines collect tens of sharers, and the invalidations alone need more than three
+       forward cycles a request. After
+       700 requests, a window of 1,900 requests gives ``FIGURE cycles_per_request`` (from the request
+       credits, one per accepted request) and ``FIGURE cycles_per_line`` (from the last beats of fills
+       on ``mesh_out_dat`` and of line writes on ``mem_wr``), each the last event less the first,
+       divided by the count less one. The run fails above 2.0. It prints the four sums of the memory
+       side for the window's mix and the mean time from a request's arrival to its answer, which
+       bounds the table residence from above. It also gives the activity for power.
    * - ``+test=latency +seed=2``
      - Requests alone with memory always ready: ``FIGURE request_latency_cycles`` from the edge that
        takes the request to the edge that loads ``mem_cmd_valid`` (misses into free and used ways,
@@ -167,9 +187,13 @@ Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each.
        throttled in turn.
    * - ``+test=reset_core +seed=8``
      - Power-up with ``rst_n`` at its minimum of 64 cycles and a request sent in the first credited
-       cycle, then twice ``rst_n`` alone in mid-traffic at 64 cycles, at a random point and phase,
-       with ring reads running. The mesh and memory models are reset with the slice, traffic after the
-       reset uses lines never touched before, and a request goes in the first credited cycle again.
+       cycle, while the memory controller is still initializing. Then twice ``rst_n`` alone in
+       mid-traffic at 64 cycles, at a random point and phase, with ring reads of ``ID`` and held reads
+       of ``STATUS`` running, and the controller's initialization ending once before and once after the
+       sweep. The mesh and memory models are reset with the slice. Before each reset an owned and a
+       shared line are evicted, so that DRAM holds their words. In the first credited cycle after the
+       reset the old owner reads its line for ownership, and a new agent then reads the shared line.
+       Both must be served as uncached. The traffic after the reset uses the lines of before.
        ``REQUEST_COUNT`` and ``SLICE_ID`` are read after each reset.
    * - ``+test=reset_ring +seed=9``
      - ``ring_rst_n`` alone for 8 ring cycles three times in mid-traffic, cutting a ring packet, with
@@ -177,10 +201,12 @@ Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each.
        ``SLICE_ID`` write, after which the headers must carry the old or the new value, never another.
        Both resets together in mid-traffic.
    * - ``+test=registers +seed=10``
-     - ``ID``, read-only and unused addresses, ``SCRATCH``, ``SLICE_ID`` in the headers, hop counts and
-       pass-through, ``STATUS``, ``REQUEST_COUNT``, and ``ERROR_COUNT`` and ``ERROR_LOG`` for each kind of
-       unexpected message on each channel, including a read from the line's owner. A write clears
-       ``ERROR_COUNT``.
+     - ``ID``, read-only and unused addresses, ``SCRATCH``, ``SLICE_ID`` in the headers, write responses,
+       hop counts and pass-through of reads and writes (a ``STATUS`` read at hop 1 is not held),
+       ``STATUS``, ``REQUEST_COUNT``, and ``ERROR_COUNT`` and ``ERROR_LOG`` for each kind of unexpected
+       message on each channel, including a read from the line's owner. The four held registers are
+       read with the master turning round 0 to 3 idle cycles after the previous response. A write
+       clears ``ERROR_COUNT``.
 
 Every run ends by waiting until all traffic has drained, then reads ``STATUS`` (0x0001) and, except
 in the registers run, ``REQUEST_COUNT``.
@@ -239,3 +265,5 @@ What is not covered
 - ``STATUS`` bit 2 set, since the table size keeps reads below the 56 fill lines.
 - Scan, which the RTL ties off.
 - The reset lengths are tested at their minimum only, not shorter.
+- The extra cycle of a held read that follows closely on another is allowed whenever the master
+  turns round at once, as in part of the registers run, but no run has shown the slice taking it.

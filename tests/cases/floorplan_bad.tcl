@@ -1,4 +1,3 @@
-# Breaks a good placed database in four known ways for the negative test of check_floorplan.py.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
