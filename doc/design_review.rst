@@ -94,8 +94,8 @@ Murphi models described in *Specification of the home directory slice*, section 
    * - R15
      - Nothing initialized the directory words in DRAM, so the first miss to a line could load a random state and sharer set.
      - high
-     - The all-zero word encodes I. The memory controller writes the directory words to zero during its own initialization and holds ``mem_cmd_ready`` low until done, and a later ``rst_n`` resets the whole core clock domain of the chip, the memory controller included. The slice does not write the DRAM directory at reset and relies on the controller for this.
-     - reset_core run, with the memory model's directory store starting at zero and kept through ``rst_n``
+     - The all-zero word encodes I. The memory controller writes the directory words to zero during its own initialization and holds ``mem_cmd_ready`` low until done, and it does so again after every ``rst_n``, which resets the whole core clock domain of the chip, the agents' caches and the memory controller included. The slice does not write the DRAM directory at reset and relies on the controller for this.
+     - reset_core run, whose memory model clears its directory store at every ``rst_n`` and holds ready low for 20 to 420 cycles; a model that keeps the store through ``rst_n`` makes the run hang, as it must
    * - R16
      - Each message class has one untyped credit pool. Writeback data that arrives before its header can fill every ingress data line, while the request class is blocked behind reads that wait in a full table for downgrade data, which needs a data credit. Writebacks have reserved table entries, but a writeback header still needs a request credit, and every request credit is held by a request waiting for a free entry, so nothing moves.
      - high
