@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+PROJECT_DIR := $(CURDIR)
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+NUM_CORES ?= 4
+
+BUILD := $(PROJECT_DIR)/build/flow
+RESULTS := $(BUILD)/results
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py $(PROJECT_DIR))
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+STAGE = $(PYTHON) scripts/stage.py --stamps $(STAMPS)
+FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+export PROJECT_DIR RESULTS LOGS REPORTS NUM_CORES
+
+# SYNTHESIS
+# DONT_USE_CELLS goes on the command line, because the platform file overwrites it.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	PROJECT_DIR=$(PROJECT_DIR) \
+	RTL_FILES="$(RTL_FILES)" \
+	WORK_HOME=$(BUILD) \
+	RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(BUILD)/objects \
+	$(FLOW_SETTINGS)
+
+.PHONY: synth
+synth:
+	@$(STAGE) --name 1_synth --log $(LOGS)/1_synth.make.log \
+	  --inputs $(RTL_FILES) flow/config.mk flow/synth.tcl \
+	  --settings '$(FLOW_SETTINGS)' \
+	  --outputs $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.v \
+	  -- sh -c 'rm -f $(RESULTS)/1_* && $(ORFS) synth && cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v'
+	@grep -A3 "Chip area for top module\|Number of cells" $(REPORTS)/synth_stat.txt | tail -4
+
+# PHYSICAL STAGES
+# Each stage reads the database of the one before and writes its own.
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+STAGE_COMMON = flow/open.tcl constraints/flow.sdc constraints/func.sdc
+
+define stage
+.PHONY: $(1)
+$(1): $(3)
+	@$$(STAGE) --name $(1) --after $(4) --log $$(LOGS)/$(1).log \
+	  --inputs $$(STAGE_COMMON) flow/$(2).tcl $(5) --settings '$$(FLOW_SETTINGS)' \
+	  --outputs $$(RESULTS)/$(1).odb \
+	  -- $$(OPENROAD_RUN) flow/$(2).tcl
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan,synth,1_synth))
+$(eval $(call stage,2_2_macros,macros,2_1_floorplan,2_1_floorplan))
+$(eval $(call stage,2_3_pins,pins,2_2_macros,2_2_macros))
+$(eval $(call stage,2_4_pdn,pdn,2_3_pins,2_3_pins))
+$(eval $(call stage,2_5_tap,taps,2_4_pdn,2_4_pdn))
+$(eval $(call stage,2_6_scan_swap,scan_swap,2_5_tap,2_5_tap,scripts/scan.tcl))
+$(eval $(call stage,3_1_gpl,global_place,2_6_scan_swap,2_6_scan_swap))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,3_1_gpl,3_1_gpl,scripts/scan.tcl))
+$(eval $(call stage,3_3_repair,repair,3_2_scan_stitch,3_2_scan_stitch))
+$(eval $(call stage,3_4_dpl,detail_place,3_3_repair,3_3_repair))
+
+.PHONY: floorplan place
+floorplan: 2_6_scan_swap
+place: 3_4_dpl
+
+# CHECKS
+# CI runs the flow through global placement and scan stitching. It fails on an unconstrained
+# endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply, and
+# then holds the placement to the floorplan and scan targets.
+CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
+FLOORPLAN_ODB ?= $(RESULTS)/3_2_scan_stitch.odb
+
+.PHONY: ci-flow ci-checks check-floorplan check-floorplan-bad
+ci-flow: 3_2_scan_stitch
+	@$(MAKE) --no-print-directory ci-checks check-floorplan check-floorplan-bad
+
+ci-checks:
+	$(OPENROAD_RUN) flow/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1 || (grep "^CI:" $(LOGS)/ci_checks.log; false)
+	@grep "^CI:" $(LOGS)/ci_checks.log
+	@if grep -E "WARNING STA-[0-9]+\].*(not found|no objects|matches nothing)" $(LOGS)/ci_checks.log; then \
+	  echo "CI: the SDC names objects that do not exist"; exit 1; fi
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) $(FLOORPLAN_ODB) 2>&1 | tee $(REPORTS)/check_floorplan.txt | grep -v "^OpenROAD\|^Features\|^This\|^Compo"; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must see the faults that tests/cases/floorplan_bad.tcl puts into a good database.
+check-floorplan-bad:
+	GOOD_ODB=$(FLOORPLAN_ODB) BAD_ODB=$(BUILD)/check_bad.odb $(OPENROAD_RUN) tests/cases/floorplan_bad.tcl > $(LOGS)/check_bad.log 2>&1
+	@$(CHECK_FLOORPLAN) $(BUILD)/check_bad.odb > $(REPORTS)/check_floorplan_bad.txt 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-floorplan-bad: exit $$status, not 1"; exit 1; fi; \
+	  while read -r pattern; do \
+	    grep -qE "^FAIL $$pattern" $(REPORTS)/check_floorplan_bad.txt || { echo "check-floorplan-bad: missed '$$pattern'"; exit 1; }; \
+	  done < tests/cases/floorplan_bad.expect; \
+	  echo "check-floorplan-bad: the check failed on every planted fault, as it must"
+
+# MODELS
+.PHONY: model
+model:
+	bash model/run_models.sh
+
+# TRIAL ROUTE
+.PHONY: route-trial
+route-trial: place
+	$(OPENROAD_RUN) flow/trial_route.tcl > $(LOGS)/trial_route.log 2>&1
+	@grep -E "GRT-0096|Total|overflow|worst slack|tns" $(LOGS)/trial_route.log | tail -20

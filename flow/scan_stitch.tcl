@@ -1,0 +1,101 @@
+set stage_input 3_1_gpl
+source [file join [file dirname [info script]] open.tcl]
+source $::env(PROJECT_DIR)/scripts/scan.tcl
+
+# DOMAINS
+# Chains 0 to 14 hold the clk domain and chain 15 the ring_clk domain, never both.
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set entry [list $inst $x $y]
+  switch [clock_port $inst] {
+    clk      { lappend core_flops $entry }
+    ring_clk { lappend ring_flops $entry }
+    default  { error "scan flop [$inst getName] has no clock from clk or ring_clk" }
+  }
+}
+puts "Scan: [llength $core_flops] flops on clk, [llength $ring_flops] on ring_clk"
+
+# ORDER BY LOCATION
+# The core flops are cut by x into 15 stripes of equal count, chain 0 in the west. Each chain runs
+# south through the west half of its stripe and back north through the east half, so that both
+# ends lie near its pins on the north edge. The ring chain does the same over its own flops.
+proc order_stripe {flops} {
+  set flops [lsort -integer -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
+  set up [lsort -integer -index 2 [lrange $flops $half end]]
+  return [lmap entry [concat $down $up] {lindex $entry 0}]
+}
+
+set core_flops [lsort -integer -index 1 $core_flops]
+set count [llength $core_flops]
+set chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  set first [expr {$chain * $count / 15}]
+  set last [expr {($chain + 1) * $count / 15 - 1}]
+  lappend chains [order_stripe [lrange $core_flops $first $last]]
+}
+lappend chains [order_stripe $ring_flops]
+
+# CHAIN ENDS
+# A chain never ends on a flop that receives crossing data, such as a synchronizer's first
+# stage: the last flop that does not is moved to the end instead.
+set domains [concat [lrepeat 15 clk] ring_clk]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set flops [lindex $chains $chain]
+  set domain [lindex $domains $chain]
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_crossing_receiver [lindex $flops $index] $domain]} break
+  }
+  if {$index < 0} {
+    error "chain $chain has no flop that may end it"
+  }
+  set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+  lset chains $chain $flops
+}
+
+# STITCHING
+# SDFHx1 has QN only, so every flop inverts the shifted data.
+set report [open $::env(REPORTS)/scan_chains.txt w]
+puts $report "chain domain position instance"
+for {set chain 0} {$chain < 16} {incr chain} {
+  set flops [lindex $chains $chain]
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $source
+    set output [$flop findITerm QN]
+    set source [$output getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_chain_${chain}_$position"]
+      $output connect $source
+    }
+    puts $report "$chain [lindex $domains $chain] $position [$flop getName]"
+    incr position
+  }
+
+  # scan_out leaves its tie cell for the last flop's output.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+  $port connect $source
+  if {$tied ne "NULL" && ![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+    odb::dbNet_destroy $tied
+  }
+  puts "Scan: chain $chain on [lindex $domains $chain], [llength $flops] flops"
+}
+close $report
+
+write_db $::env(RESULTS)/3_2_scan_stitch.odb
