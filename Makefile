@@ -106,3 +106,18 @@ model:
 route-trial: place
 	$(OPENROAD_RUN) flow/trial_route.tcl > $(LOGS)/trial_route.log 2>&1
 	@grep -E "GRT-0096|Total|overflow|worst slack|tns" $(LOGS)/trial_route.log | tail -20
+
+# CONTINUOUS INTEGRATION
+# Function checks, the flow through global placement and scan stitching, early sign-off on
+# the stitched database, and the floorplan check with its planted-fault test.
+SIGNOFF_CONFIG = signoff/dir_slice.toml
+SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
+
+.PHONY: ci bench early
+ci: bench ci-flow early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+early: 3_2_scan_stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_2_scan_stitch.odb --out $(SIGNOFF_OUT)/early
