@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow or of the testbench that decided something. The flow figures are
+at the slow corner (SS, 0.63 V, 100 C) in func, with 5% derates, uncertainty, scan flops and clock
+gates in, ideal clocks and estimated parasitics (no clock tree yet). A short record of each run
+is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or state
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - T1, `t1_placement.rst`
+     - RTL of 17:30, flow of commit 4caa099
+     - detailed placement; trial global route
+     - -31.8 (placed), -86.2 (global route)
+     - -46.3 (placed), -3,410 (global route)
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 16,767 synthesized cells; 18,370 placed, 51% of the core
+   * - B1, `bench.rst`
+     - commit d5f0bb3
+     - testbench on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 of 10 runs pass; workload 2.5 cycles a request against 2.0
