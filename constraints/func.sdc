@@ -56,13 +56,18 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # SCAN DATA PORTS
 # With scan_en low no flop takes its scan input and the tester does not sample scan_out. The
-# ports are still held to a whole cycle of their chain's clock, so that no endpoint goes untimed.
+# ports keep the west edge's 500 ps budget against their chain's clock, so that no endpoint goes
+# untimed.
 set core_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$outside 0 $core_scan_ports
-set_output_delay {*}$outside 0 $core_scan_outputs
-set_input_delay {*}$ring_outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_outside 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$outside -max 500 $core_scan_ports
+set_input_delay {*}$outside -min 0 $core_scan_ports
+set_output_delay {*}$outside -max 500 $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing is a two-flop synchronizer or data held stable

@@ -44,18 +44,18 @@ macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_32x46 = 0.5
 
 # PORTS THAT THE LIMITS LEAVE TO THE PROJECT
-# Scan ports carry no data in func, where scan_en is held low; the tester does not sample them.
+# Scan ports carry no data in func, where scan_en is held low; they keep the west edge budget.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
