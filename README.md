@@ -25,6 +25,7 @@ not done yet. The figures below come from the runs named, on the commits given i
 | Utilization | 50% | 50.0% at floorplan, 51% after placement | T1 |
 | Outline | 3:2, west-east long | core 233.2 x 155.5 um | T1 |
 | Routing congestion | no overflow | 0 overflow at trial global route | T1 |
+| Protocol and pipeline models | no error, no deadlock | pass: 6.7 M states in 127 s, 2.9 M in 63 s | make model |
 | Hold at FF, SLVT share, IR drop, DRC, LVS | see doc/specification.rst | not run | none |
 
 ## Test command
@@ -64,9 +65,11 @@ the Debian packages it can.
 
 - The workload run misses both throughput limits at 2.5 cycles (runs/bench.rst). It stays in the
   bench as a listed miss; mutants are not judged until every run passes.
+- doc/models.rst (what each model leaves out, its findings) is not written yet.
 - Setup at placement is 31.8 ps short, on the ingress credit count behind the accept stage.
 - The cell count is 44% over the planned 50,000.
 - Not done: clock tree, hold repair, routing, GDS, the whole sign-off run, coverage, the four-state
   Icarus check, the scan shift simulation, the `spec` revision.
+- The three handshake crossings of ring_registers repeat one pattern and could share a module.
 - Open weakness R16 of doc/design_review.rst (writeback data ahead of its header with a blocked
   request class).
