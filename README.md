@@ -65,7 +65,10 @@ the Debian packages it can.
 
 - The workload run misses both throughput limits at 2.5 cycles (runs/bench.rst). It stays in the
   bench as a listed miss; mutants are not judged until every run passes.
-- doc/models.rst (what each model leaves out, its findings) is not written yet.
+- The Murphi models found three faults in the written rules (doc/models.rst): an INV that meets an
+  outstanding read, way reservations registered at E3 instead of E2, and a stale link-queue entry
+  after hand-over. The models carry the fixed rules; the interface, the microarchitecture note and
+  the RTL are not yet checked against them, and the bench cases are not yet written.
 - Setup at placement is 31.8 ps short, on the ingress credit count behind the accept stage.
 - The cell count is 44% over the planned 50,000.
 - Not done: clock tree, hold repair, routing, GDS, the whole sign-off run, coverage, the four-state
