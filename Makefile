@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PROJECT_DIR := $(CURDIR)
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD ?= openroad
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 BUILD := $(PROJECT_DIR)/build/flow
 RESULTS := $(BUILD)/results

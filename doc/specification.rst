@@ -520,7 +520,7 @@ Bands
      - Contents
    * - north
      - 84 to 126
-     - the eight ways flush with the north edge in four mirrored pairs (MY then R0), whose pins face a common 10 um channel, with each pair's tag compare at the channel's south mouth
+     - the eight ways flush with the north edge in four mirrored pairs (R180 then MX), whose pins face a common 10 um channel; the flip from north to south puts the address, enable and clock pins at the channel's south mouth beside each pair's tag compare
    * - middle
      - 42 to 84
      - the ingress FIFOs and the pending table with its macro at the west, hit select, replacement, protocol engine and fan-out at the centre, the command queue and arbiter at the east with the ring logic in the north-east

@@ -2,9 +2,8 @@ set stage_input 5_1_grt
 source [file join [file dirname [info script]] open.tcl]
 
 # DETAILED ROUTE
-# The router has a thread count of its own, so that its result repeats whatever the rest of the
-# flow is given. It takes most of the run, and 14 threads leave one core to the machine.
-set_thread_count 14
+# The router runs on the flow's thread count (NUM_CORES, 8 by default): at 14 threads its first
+# pass peaked at 37 GB of the machine's 48.
 detailed_route -output_drc $::env(REPORTS)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS)/5_2_maze.log \
   -drc_report_iter_step 5 -verbose 1

@@ -31,8 +31,12 @@ proc macros_of {master_name} {
 }
 
 # DIRECTORY WAYS
-# Four mirrored pairs flush with the north edge. In each pair the MY way has its pins on its
-# east side and the R0 way on its west side, so both face a 10 um channel between them.
+# Four mirrored pairs flush with the north edge. In each pair the R180 way has its pins on its
+# east side and the MX way on its west side, so both face a 10 um channel between them. Both are
+# flipped north to south, which puts the address, enable and clock pins at the south mouth of the
+# channel, beside the way port logic, and the read data 24 to 42 um up the channel. In R0 and MY the
+# address pins sat 40 um up a channel that takes no cells, and their repeaters were placed far
+# away.
 set ways [macros_of fakeram_256x64]
 set way_width 16.72
 set way_height 42.0
@@ -43,8 +47,8 @@ set way_y [snap [expr {$core_top - $way_height}] 0.048 down]
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_x [expr {$way_left + $pair * (2 * $way_width + $way_channel)}]
   set east_x [expr {$pair_x + $way_width + $way_channel}]
-  place_macro -macro_name [lindex $ways [expr {2 * $pair}]] -location [list $pair_x $way_y] -orientation MY
-  place_macro -macro_name [lindex $ways [expr {2 * $pair + 1}]] -location [list $east_x $way_y] -orientation R0
+  place_macro -macro_name [lindex $ways [expr {2 * $pair}]] -location [list $pair_x $way_y] -orientation R180
+  place_macro -macro_name [lindex $ways [expr {2 * $pair + 1}]] -location [list $east_x $way_y] -orientation MX
 }
 
 # LINE BUFFER

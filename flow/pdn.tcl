@@ -25,9 +25,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules,
+# The default via arrays between M6 and M7 (cuts 34 nm apart where the deck wants 45, V6.S.1-2-3)
+# and between M8 and M9 break the cut spacing rules,
 # so their cut pitch is set by hand.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

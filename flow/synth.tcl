@@ -16,6 +16,13 @@ opt -purge
 
 # CLOCK GATES
 # One gate per enable group. SE is tied low here and connected to scan_en during scan insertion.
+# Registers loaded at the accept edge keep their enable as a mux instead. A gate is clocked ahead
+# of its registers by its own delay and subtree, and the accept decision arrives too late for that.
+# clockgate takes whole modules only, so these flops lose their enable before it runs.
+select -set accept_loaded pending_table*/c:entry_line* pending_table*/c:entry_ack_count* \
+  pending_table*/c:held_entry* pending_table*/c:held_line* mesh_ingress*/c:req_queue*
+tee -o $::env(REPORTS_DIR)/synth_ungated.txt select -count @accept_loaded
+dffunmap -ce-only @accept_loaded
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # FLOPS AND LATCHES

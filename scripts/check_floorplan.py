@@ -33,6 +33,11 @@ PIN_GROUPS = [
 
 
 class Checker:
+    # Orientation of the west and east macro of each mirrored pair: the ways are flipped north to
+    # south so that their address pins open at the channel's south mouth.
+    WEST_ORIENT = {"ways": "R180", "line buffer": "MY"}
+    EAST_ORIENT = {"ways": "MX", "line buffer": "R0"}
+
     def __init__(self, block):
         self.block = block
         self.dbu = block.getDbUnitsPerMicron()
@@ -77,7 +82,7 @@ class Checker:
 
     def mirrored_pairs(self, insts, label, channel):
         orients = [str(inst.getOrient()) for inst in insts]
-        wanted = ["MY", "R0"] * (len(insts) // 2)
+        wanted = [self.WEST_ORIENT[label], self.EAST_ORIENT[label]] * (len(insts) // 2)
         self.expect(orients == wanted, f"{label} orientations west to east are {orients}, not {wanted}")
         for pair in range(len(insts) // 2):
             west = self.box(insts[2 * pair].getBBox())
