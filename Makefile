@@ -64,7 +64,8 @@ $(eval $(call stage,4_1_cts,clock_tree,3_4_dpl,3_4_dpl))
 $(eval $(call stage,4_2_cts_repair,clock_repair,4_1_cts,4_1_cts))
 $(eval $(call stage,5_1_grt,global_route,4_2_cts_repair,4_2_cts_repair))
 $(eval $(call stage,5_2_drt,detail_route,5_1_grt,5_1_grt))
-$(eval $(call stage,6_1_fill,fill,5_2_drt,5_2_drt))
+$(eval $(call stage,5_3_eco,eco,5_2_drt,5_2_drt))
+$(eval $(call stage,6_1_fill,fill,5_3_eco,5_3_eco))
 $(eval $(call stage,6_final,final,6_1_fill,6_1_fill))
 
 # GDS
@@ -95,11 +96,12 @@ congestion-map: 5_1_grt
 	$(OPENROAD) -python -no_init -exit scripts/congestion_map.py $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_congestion.png \
 	  2>&1 | grep -v "^OpenROAD\|^Features\|^This\|^Compo" | tee $(REPORTS)/5_1_congestion.txt; exit $${PIPESTATUS[0]}
 
-.PHONY: floorplan place cts route final
+.PHONY: floorplan place cts route eco final
 floorplan: 2_6_scan_swap
 place: 3_4_dpl
 cts: 4_2_cts_repair
 route: 5_2_drt
+eco: 5_3_eco
 final: gds
 
 # CHECKS

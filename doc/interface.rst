@@ -18,12 +18,13 @@ Clocks and resets
    * - ``ring_clk``
      - Register ring clock, 10 ns, asynchronous to ``clk``.
    * - ``rst_n``
-     - Core reset, active low, asynchronous assertion. It must stay low for at least 64 ``clk`` cycles.
+     - Core reset, active low, asynchronous to the slice and sampled on ``clk``. It must stay low for at least 64 ``clk`` cycles.
    * - ``ring_rst_n``
-     - Ring reset, active low, asynchronous assertion. It must stay low for at least 8 ``ring_clk`` cycles.
+     - Ring reset, active low, asynchronous to the slice and sampled on ``ring_clk``. It must stay low for at least 8 ``ring_clk`` cycles.
 
-Each reset is synchronized inside the slice by two flops, so its release takes effect on the
-second ``clk`` (or ``ring_clk``) edge after it rises.
+Each reset is synchronized inside the slice by two flops, so both its assertion and its release
+take effect on the second ``clk`` (or ``ring_clk``) edge after the input changes. The slice may
+still drive or accept a transfer in the two cycles after a reset input falls.
 
 ``rst_n`` is the reset of the chip's core clock domain. It resets the mesh stop and the memory
 controller's ports at the same time as the slice, so every transfer in flight on the mesh and

@@ -406,10 +406,11 @@ talks to the core only through handshakes, so each crossing is a two-flop synchr
 and data held stable until the acknowledgement. Paths between the domains carry a maximum delay of
 one ``clk`` period, so that the held data settles before the synchronized request is seen.
 
-Each reset is an asynchronous input with its own two-flop ``reset_synchronizer``, which asserts the
-domain's reset at once and releases it on the second edge after the input rises. Every other register
-has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The synchronizer
-flops therefore have no scan equivalent and stay out of the chains.
+Each reset is an asynchronous input with its own two-flop ``reset_synchronizer``, which samples it
+and asserts and releases the domain's reset on the second edge after the input changes. Every register
+has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset, so the
+synchronizer flops are plain scan flops in the chains like every other. The minimum reset lengths
+below cover the two sampling edges.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-set stage_input 5_2_drt
+set stage_input 5_3_eco
 source [file join [file dirname [info script]] open.tcl]
 
 # FILLER CELLS

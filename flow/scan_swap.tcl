@@ -5,9 +5,7 @@ source $::env(PROJECT_DIR)/scripts/scan.tcl
 # SCAN FLOPS
 # Every plain flop becomes an SDFHx1 of its own threshold flavour. Both cells have QN only, so D,
 # CLK and QN keep their nets, and SE takes scan_en at once, so that global placement sees the
-# scan_en tree. SI stays open until the chains are stitched after global placement. The reset
-# synchronizers' flops have an asynchronous reset, which no ASAP7 scan flop has, so they stay
-# out of the chains.
+# scan_en tree. SI stays open until the chains are stitched after global placement.
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0

@@ -1,4 +1,4 @@
-// Reset synchronizer, asserted at once and released on the second clk edge.
+// Reset synchronizer, which samples the reset input on two clock edges.
 module reset_synchronizer (
   input  logic clk,
   input  logic rst_n_in,
@@ -8,15 +8,11 @@ module reset_synchronizer (
   logic first_stage;
   logic second_stage;
 
-  // Asynchronous assertion, so that reset does not wait for a clock edge
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Assertion is sampled as well as release, so that both flops are plain scan flops. The
+  // minimum reset lengths cover the two edges.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n_in;
+    second_stage <= first_stage;
   end
 
   assign rst_n_out = second_stage;

@@ -292,7 +292,7 @@ class Checker:
     def chains(self):
         scan_flops = {inst.getName(): inst for inst in self.block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
         plain = [inst.getName() for inst in self.block.getInsts()
-                 if self.is_flop(inst) and not inst.getMaster().getName().startswith(("SDFH", "DFFASR"))]
+                 if self.is_flop(inst) and not inst.getMaster().getName().startswith("SDFH")]
         self.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
         in_chain = set()
         lengths = []

@@ -1,0 +1,93 @@
+set stage_input 5_2_drt
+set corners {SS FF}
+source [file join [file dirname [info script]] open.tcl]
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS)/5_3_eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(RESULTS)/5_3_eco_routed.spef
+}
+read_clocked_sdc
+puts "ECO: before"
+report_corners
+report_check_types -max_slew -max_capacitance -violators
+
+# Pins and masters of every net, so that the nets that the repair touches can be rerouted.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+
+set setup_misses [expr {[sta::worst_slack -max -scene SS] < 0}]
+set hold_misses [expr {[sta::worst_slack -min -scene FF] < 0 || [sta::worst_slack -min -scene SS] < 0}]
+if {!$setup_misses && !$hold_misses} {
+  puts "ECO: no setup or hold miss on the extracted database, nothing changed"
+  write_db $::env(RESULTS)/5_3_eco.odb
+  return
+}
+
+# REPAIR
+# Cells that stand keep their place; only new and resized cells are legalized.
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_signature $net]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+repair_design
+if {$setup_misses} {
+  repair_timing -setup -setup_margin 0 -max_utilization 70
+}
+repair_hold
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Wires of every net whose pins, cells or places changed are removed, and the router makes them again.
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "ECO: $touched nets to reroute"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1
+puts "ECO: [route_violations $::env(REPORTS)/5_3_eco_drc.rpt] router violations"
+
+# RESULT
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS)/5_3_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(RESULTS)/5_3_eco.spef
+}
+puts "ECO: after"
+report_corners
+report_design_area
+
+global_connect
+write_db $::env(RESULTS)/5_3_eco.odb
