@@ -6,9 +6,10 @@ writing it and who had only the requirements and the plan. They tried to break i
 concrete cases through it step by step: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults
 shown with a failing case were reported (R1 to R11), and the plan was corrected for each. A second
-reading of the corrected plan found four more cases (R12 to R15). One weakness found by reasoning is
-open (R16). The overload run on the RTL frozen at a48c438 found two more faults (R17, R18), which are
-fixed after the freeze. No requirement was eased.
+reading of the corrected plan found four more cases (R12 to R15). One weakness found by reasoning
+(R16) is fixed after the freeze for the case that the overload run holds, and a narrower case of it
+stays open. The overload run on the RTL frozen at a48c438 found two more faults (R17, R18), which are
+also fixed after the freeze. No requirement was eased.
 
 Testbench runs are named by their ``+test`` value. The message model and the pipeline model are the two
 Murphi models described in *Specification of the home directory slice*, section Protocol models.
@@ -50,7 +51,7 @@ Murphi models described in *Specification of the home directory slice*, section 
    * - R6
      - Reads of owned lines fill the table and wait for downgrade data. Other owners evict, and their data takes the data credits, but the writeback headers wait in the request FIFO behind a request that needs a free entry. No entry frees and no credit returns.
      - high
-     - Writebacks have their own ingress queue and as many reserved table entries as there are ingress data lines, so a writeback whose data has arrived always enters the table and frees its line.
+     - Writebacks have their own ingress queue and 8 reserved table entries, one for each data credit that the slice always gives, so a writeback whose data has arrived always enters the table and frees its line. The credits added for downgrade data (R16) do not change this count.
      - credits run, with the table full of reads of owned lines and the downgrade data last
    * - R7
      - After power-up or scan shift the way macros hold random words. Clearing 256 sets takes longer than the minimum reset, so a request in the first cycle after reset reads garbage and may write a random victim to DRAM.
@@ -100,8 +101,8 @@ Murphi models described in *Specification of the home directory slice*, section 
    * - R16
      - Each message class has one untyped credit pool. Writeback data that arrives before its header can fill every ingress data line, while the request class is blocked behind reads that wait in a full table for downgrade data, which needs a data credit. Writebacks have reserved table entries, but a writeback header still needs a request credit, and every request credit is held by a request waiting for a free entry, so nothing moves.
      - high
-     - Open, and not covered by the fix of R17, because the writebacks whose data holds the lines never reach the table. It needs an agent and mesh rule that a writeback's data is sent only after its header, so that a data line is held only by a writeback whose header is in the slice. A released writeback (R17) still keeps its table entry, so with that rule the writebacks must also keep their 8 entries free of released writebacks, for example by letting a released writeback leave the queue at once. A separate data credit for downgrade data would remove the dependency but changes the ports.
-     - overload run, which still fails there and is a listed miss. The credits run covers the reordered case with the table not full.
+     - Downgrade data gets data credits and ingress lines of its own, as a line read gets its fill line before it is issued. The ingress lines grow from 8 to 16, taken from the fill lines (48 remain). The slice always gives 8 data credits, and one more for each table entry that waits for ``DG_DATA``, up to 8 more. A credit freed while the slice has more credits out than that is not returned, and the mesh stop never holds more than 8. Each waiting entry sent exactly one ``FWD_SHARED``, which is answered by exactly one ``DG_DATA``, and the count is taken from the entries' wait flags, so it cannot drift. Open: with k entries waiting for downgrade data (counted up to 8), the slice gives 8 + k data credits. Writebacks whose data is in the slice but whose headers cannot reach the table still hang it once they hold all 8 + k. A header is kept out either because every request credit is held by a request that waits for an entry, which lasts only while k is at least 1, so 9 to 16 such writebacks are needed, or because it is queued behind the writeback queue's head, whose own data has no credit left. The second form needs no read at all. With k = 0 it takes 9 writebacks: one at the queue's head whose data comes last, and 8 whose data is in the slice and whose headers wait behind it or for the request credits that the queued headers hold. Removing both needs an agent and mesh rule that writeback data follows its header, or a typed data credit, which changes the ports.
+     - overload run (8 writebacks with their data ahead of the headers, 24 reads waiting in the table and 8 more in the request FIFO). No run reaches the open case, which is found by reasoning.
    * - R17
      - Former owners of one line write back in turn, each writeback answering the next read for ownership from its buffer, with their data ahead of the headers. The data takes all 8 ingress lines. A read of the line then sends ``FWD_SHARED`` to the last owner and waits for its ``DG_DATA``, which needs a data credit. The writeback headers enter the table through their reserved entries but join the line's queue behind that read, so no line is freed and the slice hangs with the table nearly empty. Eight reads of owned lines with each owner's writeback of its own line queued behind the read hang the same way. The fix of R6 let a writeback enter the table, which does not free its line while it waits in a queue.
      - high

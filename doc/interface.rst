@@ -157,9 +157,26 @@ Mesh ports
 Credits count messages, and a data message is two beats on consecutive or separate cycles, the
 second with ``last``. The mesh stop sends a message only with a credit, and the slice takes every
 beat whose valid is high. The slice returns a credit for each message that leaves its input
-buffers: 8 request, 8 response and 8 data credits in all. For outputs, the slice starts with no
+buffers, from a pool of 8 request, 8 response and 8 data credits, and the data pool grows while
+downgrade data is awaited (below). For outputs, the slice starts with no
 credit after reset and the mesh stop gives its own count by pulses, at most 15 on each channel.
 One credit covers both beats of a data message, and the two beats may be separated by idle cycles.
+
+The slice holds up to 16 data messages. Beyond the 8 data credits, it gives one more for each
+``FWD_SHARED`` it has sent whose ``DG_DATA`` has not yet arrived, up to 8 more, so that downgrade
+data is not kept out by writeback data that arrived ahead of its header. When such data has
+arrived and its line is free, the extra credit is not returned unless another such forward is
+waiting. Any credit can carry any data message. The mesh stop never holds more than 8 data credits
+at once, counted from a credit pulse to the message that uses it, and holds all 8 again once the
+slice is idle.
+
+Writeback data that arrives ahead of its header holds a data credit until the header has reached
+the slice. The slice hangs if writebacks whose headers cannot reach it hold every data credit it
+gives. This is possible when the mesh stop has more writebacks with data ahead of their headers
+than the slice has data credits, 8 plus one for each forward that waits for ``DG_DATA``, up to 16,
+while every request credit is held by requests that wait for a table entry, or when data of later
+writebacks fills those credits while the first writeback in the slice still waits for its own data.
+*Design review of the plan*, finding R16, gives the cases.
 
 A beat of the 256-bit data holds bytes 0 to 31 of the line in the first beat and 32 to 63 in the
 second, with byte 0 in bits 7:0.

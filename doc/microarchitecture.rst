@@ -17,7 +17,7 @@ Units
    * - ``dir_slice``
      - top level: ports, reset synchronizers, unit instances
    * - ``mesh_ingress``
-     - west input registers, 8-entry request FIFO, 8-entry writeback queue, 8-entry response FIFO, the 8 ingress data lines (lines 0 to 7 of the line buffer) and their keys, credit return
+     - west input registers, 8-entry request FIFO, 8-entry writeback queue, 8-entry response FIFO, the 16 ingress data lines (lines 0 to 15 of the line buffer) and their keys, credit return
    * - ``mesh_egress``
      - credit counters, forward and response queues, west output registers
    * - ``pending_table``
@@ -27,7 +27,7 @@ Units
    * - ``protocol_engine``
      - protocol pass (next state and actions), invalidation fan-out, output registers towards the egress and memory port
    * - ``line_buffer``
-     - four ``line_sram`` macros, fill lines 8 to 63 and their fill headers, fill bypass, read and write port arbitration
+     - four ``line_sram`` macros, fill lines 16 to 63 and their fill headers, fill bypass, read and write port arbitration
    * - ``memory_port``
      - command queue and arbiter, east command register, write data sequencing, read data steering by tag
    * - ``ring_node``, ``ring_registers``
@@ -93,6 +93,26 @@ head: the pass now in the protocol stage, the head in the lookup stage and the n
 Each is charged one forward job, one response, two command slots and one fill line, because a
 pass cannot stall.
 
+Data credits
+------------
+
+The 16 ingress lines hold writeback and downgrade data alike, and a data message takes the lowest
+free line at its first beat. ``mesh_ingress`` keeps a pool of data credits in circulation: owed,
+held by the mesh stop, or spent on a message or a busy line. The pool starts at 8 and its size is 8
+plus ``dg_waiting``. A pool below its size adds one owed credit a cycle. A pool above its size sends
+none and retires owed credits one a cycle, so a credit freed after its downgrade data is not sent
+again while fewer entries wait. Credits given and not used plus busy lines therefore never exceed 16,
+and writeback data alone can hold at most 8 lines plus one for each entry that waits.
+
+A pulse is sent only while the mesh stop holds fewer than 8 credits. The slice counts the stop's
+credits from its own pulse decision to the last beat of a message, which is never below the stop's
+own count, so the stop never holds more than 8.
+
+``pending_table`` counts the set wait flags of its entries and registers the sum, saturated at 8,
+as ``dg_waiting``. A flag is set only by a pass that sends ``FWD_SHARED`` and cleared only by the
+``DG_DATA`` that the table takes for it, and reset clears all of them, so the count is exact and
+stays off the accept stage.
+
 Way reservations
 ----------------
 
@@ -134,10 +154,10 @@ first cycle.
 A writeback queued behind a read that waits for downgrade data is stale, because the read leaves
 the line shared and the writeback's agent has no other request for the line (an agent rule of the
 interface). Its ingress line is released at once, since the downgrade data may need that line's
-data credit. For each of the 8 ingress lines the table keeps the line address and entry of the
+data credit. For each of the 16 ingress lines the table keeps the line address and entry of the
 writeback whose data it holds, from the writeback's accept until its own pass or its release. A
 writeback accepted at or before the edge where the table takes a read's downgrade wait is found by
-line, because in the cycle after that edge the read's ``pass_line`` is compared with the 8 held
+line, because in the cycle after that edge the read's ``pass_line`` is compared with the 16 held
 lines. A writeback accepted later is found by the accept rule above. Released lines join the protocol engine's line-drop mask and leave
 on ``line_drop_*`` one a cycle, like stale writeback data. A released writeback is never a head,
 so it is served by a scheduled ``INFO`` pass after the read has retired. That pass carries
@@ -178,8 +198,12 @@ Signals between units
      - acknowledgement, always taken
    * - ``dg_valid``, ``dg_home``, ``dg_src``, ``dg_line``
      - out
-     - 1, 6, 8, 3
+     - 1, 6, 8, 4
      - downgrade data complete in an ingress line, with its sender (``dg_src``), always taken
+   * - ``dg_waiting``
+     - in
+     - 4
+     - entries that wait for downgrade data, registered and saturated at 8
 
 ``mesh_ingress`` and the others:
 
@@ -194,7 +218,7 @@ Signals between units
      - credits are returned only once the sweep after reset has ended
    * - ``ingress_wr_valid``, ``ingress_wr_line``, ``ingress_wr_beat``, ``ingress_wr_data``, ``ingress_wr_ready``
      - ``mesh_ingress`` to ``line_buffer``
-     - data beat into an ingress line (line 0 to 7)
+     - data beat into an ingress line (line 0 to 15)
    * - ``line_write_done_valid``, ``line_write_done_line``
      - ``memory_port`` to ``mesh_ingress``
      - both beats of an ingress line have gone to ``mem_wr``; the line and its data credit are free
@@ -298,7 +322,7 @@ Signals between units
    * - ``dg_drop_valid``, ``dg_drop_line``
      - ``pending_table`` to ``protocol_engine``
      - downgrade data for an entry that waits for none; its ingress line is dropped
-   * - ``release_lines[7:0]``
+   * - ``release_lines[15:0]``
      - ``pending_table`` to ``protocol_engine``
      - ingress lines of released writebacks, one bit a line; they join the line-drop mask
 

@@ -94,8 +94,8 @@ that names it, so each output is compared with exactly one expected message.
   sharers and revision. A request may be served only while its line is cached.
 - **Table entries.** All forwards of one request carry the same ``home``, and two requests that
   wait for answers never share one.
-- **Credits.** The slice never holds more than 8 credits' worth of input messages, sends an output
-  message only with a credit, and returns all 8 credits of each class when idle.
+- **Credits.** The mesh stop never holds more than 8 credits of an input class, the slice sends an
+  output message only with a credit, and it returns all 8 credits of each class when idle.
 - **Memory port.** ``mem_cmd_spare`` is 0 in every cycle. A read tag is not reused before its last
   beat has returned. A command or a write beat waiting for ready is held unchanged. ``mem_wr_last``
   marks the second beat of a line and the only beat of a directory word.
@@ -225,8 +225,10 @@ Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each.
      - 600 unexpected messages on the three input channels at once, of which every one must be
        counted. ``ERROR_COUNT`` saturation at 0xFFFF after 65,600 unexpected messages from two
        reporters at one a cycle each, then a write that clears it. Former owners' writebacks of one
-       line behind a read that needs downgrade data. R16 with the table full. After a hang the case
-       is reported and the slice is reset, so the run goes on. This run fails on R16 (see Known failures).
+       line behind a read that needs downgrade data. R16 with the table full: 32 reads of owned lines
+       whose owners hold their answers fill the table and the request FIFO, and 8 other owners send
+       writeback data ahead of their headers. After a hang the case is reported and the slice is
+       reset, so the run goes on.
 
 Every run ends by waiting until all traffic has drained, then reads ``STATUS`` (0x0001) and, except
 in the registers and overload runs, ``REQUEST_COUNT``.
@@ -298,23 +300,25 @@ Design review findings
    * - R15, directory words after reset
      - reset_core
    * - R16, writeback data ahead of headers with the table full
-     - overload (fails)
+     - overload (the open case is not run)
    * - R17, stale writebacks holding every ingress line behind a read
      - overload
    * - R18, unexpected messages lost in one cycle
      - overload
 
-R16 is open, so the credits run sends writeback headers ahead of their data whenever the table is
-full, and sends data ahead of headers only with the table not full. The overload run holds the case
-that fails.
+The credits run sends writeback headers ahead of their data whenever the table is full, and data
+ahead of headers only with the table not full. The overload run holds R16 with the table full. The
+case of R16 that stays open, more writebacks with data ahead of blocked headers than the slice has
+data credits, is in no run.
 
 Known failures
 ~~~~~~~~~~~~~~
 
-The overload run fails on the RTL in one place, R16, which stays in the run as a listed miss. Reads
-of owned lines fill the table and hold every request credit, while writeback data ahead of its
-headers takes every data credit, so the slice hangs and the traffic does not drain within 3,000
-cycles. The two other faults that this run found, R17 and R18, are fixed (run B3).
+No run fails (run B4). The overload run failed on R16 until downgrade data got data credits of its
+own: reads of owned lines filled the table and held every request credit, while writeback data ahead
+of its headers took every data credit, so the traffic did not drain within 3,000 cycles. With the
+fix the slice gives 8 more data credits while those reads wait, and the downgrade data enters. The
+two other faults that this run found, R17 and R18, are fixed (run B3).
 
 Reference model
 ---------------
@@ -335,7 +339,7 @@ What is not covered
   is still queued, but the second hand-over comes after the queue has drained. An RTL copy that keeps
   a used link live is caught only by the RTL's own assertion, which neither Yosys nor the mutants
   see, and not by the scoreboards.
-- ``STATUS`` bit 2 set, since the table size keeps reads below the 56 fill lines.
+- ``STATUS`` bit 2 set, since the table size keeps reads below the 48 fill lines.
 - Scan, which the RTL ties off.
 - The reset lengths are tested at their minimum only, not shorter.
 - The models run still leaves writebacks out of its same-line traffic (``join_at_head_retirement``),

@@ -15,12 +15,15 @@ package dir_pkg;
   localparam int REV_BITS = 5;
   localparam int HOME_ENTRY_BITS = 6;
   localparam int LINES = 64;
-  localparam int INGRESS_LINES = 8;      // writeback and downgrade data, one data credit each
+  localparam int WRITEBACK_LINES = 8;    // data credits always given, and table entries kept for writebacks
+  localparam int DOWNGRADE_LINES = 8;    // further data credits while forwards wait for downgrade data
+  localparam int INGRESS_LINES = WRITEBACK_LINES + DOWNGRADE_LINES;
+  localparam int INGRESS_LINE_BITS = 4;
   localparam int FILL_LINES = LINES - INGRESS_LINES;
   localparam int LINE_INDEX_BITS = 6;
   localparam int REQ_CREDITS = 8;
   localparam int RSP_CREDITS = 8;
-  localparam int DAT_CREDITS = INGRESS_LINES;
+  localparam int DAT_CREDITS = WRITEBACK_LINES;
 
   // HEADER FIELDS
   localparam int HDR_OPCODE_LSB = 0;     // 4 bits
@@ -276,7 +279,7 @@ package dir_pkg;
     logic [TXN_BITS-1:0] txn;
     logic [REV_BITS-1:0] revision;
     logic [LINE_ADDR_BITS-1:0] line;
-    logic [2:0] data_line;               // writebacks: ingress line that holds the data
+    logic [INGRESS_LINE_BITS-1:0] data_line;  // writebacks: ingress line that holds the data
   } ingress_request_t;
 
   typedef struct packed {
@@ -299,7 +302,7 @@ package dir_pkg;
     logic [1:0] op;
     logic [LINE_ADDR_BITS-1:0] line;
     logic [HOME_ENTRY_BITS-1:0] home;    // directory reads: entry that waits for the word
-    logic [2:0] data_line;               // line writes: ingress line that holds the data
+    logic [INGRESS_LINE_BITS-1:0] data_line;  // line writes: ingress line that holds the data
     logic [ENTRY_BITS-1:0] dir_data;     // directory writes
     egress_msg_t fill;                   // line reads: header of the fill to send
   } mem_request_t;

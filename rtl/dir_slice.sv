@@ -100,17 +100,18 @@ module dir_slice
   logic                       dg_valid;
   logic [HOME_ENTRY_BITS-1:0] dg_home;
   logic [AGENT_BITS-1:0]      dg_src;
-  logic [2:0]                 dg_line;
+  logic [INGRESS_LINE_BITS-1:0] dg_line;
+  logic [3:0]                 dg_waiting;
 
   logic                       ingress_wr_valid;
-  logic [2:0]                 ingress_wr_line;
+  logic [INGRESS_LINE_BITS-1:0] ingress_wr_line;
   logic                       ingress_wr_beat;
   logic [BEAT_BITS-1:0]       ingress_wr_data;
   logic                       ingress_wr_ready;
   logic                       line_write_done_valid;
-  logic [2:0]                 line_write_done_line;
+  logic [INGRESS_LINE_BITS-1:0] line_write_done_line;
   logic                       line_drop_valid;
-  logic [2:0]                 line_drop_line;
+  logic [INGRESS_LINE_BITS-1:0] line_drop_line;
 
   logic                       way_read_valid;
   logic [SET_BITS-1:0]        way_read_set;
@@ -134,7 +135,7 @@ module dir_slice
   dir_info_t                  sched_info;
   logic [2:0]                 sched_way;
   logic                       sched_grant;
-  logic [2:0]                 sched_dg_line;
+  logic [INGRESS_LINE_BITS-1:0] sched_dg_line;
   logic                       sched_released;
   logic                       sched_taken;
   logic                       pass_valid;
@@ -152,7 +153,7 @@ module dir_slice
   logic                       pass_unexpected;
   logic [13:0]                pass_unexpected_info;
   logic                       dg_drop_valid;
-  logic [2:0]                 dg_drop_line;
+  logic [INGRESS_LINE_BITS-1:0] dg_drop_line;
 
   logic                       update_valid;
   logic [SET_BITS-1:0]        update_set;
@@ -184,7 +185,7 @@ module dir_slice
   logic                       fill_beat_index;
   logic [BEAT_BITS-1:0]       fill_beat_data;
   logic                       line_read_valid;
-  logic [2:0]                 line_read_line;
+  logic [INGRESS_LINE_BITS-1:0] line_read_line;
   logic                       line_read_beat;
   logic                       line_read_ready;
   logic [BEAT_BITS-1:0]       line_read_data;
@@ -234,6 +235,7 @@ module dir_slice
     .dg_home               (dg_home),
     .dg_src                (dg_src),
     .dg_line               (dg_line),
+    .dg_waiting            (dg_waiting),
     .sweep_done            (sweep_done),
     .ingress_wr_valid      (ingress_wr_valid),
     .ingress_wr_line       (ingress_wr_line),
@@ -305,6 +307,7 @@ module dir_slice
     .dg_drop_valid        (dg_drop_valid),
     .dg_drop_line         (dg_drop_line),
     .release_lines        (release_lines),
+    .dg_waiting           (dg_waiting),
     .dir_read_valid       (dir_read_valid),
     .dir_read_home        (dir_read_home),
     .dir_read_data        (dir_read_data),

@@ -7,7 +7,7 @@ module line_buffer
 
   // INGRESS BEATS
   input  logic                       ingress_wr_valid,
-  input  logic [2:0]                 ingress_wr_line,
+  input  logic [INGRESS_LINE_BITS-1:0] ingress_wr_line,
   input  logic                       ingress_wr_beat,
   input  logic [BEAT_BITS-1:0]       ingress_wr_data,
   output logic                       ingress_wr_ready,
@@ -27,7 +27,7 @@ module line_buffer
 
   // LINE READS FOR MEMORY WRITES
   input  logic                       line_read_valid,
-  input  logic [2:0]                 line_read_line,
+  input  logic [INGRESS_LINE_BITS-1:0] line_read_line,
   input  logic                       line_read_beat,
   output logic                       line_read_ready,
   output logic [BEAT_BITS-1:0]       line_read_data,
@@ -198,7 +198,7 @@ module line_buffer
   assign ingress_wr_ready = !fill_write;
   assign fill_hold = ingress_wr_valid && !ingress_wr_ready;
   assign write_enable = fill_write || ingress_wr_valid;
-  assign write_address = fill_write ? {f1_line, f1_beat} : {3'b000, ingress_wr_line, ingress_wr_beat};
+  assign write_address = fill_write ? {f1_line, f1_beat} : {2'b00, ingress_wr_line, ingress_wr_beat};
   assign write_data = fill_write ? f1_data : ingress_wr_data;
 
   // STAGED READS
@@ -254,7 +254,7 @@ module line_buffer
   assign line_take = line_read_valid && line_read_ready;
   assign fill_read_grant = fill_read_want && !line_take;
   assign read_enable = line_take || fill_read_grant;
-  assign read_address = line_take ? {3'b000, line_read_line, line_read_beat} : {next_line, next_beat};
+  assign read_address = line_take ? {2'b00, line_read_line, line_read_beat} : {next_line, next_beat};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

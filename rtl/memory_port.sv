@@ -21,14 +21,14 @@ module memory_port
   output logic                       fill_beat_index,
   output logic [BEAT_BITS-1:0]       fill_beat_data,
   output logic                       line_read_valid,
-  output logic [2:0]                 line_read_line,
+  output logic [INGRESS_LINE_BITS-1:0] line_read_line,
   output logic                       line_read_beat,
   input  logic                       line_read_ready,
   input  logic [BEAT_BITS-1:0]       line_read_data,
 
   // INGRESS AND PENDING TABLE
   output logic                       line_write_done_valid,
-  output logic [2:0]                 line_write_done_line,
+  output logic [INGRESS_LINE_BITS-1:0] line_write_done_line,
   output logic                       dir_read_valid,
   output logic [HOME_ENTRY_BITS-1:0] dir_read_home,
   output logic [ENTRY_BITS-1:0]      dir_read_data,
@@ -59,13 +59,13 @@ module memory_port
     logic [1:0] op;
     logic [LINE_ADDR_BITS-1:0] line;
     logic [7:0] tag;
-    logic [2:0] data_line;
+    logic [INGRESS_LINE_BITS-1:0] data_line;
     logic [ENTRY_BITS-1:0] dir_data;
   } queued_command_t;
 
   typedef struct packed {
     logic is_line;
-    logic [2:0] data_line;
+    logic [INGRESS_LINE_BITS-1:0] data_line;
     logic [ENTRY_BITS-1:0] dir_data;
   } write_job_t;
 
@@ -250,7 +250,7 @@ module memory_port
   logic                       job_start;
   logic                       read_pending;
   logic                       pending_beat;
-  logic [2:0]                 pending_line;
+  logic [INGRESS_LINE_BITS-1:0] pending_line;
   logic                       line_beat;
   logic                       line_read_take;
   logic                       dir_push;

@@ -30,22 +30,23 @@ module mesh_ingress
   output logic                      dg_valid,
   output logic [HOME_ENTRY_BITS-1:0] dg_home,
   output logic [AGENT_BITS-1:0]      dg_src,
-  output logic [2:0]                dg_line,
+  output logic [INGRESS_LINE_BITS-1:0] dg_line,
+  input  logic [3:0]                dg_waiting,
 
   input  logic                      sweep_done,
 
   // LINE BUFFER
   output logic                      ingress_wr_valid,
-  output logic [2:0]                ingress_wr_line,
+  output logic [INGRESS_LINE_BITS-1:0] ingress_wr_line,
   output logic                      ingress_wr_beat,
   output logic [BEAT_BITS-1:0]      ingress_wr_data,
   input  logic                      ingress_wr_ready,
 
   // LINE RELEASE
   input  logic                      line_write_done_valid,
-  input  logic [2:0]                line_write_done_line,
+  input  logic [INGRESS_LINE_BITS-1:0] line_write_done_line,
   input  logic                      line_drop_valid,
-  input  logic [2:0]                line_drop_line,
+  input  logic [INGRESS_LINE_BITS-1:0] line_drop_line,
 
   // ERROR LOG
   output logic [1:0]                unexpected_count,
@@ -60,7 +61,7 @@ module mesh_ingress
   localparam logic [1:0] CHANNEL_DAT = 2'd2;
 
   typedef struct packed {
-    logic [2:0] line;
+    logic [INGRESS_LINE_BITS-1:0] line;
     logic beat;
     logic [BEAT_BITS-1:0] data;
   } ingress_beat_t;
@@ -80,12 +81,12 @@ module mesh_ingress
     return {m.src, m.opcode, channel};
   endfunction
 
-  // Lowest set bit of eight, with a flag for none.
-  function automatic logic [3:0] lowest_of_eight(input logic [7:0] bits);
-    logic [3:0] result;
-    result = 4'b1000;
-    for (int index = 7; index >= 0; index--) begin
-      if (bits[index]) result = {1'b0, 3'(index)};
+  // Lowest set bit of the ingress lines, with a flag for none.
+  function automatic logic [INGRESS_LINE_BITS:0] lowest_line(input logic [INGRESS_LINES-1:0] bits);
+    logic [INGRESS_LINE_BITS:0] result;
+    result = {1'b1, {INGRESS_LINE_BITS{1'b0}}};
+    for (int index = INGRESS_LINES - 1; index >= 0; index--) begin
+      if (bits[index]) result = {1'b0, INGRESS_LINE_BITS'(index)};
     end
     return result;
   endfunction
@@ -200,15 +201,15 @@ module mesh_ingress
   assign rsp_in_unexpected = rsp_in_valid && !rsp_valid;
 
   // INGRESS LINES
-  logic [7:0]                 line_busy;
-  logic [7:0]                 line_is_writeback;
-  logic [7:0]                 line_has_last;
-  logic [7:0]                 line_written0;
-  logic [7:0]                 line_written1;
-  logic [7:0]                 line_claimed;
-  logic [AGENT_BITS-1:0]      line_src [8];
-  logic [TXN_BITS-1:0]        line_txn [8];
-  logic [HOME_ENTRY_BITS-1:0] line_home [8];
+  logic [INGRESS_LINES-1:0]   line_busy;
+  logic [INGRESS_LINES-1:0]   line_is_writeback;
+  logic [INGRESS_LINES-1:0]   line_has_last;
+  logic [INGRESS_LINES-1:0]   line_written0;
+  logic [INGRESS_LINES-1:0]   line_written1;
+  logic [INGRESS_LINES-1:0]   line_claimed;
+  logic [AGENT_BITS-1:0]      line_src [INGRESS_LINES];
+  logic [TXN_BITS-1:0]        line_txn [INGRESS_LINES];
+  logic [HOME_ENTRY_BITS-1:0] line_home [INGRESS_LINES];
 
   // DATA STEERING
   // The first beat of a message takes the lowest free line, and the last beat finds the
@@ -218,11 +219,11 @@ module mesh_ingress
   logic       dat_in_known;
   logic       dat_first;
   logic       dat_second;
-  logic [7:0] second_match;
-  logic [3:0] free_pick;
-  logic [3:0] second_pick;
+  logic [INGRESS_LINES-1:0] second_match;
+  logic [INGRESS_LINE_BITS:0] free_pick;
+  logic [INGRESS_LINE_BITS:0] second_pick;
   logic       steer_valid;
-  logic [2:0] steer_line;
+  logic [INGRESS_LINE_BITS-1:0] steer_line;
   logic       dat_in_unexpected;
   logic       dat_unexpected_credit;
 
@@ -233,7 +234,7 @@ module mesh_ingress
   assign dat_second = dat_in_valid && dat_in_known && dat_in_last;
 
   always_comb begin
-    for (int line = 0; line < 8; line++) begin
+    for (int line = 0; line < INGRESS_LINES; line++) begin
       second_match[line] = line_busy[line] && !line_has_last[line]
                            && (line_is_writeback[line] == dat_in_writeback)
                            && (line_src[line] == dat_in.src)
@@ -241,10 +242,10 @@ module mesh_ingress
     end
   end
 
-  assign free_pick = lowest_of_eight(~line_busy);
-  assign second_pick = lowest_of_eight(second_match);
-  assign steer_valid = (dat_first && !free_pick[3]) || (dat_second && !second_pick[3]);
-  assign steer_line = dat_first ? free_pick[2:0] : second_pick[2:0];
+  assign free_pick = lowest_line(~line_busy);
+  assign second_pick = lowest_line(second_match);
+  assign steer_valid = (dat_first && !free_pick[INGRESS_LINE_BITS]) || (dat_second && !second_pick[INGRESS_LINE_BITS]);
+  assign steer_line = dat_first ? free_pick[INGRESS_LINE_BITS-1:0] : second_pick[INGRESS_LINE_BITS-1:0];
 
   // A message of unknown opcode is logged at its last beat. A first beat without a free line
   // breaks the credit rule and is dropped without a credit; its last beat then finds no line.
@@ -308,17 +309,17 @@ module mesh_ingress
   logic [2:0]        wb_head;
   logic [2:0]        wb_tail;
   logic [3:0]        wb_count;
-  logic [7:0]        wb_match;
-  logic [3:0]        wb_pick;
+  logic [INGRESS_LINES-1:0] wb_match;
+  logic [INGRESS_LINE_BITS:0] wb_pick;
   logic              wb_match_valid;
-  logic [2:0]        wb_match_line;
+  logic [INGRESS_LINE_BITS-1:0] wb_match_line;
   logic [2:0]        wb_match_head;
   logic              wb_take;
 
   assign wb_head_request = wb_queue[wb_head];
 
   always_comb begin
-    for (int line = 0; line < 8; line++) begin
+    for (int line = 0; line < INGRESS_LINES; line++) begin
       wb_match[line] = line_busy[line] && line_is_writeback[line]
                        && line_written0[line] && line_written1[line] && !line_claimed[line]
                        && (line_src[line] == wb_head_request.src)
@@ -326,7 +327,7 @@ module mesh_ingress
     end
   end
 
-  assign wb_pick = lowest_of_eight(wb_match);
+  assign wb_pick = lowest_line(wb_match);
   assign wb_valid = wb_match_valid && (wb_match_head == wb_head);
   assign wb_take = wb_valid && wb_ready;
 
@@ -349,7 +350,7 @@ module mesh_ingress
         wb_head <= wb_head + 3'd1;
       end
       wb_count <= wb_count + 4'(req_in_is_writeback) - 4'(wb_take);
-      wb_match_valid <= (wb_count != 0) && !wb_pick[3];
+      wb_match_valid <= (wb_count != 0) && !wb_pick[INGRESS_LINE_BITS];
     end
   end
 
@@ -357,13 +358,13 @@ module mesh_ingress
     if (req_in_is_writeback) begin
       wb_queue[wb_tail] <= request_fields(req_in);
     end
-    wb_match_line <= wb_pick[2:0];
+    wb_match_line <= wb_pick[INGRESS_LINE_BITS-1:0];
     wb_match_head <= wb_head;
   end
 
   // LINE STATE
   logic       write_completes;
-  logic [2:0] write_line;
+  logic [INGRESS_LINE_BITS-1:0] write_line;
 
   assign write_line = ingress_wr_line;
   assign write_completes = beat_write && (ingress_wr_beat ? line_written0[write_line] : line_written1[write_line]);
@@ -470,14 +471,11 @@ module mesh_ingress
   logic       unexpected_freed;
   logic [3:0] req_owed;
   logic [3:0] rsp_owed;
-  logic [3:0] dat_owed;
   logic       req_pulse;
   logic       rsp_pulse;
-  logic       dat_pulse;
 
   assign req_pulse = sweep_done && (req_owed != 0);
   assign rsp_pulse = sweep_done && (rsp_owed != 0);
-  assign dat_pulse = sweep_done && (dat_owed != 0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -486,19 +484,53 @@ module mesh_ingress
       unexpected_freed <= 1'b0;
       req_owed <= 4'(REQ_CREDITS);
       rsp_owed <= 4'(RSP_CREDITS);
-      dat_owed <= 4'(DAT_CREDITS);
       mesh_in_req_credit <= 1'b0;
       mesh_in_rsp_credit <= 1'b0;
-      mesh_in_dat_credit <= 1'b0;
     end else begin
       req_freed <= req_take;
       wb_freed <= wb_take;
       unexpected_freed <= req_in_unexpected;
       req_owed <= req_owed + 4'(req_freed) + 4'(wb_freed) + 4'(unexpected_freed) - 4'(req_pulse);
       rsp_owed <= rsp_owed + 4'(rsp_in_valid) - 4'(rsp_pulse);
-      dat_owed <= dat_owed + 4'(line_write_done_valid) + 4'(line_drop_valid) + 4'(dat_unexpected_credit) - 4'(dat_pulse);
       mesh_in_req_credit <= req_pulse;
       mesh_in_rsp_credit <= rsp_pulse;
+    end
+  end
+
+  // DATA CREDITS
+  // The pool counts the data credits in circulation: owed, held by the mesh stop, or spent on a
+  // message or a busy line. Its size is 8, plus one for each table entry that waits for downgrade
+  // data (dg_waiting, at most 8). A pool above its size retires owed credits instead of sending
+  // them, so a credit freed after its downgrade data has arrived is not returned. The mesh stop is
+  // never given more than 8 at a time, counted from the pulse to the last beat of a message.
+  logic [4:0] dat_owed;
+  logic [4:0] dat_pool;
+  logic [4:0] dat_size;
+  logic [3:0] dat_held;                  // credits at the mesh stop
+  logic       dat_over;
+  logic       dat_grow;
+  logic       dat_retire;
+  logic       dat_pulse;
+  logic       dat_message;
+
+  assign dat_size = 5'(WRITEBACK_LINES) + 5'(dg_waiting);
+  assign dat_over = (dat_pool > dat_size);
+  assign dat_grow = (dat_pool < dat_size);
+  assign dat_retire = dat_over && (dat_owed != 0);
+  assign dat_pulse = sweep_done && (dat_owed != 0) && !dat_over && (dat_held < 4'(DAT_CREDITS));
+  assign dat_message = dat_in_valid && dat_in_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dat_owed <= 5'(DAT_CREDITS);
+      dat_pool <= 5'(DAT_CREDITS);
+      dat_held <= '0;
+      mesh_in_dat_credit <= 1'b0;
+    end else begin
+      dat_owed <= dat_owed + 5'(line_write_done_valid) + 5'(line_drop_valid) + 5'(dat_unexpected_credit)
+                  + 5'(dat_grow) - 5'(dat_retire) - 5'(dat_pulse);
+      dat_pool <= dat_pool + 5'(dat_grow) - 5'(dat_retire);
+      dat_held <= dat_held + 4'(dat_pulse) - 4'(dat_message);
       mesh_in_dat_credit <= dat_pulse;
     end
   end

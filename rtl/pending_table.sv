@@ -19,7 +19,7 @@ module pending_table
   input  logic                       dg_valid,
   input  logic [HOME_ENTRY_BITS-1:0] dg_home,
   input  logic [AGENT_BITS-1:0]      dg_src,
-  input  logic [2:0]                 dg_line,
+  input  logic [INGRESS_LINE_BITS-1:0] dg_line,
 
   // DIRECTORY CACHE
   input  logic                       sweep_done,
@@ -44,7 +44,7 @@ module pending_table
   output dir_info_t                  sched_info,
   output logic [2:0]                 sched_way,
   output logic                       sched_grant,
-  output logic [2:0]                 sched_dg_line,
+  output logic [INGRESS_LINE_BITS-1:0] sched_dg_line,
   output logic                       sched_released,
   input  logic                       sched_taken,
   input  logic                       pass_valid,
@@ -61,8 +61,9 @@ module pending_table
   input  logic                       pass_unexpected,
   input  logic [13:0]                pass_unexpected_info,
   output logic                       dg_drop_valid,
-  output logic [2:0]                 dg_drop_line,
+  output logic [INGRESS_LINE_BITS-1:0] dg_drop_line,
   output logic [INGRESS_LINES-1:0]   release_lines,
+  output logic [3:0]                 dg_waiting,
 
   // MEMORY PORT AND LINE BUFFER
   input  logic                       dir_read_valid,
@@ -80,8 +81,8 @@ module pending_table
 
   localparam int ENTRIES = PENDING_ENTRIES;
   localparam int INDEX_BITS = $clog2(ENTRIES);
-  localparam int ORDINARY_LIMIT = ENTRIES - INGRESS_LINES;
-  localparam int LINK_LSB = 28;
+  localparam int ORDINARY_LIMIT = ENTRIES - WRITEBACK_LINES;
+  localparam int LINK_LSB = 29;
   localparam int PAYLOAD_BITS = LINK_LSB + HOME_ENTRY_BITS;
   localparam int LINK_DEPTH = 4;
 
@@ -141,7 +142,7 @@ module pending_table
     word[11:4] = request.src;
     word[19:12] = request.txn;
     word[24:20] = request.revision;
-    word[27:25] = request.data_line;
+    word[28:25] = request.data_line;
     return word;
   endfunction
 
@@ -163,7 +164,8 @@ module pending_table
   logic [2:0]                 entry_way [ENTRIES];
   logic [LINE_ADDR_BITS-1:0]  entry_line [ENTRIES];
   dir_info_t                  entry_info [ENTRIES];
-  logic [2:0]                 entry_dg_line [ENTRIES];
+  logic [INGRESS_LINE_BITS-1:0] entry_dg_line [ENTRIES];
+  entry_vector_t                released_onehot;  // stale writebacks set free, from the held slots below
 
   // PAYLOAD MACRO PORTS
   logic                       read_enable;
@@ -560,7 +562,7 @@ module pending_table
       logic [LINE_ADDR_BITS-1:0] line;
       dir_info_t info;
       logic [2:0] way;
-      logic [2:0] data_line;
+      logic [INGRESS_LINE_BITS-1:0] data_line;
       logic complete;
       logic grant;
       logic released;
@@ -588,7 +590,7 @@ module pending_table
       sched_request.src <= stage_word[11:4];
       sched_request.txn <= stage_word[19:12];
       sched_request.revision <= stage_word[24:20];
-      sched_request.data_line <= stage_word[27:25];
+      sched_request.data_line <= stage_word[28:25];
       sched_request.line <= line;
       sched_info <= info;
       sched_way <= way;
@@ -784,18 +786,17 @@ module pending_table
   index_t                     held_entry [INGRESS_LINES];
   logic                       accepted_writeback;
   logic                       accepted_behind_dg;
-  logic [2:0]                 accepted_data_line;
+  logic [INGRESS_LINE_BITS-1:0] accepted_data_line;
   logic                       dg_pass;
   logic [LINE_ADDR_BITS-1:0]  dg_pass_line;
   logic [INGRESS_LINES-1:0]   held_served;
-  entry_vector_t              released_onehot;
 
   always_comb begin
     released_onehot = '0;
     for (int line = 0; line < INGRESS_LINES; line++) begin
       held_served[line] = pass_valid && (pass_entry == HOME_ENTRY_BITS'(held_entry[line]));
       release_lines[line] = held_valid[line]
-                            && ((accepted_writeback && accepted_behind_dg && (accepted_data_line == 3'(line)))
+                            && ((accepted_writeback && accepted_behind_dg && (accepted_data_line == INGRESS_LINE_BITS'(line)))
                                 || (dg_pass && (held_line[line] == dg_pass_line)));
       released_onehot = released_onehot | decode(HOME_ENTRY_BITS'(held_entry[line]), release_lines[line]);
     end
@@ -811,7 +812,7 @@ module pending_table
         if (release_lines[line] || held_served[line]) begin
           held_valid[line] <= 1'b0;
         end
-        if (wb_ready && (candidate.data_line == 3'(line))) begin
+        if (wb_ready && (candidate.data_line == INGRESS_LINE_BITS'(line))) begin
           held_valid[line] <= 1'b1;
         end
       end
@@ -822,7 +823,7 @@ module pending_table
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < INGRESS_LINES; line++) begin
-      if (wb_ready && (candidate.data_line == 3'(line))) begin
+      if (wb_ready && (candidate.data_line == INGRESS_LINE_BITS'(line))) begin
         held_line[line] <= candidate.line;
         held_entry[line] <= free_index;
       end
@@ -851,6 +852,27 @@ module pending_table
       ordinary_count <= '0;
     end else begin
       ordinary_count <= ordinary_count + 7'(ordinary_alloc) - 7'(ordinary_free);
+    end
+  end
+
+  // DOWNGRADE WAITS
+  // Each entry that waits for downgrade data has sent exactly one FWD_SHARED, whose DG_DATA
+  // will need a data credit. The count is taken from the wait flags, saturated at 8, so it
+  // cannot drift from them.
+  logic [INDEX_BITS:0] dg_wait_sum;
+
+  always_comb begin
+    dg_wait_sum = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      dg_wait_sum = dg_wait_sum + (INDEX_BITS + 1)'(entry_wait_dg[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dg_waiting <= '0;
+    end else begin
+      dg_waiting <= (dg_wait_sum > (INDEX_BITS + 1)'(DOWNGRADE_LINES)) ? 4'(DOWNGRADE_LINES) : 4'(dg_wait_sum);
     end
   end
 

@@ -21,7 +21,7 @@ module protocol_engine
   input  dir_info_t                  sched_info,
   input  logic [2:0]                 sched_way,
   input  logic                       sched_grant,
-  input  logic [2:0]                 sched_dg_line,
+  input  logic [INGRESS_LINE_BITS-1:0] sched_dg_line,
   input  logic                       sched_released,
   output logic                       sched_taken,
 
@@ -66,10 +66,10 @@ module protocol_engine
 
   // INGRESS LINE RELEASE
   input  logic                       dg_drop_valid,
-  input  logic [2:0]                 dg_drop_line,
-  input  logic [7:0]                 release_lines,
+  input  logic [INGRESS_LINE_BITS-1:0] dg_drop_line,
+  input  logic [INGRESS_LINES-1:0]   release_lines,
   output logic                       line_drop_valid,
-  output logic [2:0]                 line_drop_line
+  output logic [INGRESS_LINE_BITS-1:0] line_drop_line
 );
 
   localparam int JOB_DEPTH = 4;
@@ -202,7 +202,7 @@ module protocol_engine
   logic [3:0]            act_fill_opcode;
   logic [REV_BITS-1:0]   act_fill_revision;
   logic                  act_write_line;
-  logic [2:0]            act_write_data_line;
+  logic [INGRESS_LINE_BITS-1:0] act_write_data_line;
   logic                  act_drop;
   logic                  act_victim_write;
   logic                  act_read_dir;
@@ -593,9 +593,9 @@ module protocol_engine
   // Stale writeback data and unexpected downgrade data each hold one ingress line, so a
   // mask of lines is enough to queue their release. Lines released early by the table join
   // the same mask.
-  logic [7:0] drop_pending;
-  logic [7:0] drop_pick;
-  logic [7:0] drop_new;
+  logic [INGRESS_LINES-1:0] drop_pending;
+  logic [INGRESS_LINES-1:0] drop_pick;
+  logic [INGRESS_LINES-1:0] drop_new;
 
   assign drop_pick = drop_pending & (~drop_pending + 1'b1);
 
@@ -618,9 +618,9 @@ module protocol_engine
     end else begin
       drop_pending <= (drop_pending & ~drop_pick) | drop_new;
       line_drop_valid <= (drop_pending != '0);
-      for (int line = 0; line < 8; line++) begin
+      for (int line = 0; line < INGRESS_LINES; line++) begin
         if (drop_pick[line]) begin
-          line_drop_line <= 3'(line);
+          line_drop_line <= INGRESS_LINE_BITS'(line);
         end
       end
     end
