@@ -64,7 +64,7 @@ Units
      - Job
    * - mesh ingress
      - ``mesh_ingress``
-     - west input registers, request, writeback and response FIFOs of 8 entries, writeback and downgrade data into 8 ingress lines, credit return
+     - west input registers, request, writeback and response FIFOs of 8 entries, writeback and downgrade data into 16 ingress lines, credit return
    * - mesh egress
      - ``mesh_egress``
      - output credit counters, class queues, west output registers
@@ -79,7 +79,7 @@ Units
      - next state and actions, invalidation fan-out, revision stamping, stale-writeback check
    * - line buffer
      - ``line_buffer``
-     - four macros holding 64 lines (8 ingress, 56 fill), fill headers, fill bypass
+     - four macros holding 64 lines (16 ingress, 48 fill), fill headers, fill bypass
    * - memory port
      - ``memory_port``
      - in-order command queue and arbiter, write data sequencing, read data steering by tag
@@ -244,9 +244,9 @@ every two cycles only while the mean residence is at most 2N cycles:
      - acceptance to retirement
      - 48 cycles (32 at 24 entries, 80 at 48)
    * - fill lines
-     - 56
+     - 48
      - line read command to the last fill beat leaving the west edge
-     - 112 cycles
+     - 96 cycles
    * - request credits
      - 8
      - credit pulse to the request leaving the ingress FIFO
@@ -256,7 +256,7 @@ every two cycles only while the mean residence is at most 2N cycles:
      - credit pulse to the acknowledgement leaving the FIFO, which is always taken
      - 8 cycles at one acknowledgement a cycle during fan-out
    * - data credits and ingress lines
-     - 8
+     - 8 for writebacks, plus one for each entry waiting for downgrade data, up to 16 lines
      - credit pulse to the second beat of the line leaving on ``mem_wr``, or to a stale line being dropped
      - 16 cycles
 
@@ -471,8 +471,8 @@ The outline comes from the planned area at 50% utilization:
 
 At 3:2 that is 188.5 x 125.7 um, which we round to a 190 x 126 um core (23,940 um2, 49.5%). The height
 is three bands of 42 um, the height of a way macro. The figure of 0.1 um2 a cell is the weak term.
-An ``SDFHx1`` is 0.36 um2, and the 56 fill headers alone hold about 4,000 flops (71 bits each), about
-1,450 um2 after the scan swap. The outline is therefore fixed at RTL freeze from the measured area,
+An ``SDFHx1`` is 0.36 um2, and the fill headers alone held about 4,000 flops at the 56 fill lines of the first
+RTL (71 bits each), about 1,450 um2 after the scan swap. The outline is therefore fixed at RTL freeze from the measured area,
 scan flops included. The ``spec`` revision adds about 4,000 cells, mostly scoreboard flops, and must
 fit the same outline at about 54%.
 

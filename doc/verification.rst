@@ -188,13 +188,17 @@ Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each.
        traffic over 4 sets of 20 lines with memory latency from 1 to 60 cycles and back-pressure.
    * - ``+test=credits +seed=7``
      - Output credits limited to 4, writeback data ahead of the headers with every data credit in
-       use and headers in reverse order, headers ahead of data, a table full of reads of owned lines
-       whose owners hold their answers while other owners write back (``STATUS`` bit 1 is read), every
-       table entry in use up to entry 30 (reads of owned lines, seven writebacks queued behind them and
-       reads for ownership waiting for held acknowledgements), fills held by the data credit, then
-       data credits one every 5 to 9 cycles while reads keep arriving, so that staged fills leave as
-       others are staged, and traffic with each credit class, the memory ports and the inputs
-       throttled in turn.
+       use and headers in reverse order, headers ahead of data, twelve writebacks with data ahead of
+       their headers while waiting forwards have grown the data pool, headers in order, so that data
+       lines are written and freed while later writebacks still wait for their headers, a table full
+       of reads of owned lines whose owners hold their answers while other owners write back
+       (``STATUS`` bit 1 is read), every table entry in use up to entry 30 (reads of owned lines,
+       seven writebacks queued behind them and reads for ownership waiting for held
+       acknowledgements), every table entry in use by 24 reads of owned lines and 8 of their owners'
+       writebacks, with three more writebacks waiting for an entry (``STATUS`` bit 1 is read), fills
+       held by the data credit, then data credits one every 5 to 9 cycles while reads keep arriving,
+       so that staged fills leave as others are staged, and traffic with each credit class, the
+       memory ports and the inputs throttled in turn.
    * - ``+test=reset_core +seed=8``
      - Power-up with ``rst_n`` at its minimum of 64 cycles and a request sent in the first credited
        cycle, while the memory controller is still initializing. Then twice ``rst_n`` alone in
@@ -352,6 +356,12 @@ What is not covered
   one of several found in one cycle is not checked. The saturation case adds at most two a cycle.
 - The extra cycle of a held read that follows closely on another is allowed whenever the master
   turns round at once, as in part of the registers run, but no run has shown the slice taking it.
+- Two mutants of the sign-off draw survive, and we hold both to be equivalent at the ports (run
+  B4). One moves entry 3's reset write of its acknowledgement count onto entry 2. That count is read
+  only with the entry's valid bit, which reset clears, and allocation writes 0 to it in the edge
+  that sets the entry valid. The other marks every pass as waiting for a directory read. The flag
+  matters only when a directory read returns for the entry, and a legal memory controller returns
+  each tag once, for a read that was issued, so no legal input tells the two apart.
 
 Open points
 -----------
