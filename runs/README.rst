@@ -55,6 +55,15 @@ each run is beside this table.
      - n/a
      - n/a
      - 11 of 12 runs pass (overload fails on R16); workload 1.935 cycles a request and a line against 2.0
+   * - B4, `bench.rst`
+     - commit 840adf4
+     - testbench on RTL; coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass; workload 1.935 a request, 1.932 a line; coverage 100%; mutants 28 of 30 and 20 of 20
    * - A1, `a1_backend.rst`
      - RTL of b38696d, flow scripts being written
      - global route (stopped)

@@ -231,3 +231,63 @@ What is open or unchecked:
   wait for downgrade data. Every directed case sends the writeback header after that pass.
 - B3 gives no timing figure for the fixes. Neither check is on the accept decision, and the line
   compare after a read's pass runs from registers to registers.
+
+B4: R16, downgrade data behind writeback data
+---------------------------------------------
+
+The overload run of B3 still hung on R16 with the table full:
+
+.. code-block:: text
+
+    ERROR cycle 39841: writeback data ahead of headers with the table full: traffic did not drain within 3000 cycles
+
+Reads of owned lines held every ordinary table entry and, behind them in the request FIFO, every
+request credit. Writeback data of other owners arrived ahead of its headers and took all 8 data
+credits. The owners' downgrade data then had no credit, so no read finished, no request credit came
+back and the writeback headers could not enter. Credits are untyped per class and the ports are
+fixed, so the slice cannot keep a credit for one kind of data message.
+
+The fix follows the plan's rule for memory reads, which reserve a line before they are issued. The
+ingress lines grow from 8 to 16 (fill lines from 56 to 48), and the data credit pool is 8 plus the
+number of table entries waiting for downgrade data, up to 8 more. The count comes from the entries'
+wait flags through a register, off the accept stage. The mesh stop is never given more than 8
+credits at once, since the interface allows it no more, so the extra credits reach it only as the
+lines free. The residual case stays open in the review table: more writebacks with data ahead of
+blocked headers than the slice has data lines left for them.
+
+The sign-off draw of mutants on this RTL left 25 of 30 caught, one short of 85%. Two survivors had
+real gaps in the tests, and the credits run gained two cases for them: twelve writebacks with their
+data ahead of the headers while eight forwards wait for downgrade data, and a full table with three
+writebacks left waiting for an entry. The two remaining survivors are equivalent at the ports
+(doc/verification.rst).
+
+.. list-table:: Function checks before and after (``make bench``)
+   :header-rows: 1
+
+   * - Item
+     - Commit 7f5228b (B3)
+     - Commit 840adf4 (B4)
+   * - bench runs passing
+     - 11 of 12 (overload fails on R16)
+     - 12 of 12
+   * - workload, cycles a request and a line
+     - 1.935, 1.935
+     - 1.935, 1.932
+   * - request and fill latency (cycles)
+     - 5, 3
+     - 5, 3
+   * - coverage, lines and branches
+     - not judged
+     - 100%, 100% (1,425 and 557 points)
+   * - mutants, all and control
+     - not judged
+     - 28 of 30, 20 of 20
+   * - synthesized cells (with the flow of 5c5e254)
+     - 81,568
+     - 83,858
+
+What is open or unchecked:
+
+- The residual R16 case is in no run, and fixing it needs a rule that writeback data follows its
+  header, or typed credits.
+- The accept decision now loads 16 held writeback slots instead of 8. Its timing is judged in run R2.
