@@ -183,8 +183,10 @@ module mesh_ingress
     end
   end
 
+  // Every arriving request is written at the tail, and only the tail pointer waits for the
+  // accept decision. A bypassed request leaves its copy in a free slot.
   always_ff @(posedge clk) begin
-    if (req_push) begin
+    if (req_in_is_request) begin
       req_queue[req_tail] <= request_fields(req_in);
     end
   end

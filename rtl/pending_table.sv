@@ -821,9 +821,11 @@ module pending_table
     end
   end
 
+  // A slot is loaded while its writeback is offered, so that the accept decision sets only the
+  // valid bit. No other writeback can offer the line of a valid slot.
   always_ff @(posedge clk) begin
     for (int line = 0; line < INGRESS_LINES; line++) begin
-      if (wb_ready && (candidate.data_line == INGRESS_LINE_BITS'(line))) begin
+      if (candidate_writeback && (candidate.data_line == INGRESS_LINE_BITS'(line))) begin
         held_line[line] <= candidate.line;
         held_entry[line] <= free_index;
       end
