@@ -51,6 +51,22 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name [lindex $ways [expr {2 * $pair + 1}]] -location [list $east_x $way_y] -orientation MX
 }
 
+# place_macro puts a flipped way's pins on the tracks, which lifted the ways 24 nm, 12 nm past the
+# core's top edge. Such a way steps down by one M4 track pitch (48 nm), which keeps its pins on the
+# tracks, until it is inside.
+set core_top_dbu [[$block getCoreArea] yMax]
+set track_step [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+foreach way $ways {
+  set inst [$block findInst $way]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  while {[[$inst getBBox] yMax] > $core_top_dbu} {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y - $track_step}]
+  }
+  $inst setPlacementStatus $status
+}
+
 # LINE BUFFER
 # Two mirrored pairs flush with the south edge at the centre, pins again facing a channel.
 set lines [macros_of fakeregfile_128x64]
