@@ -91,3 +91,12 @@ each run is beside this table.
      - 0 after 11 extra iterations
      - 33,418 router markers after the first pass; no GDS
      - 18,772 placed (51%); 20,711 after global route (56%)
+   * - R2, `r2_accept_and_scan_enable.rst`
+     - RTL of 30c1aee (R16), flow of 5c5e254
+     - clock tree repair (stopped)
+     - -31.6 (placed), -38.5 (after the tree, first repair), -85.3 (after hold repair)
+     - -7,193.5 (placed), -10,023.0, -22,349.1
+     - 8,037 hold buffers, not finished
+     - not run
+     - not run
+     - 19,727 placed (53%)
