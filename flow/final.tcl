@@ -2,6 +2,22 @@ set stage_input 6_1_fill
 set corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 
+# NET NAMES
+# A net named like an instance stops Verilator, which the netlist simulations use. The scan
+# enable tree's nets were named after their buffers, so such nets take a suffix.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Final: $renamed nets renamed apart from their instances"
+
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the router's patches.
 global_connect
