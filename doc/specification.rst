@@ -515,6 +515,27 @@ The core is 235.332 x 157.140 um (36,980 um2, on whole sites and rows, 1.50 to 1
 adds a 1.08 um margin on each side: 237.492 x 159.300 um, 37,832 um2. Every later build uses this
 outline, and the ``spec`` revision must fit it.
 
+Three RTL changes came after the freeze, each for a report or a failing test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 8514f83
+     - the reset synchronizers sample both edges of their input
+     - run R1's scan shift check left their four flops out of every chain
+   * - 30c1aee
+     - 16 ingress lines, data credits for downgrade data (review finding R16)
+     - the overload run failed
+   * - 7e3c109
+     - the request FIFO and the held writeback slots are written without waiting for the accept decision
+     - run R2's placed timing ended its worst paths there
+
+With them, synthesis gives 83,139 instances and 10,904 um2 of cells, and the stitched database fills
+the same outline at 52.5% (run R3).
+
 Bands
 ~~~~~
 
