@@ -2,6 +2,15 @@ set stage_input 4_2_cts_repair
 set corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 
+# LAYER ADJUSTMENTS
+# The first detailed-route pass of run R3 left 42,178 markers, two thirds of them on M2 (end-of-line
+# keep-outs, shorts and spacing beside cell pins), with M2 52% used and M5 and M7 15% and 1.5%.
+# Global route therefore keeps more of M2 and M3 free for pin access and gives the upper layers
+# more. The placer keeps the flow's single adjustment.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+
 # GLOBAL ROUTE
 # No overflow is allowed, so the stage stops on congestion instead of passing it on.
 pin_access
