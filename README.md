@@ -8,33 +8,38 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R1 after the clock tree: ways north, table macro west, line buffer south; cells in grey, pins in red](runs/r1_placed.png)
+![Run R3 at global route: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r3_placed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 7f5228b. Run R1 took it through placement,
-the clock tree and global route, and stopped in the detailed router's second pass, so there is
-no routed database, GDS or whole sign-off run yet. The figures below come from the runs named,
-whose records are in runs/. Runs A1 and R1 are on 8 threads (`NUM_CORES=8`, the router on 14 of
-its own), and results repeat only at those counts.
+**Status: not signed off.** The RTL was frozen at commit 7f5228b and has changed three times since,
+each for a report or a failing test (doc/specification.rst, RTL freeze). Run R3 took the current
+RTL through placement, the clock tree and global route on the outline fixed at freeze; its first
+detailed-route pass left 42,178 markers, mostly on M2, and run R4 repeats global route with more
+room on M2. No GDS or whole sign-off run exists yet. The figures below come from the runs named,
+whose records are in runs/. Runs R1 to R4 are on 8 threads (`NUM_CORES=8`), and results repeat
+only at that count.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 8 min 50 s, passes | commit a95d0ec |
-| Core clock, setup at SS with 5% OCV | 1,250 ps, WNS >= 0 | -61.0 ps placed (ideal clocks); -0.2 ps after the tree and repair; -38.7 ps, TNS -361.3 ps at global route (estimated wires) | R1 |
-| Hold at FF and SS | WNS >= 0 | +0.8 ps at FF, +23.1 ps at SS at global route (estimated wires) | R1 |
-| Routing congestion | no overflow | 0 overflow at global route; strip above the line buffer 85% used | R1 |
-| Detailed route | no marker | 33,418 markers after the first pass; stopped | R1 |
-| Request to memory command, uncontended | 6 cycles | 5 | B3, latency run |
-| Fill beat east to west, uncontended | 4 cycles | 3 | B3, latency run |
-| Sustained requests | 2.0 cycles a request | 1.935 | B3, workload run |
-| Sustained lines through the line buffer | 2.0 cycles a line | 1.935 | B3, workload run |
-| Testbench | every run passes | 11 of 12; the overload run fails on review finding R16 | B3 |
-| Cells | 50,000 planned, 100,000 ceiling | 77,096 instances synthesized, 13 macros included | R1 |
-| Utilization | 50% | 50.0% at floorplan, 51% after placement, 56% after the tree and repair | R1 |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | about 14 minutes, passes (function 5.5, flow 6, checks 1, early sign-off 2) | commits 4b426fa and b289c35 |
+| Core clock, setup at SS with 5% OCV | 1,250 ps, WNS >= 0 | +2.9 ps placed (ideal clocks); -0.5 ps after the tree and repair; -25.8 ps, TNS -1,871.3 ps at global route (estimated wires) | R3 |
+| Hold at FF and SS | WNS >= 0 | +8.4 ps at FF, +24.6 ps at SS at global route (estimated wires); 10,255 hold buffers | R3 |
+| Routing congestion | no overflow | 0 overflow at global route; strip above the line buffer 85.6% used | R3 |
+| Detailed route | no marker | 42,178 markers after the first pass (two thirds on M2) | R3 |
+| Request to memory command, uncontended | 6 cycles | 5 | B4, latency run |
+| Fill beat east to west, uncontended | 4 cycles | 3 | B4, latency run |
+| Sustained requests | 2.0 cycles a request | 1.935 | B4, workload run |
+| Sustained lines through the line buffer | 2.0 cycles a line | 1.932 | B4, workload run |
+| Testbench | every run passes | 12 of 12 | B4 |
+| Coverage | 90% of lines and branches | 100% and 100% | B4 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | B4 |
+| Cells | 50,000 planned, 100,000 ceiling | 83,139 instances synthesized, 13 macros included | R3 |
+| Utilization | 50% | 52.5% stitched, 53% placed, 58% at global route | R3 |
 | Outline | 3:2, west-east long | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | R1 |
 | Protocol and pipeline models | no error, no deadlock | pass: 6.7 M states in 127 s, 2.9 M in 63 s | make model |
-| Scan chains | 16 chains, every flop shifts | 15 core chains of 1,098 or 1,099 flops and a ring chain of 104 shift clean (4 reset-synchronizer flops unscanned) | R1, make scan-shift at global route |
-| SLVT share | at most 32% | 11.3% at global route | R1, make design-report |
-| Clock skew of clk at SS | none stated | 175.4 ps, insertion 350.6 to 526.0 ps, at global route (estimated wires) | R1, make design-report |
+| Scan chains | 16 chains, every flop shifts | 15 core chains of 1,096 flops and a ring chain of 106 shift clean; 16,546 scan flops, none left out | R3, make scan-shift at global route |
+| Four-state simulation | no control output unknown after reset | passes | make four-state |
+| SLVT share | at most 32% | not yet measured on R3 (11.3% at R1's global route) | R1 |
+| Clock skew of clk at SS | none stated | 264.2 ps at global route (estimated wires) | R3 |
 | IR drop, DRC, LVS, power | doc/specification.rst | not yet measured: no final database | none |
 
 ## Test command
@@ -42,14 +47,14 @@ its own), and results repeat only at those counts.
     bash .ci/run
 
 It runs `make ci`: `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants,goals`
-(coverage and mutants are judged only once every bench run passes, and stay in the pending list
-until then), the flow through global placement and scan stitching (failing on an unconstrained
+(the testbench, coverage and mutants), the flow through global placement and scan stitching (failing on an unconstrained
 endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the stitched database, and `scripts/check_floorplan.py`, which holds the
 placement to the floorplan and scan targets and is run once on a database with planted faults,
 where it must fail.
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final` (GDS),
+Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco` (extracted timing
+of the routed database, with repair and reroute of whatever misses), `make final` (fill and GDS),
 `make own-checks` (scan shift simulation, four-state Icarus run, utilization, SLVT share and
 clock report, each with its planted-fault test), `make handoff` (abstract, netlist, SPEF,
 Liberty and SDC from the final database), `make signoff` (from a clean checkout to GDS, then the
@@ -78,18 +83,16 @@ the Debian packages it can.
 
 ## Open items
 
-- The overload run fails on review finding R16: writeback data ahead of its headers with the table
-  full does not drain (doc/design_review.rst). While it fails, coverage and mutants are not
-  judged by sign-off.
-- The cell count is 54% over the planned 50,000; `PENDING_ENTRIES` stays at 32 (runs/t1_placement.rst).
-- Clock gates are clocked ahead of their subtrees, which costs their enables about 130 ps; the
-  accept stage's table-entry gates bind (runs/a1_backend.rst).
-- Detailed routing of R1 did not finish (runs/r1_first_pass.rst); no GDS, final netlist or whole
-  sign-off run exists. signoff/pending lists every check that has not passed.
-- The way macros' address pins sit 40 um up their pair channels, and gate enables from the accept
-  stage bind after the tree; run S1 gives the flow changes for both (runs/s1_timing_study.rst).
-- The four flops of the two reset synchronizers are not in a scan chain, since no ASAP7 scan flop
-  has an asynchronous reset.
+- Detailed routing has not finished on the current RTL (runs/r3_full_pass.rst); no GDS, final
+  netlist or whole sign-off run exists. signoff/pending lists every check that has not passed.
+- Review finding R16 is fixed for the case that the overload run holds, and stays open in a
+  narrower form: the slice still hangs if more writebacks have their data ahead of blocked headers
+  than it has data lines left for them (doc/design_review.rst). No run holds that case.
+- Two surviving mutants are held equivalent at the ports (doc/verification.rst).
+- The cell count is 66% over the planned 50,000; `PENDING_ENTRIES` stays at 32 (runs/t1_placement.rst).
+- Utilization reaches 58% at global route against the 50% target, of which about 4 points are
+  10,255 hold buffers. clk's skew of 258 to 264 ps between gated and free branches causes most of
+  them; chains stitched by clock gate as well as by place would need fewer.
 - The `spec` revision is not started.
 - The three handshake crossings of ring_registers repeat one pattern and could share a module;
   in scripts/, the PNG writer (layout picture, congestion map) and the per-corner library loading
