@@ -100,3 +100,12 @@ each run is beside this table.
      - not run
      - not run
      - 19,727 placed (53%)
+   * - R3, `r3_full_pass.rst`
+     - RTL of 7e3c109, flow of 4b426fa
+     - detailed route, second pass
+     - +2.9 (placed), -0.5 (after the tree and repair), -25.8 (global route, after repair)
+     - 0 (placed), -0.9, -1,871.3
+     - +8.4 at FF, +24.6 at SS (global route); 10,255 hold buffers
+     - 0 (3 minutes)
+     - 42,178 router markers after the first pass
+     - 19,679 placed (53%); 21,297 after global route (58%)
