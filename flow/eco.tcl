@@ -76,7 +76,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched nets to reroute"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter 2 -verbose 1
 puts "ECO: [route_violations $::env(REPORTS)/5_3_eco_drc.rpt] router violations"
 
 # RESULT
