@@ -65,4 +65,8 @@ two thirds of them on M2:
     eolKeepOut           0      0  11979      0   1737      0   1642      0    135      0     63      0      9
 
 Global route had used M2 at 52% and M5 and M7 at 15% and 1.5%, with one layer adjustment of 0.25
-on M2 to M7. Its second pass ran at about 50 minutes.
+on M2 to M7. The second pass had reached 60% after 35 minutes, with 24,016 markers, when R3 was
+stopped: at that rate the router would not finish within the session, and the cause pointed to
+global route (run R4).
+
+What went unchecked: R3 has no routed database, so no extracted timing, GDS or whole sign-off.

@@ -1,0 +1,51 @@
+R4: global route with room for pin access on M2
+===============================================
+
+R4 starts from R3's clock-tree database (``4_2_cts_repair``, commit 4b426fa) with the global route
+of commit 1edea6d, on 8 threads. R3's first detailed-route pass had left 42,178 markers, 28,000 of
+them on M2 beside cell pins (end-of-line keep-outs 11,979, recheck 5,502, shorts 4,339), while
+global route used M2 at 52% and M5 and M7 at 15% and 1.5%. Global route now reduces M2 by half
+and M3 by 0.35 of its tracks, and M4 to M7 by 0.15 instead of 0.25. The placer keeps the flow's
+single adjustment, so nothing before global route changes.
+
+Global route ran in a folder of its own at the same commit and thread count, and its database was
+then taken into R3's build folder with its stage key, so that detailed routing follows on from it.
+
+.. list-table:: Global route demand (tracks) and timing, R3 and R4
+   :header-rows: 1
+
+   * - Item
+     - R3
+     - R4
+   * - M2 demand
+     - 387,539
+     - 275,562
+   * - M3 demand
+     - 434,010
+     - 385,069
+   * - M4, M5, M6, M7 demand
+     - 372,518, 125,272, 196,341, 9,116
+     - 434,623, 158,656, 242,007, 13,178
+   * - overflow
+     - 0
+     - 0
+   * - SS setup right after routing
+     - -87.7 ps
+     - -70.6 ps
+   * - SS setup after repair, TNS
+     - -25.8 ps, -1,871.3 ps
+     - -97.4 ps, -1,137.1 ps
+   * - hold at FF, SS after repair
+     - +8.4 ps, +24.6 ps
+     - +7.5 ps, +25.8 ps
+   * - area after repair
+     - 21,297 um2 (58%)
+     - 21,302 um2 (58%)
+
+M2 carries 29% less wire, on a layer whose real use falls from 52% to 37% of its tracks. R4's
+worst setup path after repair runs from an ingress register to a write data pin of the line
+buffer's macro 3 (-97.4 ps, four paths to that macro below -35 ps), where hold repair had put
+buffers for the macro's 50 ps hold requirement. The ECO stage repairs it on the extracted routed
+database.
+
+The router is bounded to two passes from this run on (commit cd8d513).
