@@ -24,8 +24,16 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# An ECO reroute on a database that still has router markers would take them all up again, so the
+# repair runs only on a clean route.
+set markers [route_violations $::env(REPORTS)/5_2_route_drc.rpt]
 set setup_misses [expr {[sta::worst_slack -max -scene SS] < 0}]
 set hold_misses [expr {[sta::worst_slack -min -scene FF] < 0 || [sta::worst_slack -min -scene SS] < 0}]
+if {$markers > 0} {
+  puts "ECO: $markers router markers left, so the database passes on unchanged"
+  write_db $::env(RESULTS)/5_3_eco.odb
+  return
+}
 if {!$setup_misses && !$hold_misses} {
   puts "ECO: no setup or hold miss on the extracted database, nothing changed"
   write_db $::env(RESULTS)/5_3_eco.odb
