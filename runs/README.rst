@@ -109,3 +109,12 @@ each run is beside this table.
      - 0 (3 minutes)
      - 42,178 router markers after the first pass
      - 19,679 placed (53%); 21,297 after global route (58%)
+   * - R4, `r4_route_layers.rst`
+     - R3's clock-tree database, global route of 1edea6d, router of cd8d513
+     - detailed route, second pass (bounded to two)
+     - -70.6 (right after global route), -97.4 (after repair)
+     - -61,976.9, -1,137.1
+     - +7.5 at FF, +25.8 at SS (global route)
+     - 0 (2 minutes 45 s)
+     - 34,201 router markers after the first pass (R3: 42,178)
+     - 21,302 after global route (58%)

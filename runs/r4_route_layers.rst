@@ -48,4 +48,16 @@ buffer's macro 3 (-97.4 ps, four paths to that macro below -35 ps), where hold r
 buffers for the macro's 50 ps hold requirement. The ECO stage repairs it on the extracted routed
 database.
 
-The router is bounded to two passes from this run on (commit cd8d513).
+The router is bounded to two passes from this run on (commit cd8d513). Its first pass took 31.5
+minutes (R3: 42.8) and left 34,201 markers (R3: 42,178), with M2's end-of-line keep-outs down from
+11,979 to 8,865 and its shorts from 4,339 to 2,149:
+
+.. code-block:: text
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    539      0    357      0     76      0     15      0
+    EOL                  0      0   1480      0    278      0    305      0     29      0     12      0      4
+    Metal Spacing      269      0    737      0   1842      0   1199      0    224      0     86      0     12
+    Recheck             46      0   5408      0   3653      0   1174      0    258      0     43      0      3
+    Short                0      2   2149     92    671     34   1178     47    146     15    189      3      1
+    eolKeepOut           0      0   8865      0   1042      0   1523      0    132      0     51      0     12
