@@ -116,5 +116,5 @@ each run is beside this table.
      - -61,976.9, -1,137.1
      - +7.5 at FF, +25.8 at SS (global route)
      - 0 (2 minutes 45 s)
-     - 34,201 router markers after the first pass (R3: 42,178)
+     - 34,201 router markers after the first pass (R3: 42,178), 5,541 after the second
      - 21,302 after global route (58%)

@@ -61,3 +61,6 @@ minutes (R3: 42.8) and left 34,201 markers (R3: 42,178), with M2's end-of-line k
     Recheck             46      0   5408      0   3653      0   1174      0    258      0     43      0      3
     Short                0      2   2149     92    671     34   1178     47    146     15    189      3      1
     eolKeepOut           0      0   8865      0   1042      0   1523      0    132      0     51      0     12
+
+The second pass took about 50 minutes and left 5,541 markers. The third, which the bound of two
+passes still allows, was running when the session's runs stopped, so R4 has no routed database yet.

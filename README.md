@@ -14,7 +14,7 @@ revisions, `base` and `spec` (speculative memory reads), in one outline with ide
 each for a report or a failing test (doc/specification.rst, RTL freeze). Run R3 took the current
 RTL through placement, the clock tree and global route on the outline fixed at freeze; its first
 detailed-route pass left 42,178 markers, mostly on M2. Run R4 repeats global route with more
-room on M2 (34,201 markers after the first pass) and bounds the router to two passes, so that the
+room on M2 (34,201 markers after the first pass, 5,541 after the second) and bounds the router to two passes, so that the
 run reaches GDS and a whole sign-off with its markers listed. No GDS or whole sign-off run exists
 yet. The figures below come from the runs named,
 whose records are in runs/. Runs R1 to R4 are on 8 threads (`NUM_CORES=8`), and results repeat
@@ -26,7 +26,7 @@ only at that count.
 | Core clock, setup at SS with 5% OCV | 1,250 ps, WNS >= 0 | +2.9 ps placed (ideal clocks); -0.5 ps after the tree and repair; -25.8 ps, TNS -1,871.3 ps at global route (estimated wires) | R3 |
 | Hold at FF and SS | WNS >= 0 | +8.4 ps at FF, +24.6 ps at SS at global route (estimated wires); 10,255 hold buffers | R3 |
 | Routing congestion | no overflow | 0 overflow at global route; strip above the line buffer 85.6% used | R3 |
-| Detailed route | no marker | 42,178 markers after the first pass (two thirds on M2); 34,201 with more room on M2 | R3, R4 |
+| Detailed route | no marker | 42,178 markers after the first pass (two thirds on M2); with more room on M2, 34,201 after the first and 5,541 after the second | R3, R4 |
 | Request to memory command, uncontended | 6 cycles | 5 | B4, latency run |
 | Fill beat east to west, uncontended | 4 cycles | 3 | B4, latency run |
 | Sustained requests | 2.0 cycles a request | 1.935 | B4, workload run |
