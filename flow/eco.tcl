@@ -3,12 +3,8 @@ set corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS)/5_3_eco_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS)/5_3_eco_routed.spef
-}
+source [file join [file dirname [info script]] extract.tcl]
+read_extracted $::env(RESULTS)/5_3_eco_routed.spef
 read_clocked_sdc
 puts "ECO: before"
 report_corners
@@ -88,11 +84,7 @@ detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter 2 -v
 puts "ECO: [route_violations $::env(REPORTS)/5_3_eco_drc.rpt] router violations"
 
 # RESULT
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS)/5_3_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS)/5_3_eco.spef
-}
+read_extracted $::env(RESULTS)/5_3_eco.spef
 puts "ECO: after"
 report_corners
 report_design_area

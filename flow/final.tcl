@@ -25,13 +25,8 @@ write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
 
 # EXTRACTION
-# One extraction rule set serves both corners, and each corner reads the SPEF on its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS)/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS)/6_final.spef
-}
+source [file join [file dirname [info script]] extract.tcl]
+read_extracted $::env(RESULTS)/6_final.spef
 read_clocked_sdc
 
 # TIMING

@@ -98,5 +98,4 @@ the Debian packages it can.
 - The `spec` revision is not started.
 - The three handshake crossings of ring_registers repeat one pattern and could share a module;
   in scripts/, the PNG writer (layout picture, congestion map) and the per-corner library loading
-  (design report, hand-off) are repeated and could be shared, as could the extraction step that
-  flow/eco.tcl and flow/final.tcl both write out.
+  (design report, hand-off) are repeated and could be shared.
