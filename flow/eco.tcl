@@ -28,12 +28,12 @@ set hold_misses [expr {[sta::worst_slack -min -scene FF] < 0 || [sta::worst_slac
 if {$markers > 0} {
   puts "ECO: $markers router markers left, so the database passes on unchanged"
   write_db $::env(RESULTS)/5_3_eco.odb
-  return
+  exit 0
 }
 if {!$setup_misses && !$hold_misses} {
   puts "ECO: no setup or hold miss on the extracted database, nothing changed"
   write_db $::env(RESULTS)/5_3_eco.odb
-  return
+  exit 0
 }
 
 # REPAIR
