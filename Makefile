@@ -169,7 +169,7 @@ early: 3_2_scan_stitch
 signoff: gds
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) -k --no-print-directory own-checks || status=1; \
 	  exit $$status
 
 # OWN CHECKS AND HAND-OFF VIEWS

@@ -2,6 +2,10 @@ set stage_input 5_2_drt
 set corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 
+# ROUTED DATABASE
+# Extraction drops the router's patches, so the database is written before it.
+write_db $::env(RESULTS)/5_3_eco.odb
+
 # EXTRACTED TIMING
 source [file join [file dirname [info script]] extract.tcl]
 read_extracted $::env(RESULTS)/5_3_eco_routed.spef
@@ -27,12 +31,10 @@ set setup_misses [expr {[sta::worst_slack -max -scene SS] < 0}]
 set hold_misses [expr {[sta::worst_slack -min -scene FF] < 0 || [sta::worst_slack -min -scene SS] < 0}]
 if {$markers > 0} {
   puts "ECO: $markers router markers left, so the database passes on unchanged"
-  write_db $::env(RESULTS)/5_3_eco.odb
   exit 0
 }
 if {!$setup_misses && !$hold_misses} {
   puts "ECO: no setup or hold miss on the extracted database, nothing changed"
-  write_db $::env(RESULTS)/5_3_eco.odb
   exit 0
 }
 
@@ -83,11 +85,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_co
 detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter 2 -verbose 1
 puts "ECO: [route_violations $::env(REPORTS)/5_3_eco_drc.rpt] router violations"
 
+global_connect
+write_db $::env(RESULTS)/5_3_eco.odb
+
 # RESULT
 read_extracted $::env(RESULTS)/5_3_eco.spef
 puts "ECO: after"
 report_corners
 report_design_area
-
-global_connect
-write_db $::env(RESULTS)/5_3_eco.odb
