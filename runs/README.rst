@@ -118,3 +118,21 @@ each run is beside this table.
      - 0 (2 minutes 45 s)
      - 34,201 router markers after the first pass (R3: 42,178), 5,541 after the second
      - 21,302 after global route (58%)
+   * - R5, `r5_full_pass.rst`
+     - commit 163319e from an empty build folder; ECO stage and later again at 67d1955 plus its fix (R5b)
+     - GDS and a whole sign-off, both modes, SS, TT and FF
+     - -86.0 (func SS, extracted), +178.7 (TT), +251.5 (FF)
+     - -1,988
+     - +21.5 at SS, +12.0 at TT, +2.9 at FF
+     - 0
+     - 4,408 router markers after three passes; R5b: 3,676 markers of the router's checker, 232 deck markers beyond a stock block's, 197 LVS shorts
+     - 21,302 (57.6% with taps and macros); 98,713 standard cells
+   * - R6, `r6_scan_by_clock_gate.rst`
+     - commit 163319e with chains ordered by clock gate, 4 threads
+     - global route
+     - +0.4 (after the tree and repair), -18.0 (global route, after repair)
+     - 0, -160.5
+     - +6.1 at FF, +28.7 at SS (global route); 2,305 hold cells after the tree (R5: 9,914)
+     - 0
+     - not run
+     - 20,431 after the tree (55%), 20,463 after global route (55%)
