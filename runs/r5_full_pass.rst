@@ -100,5 +100,8 @@ standard cells, limit 32%), and the clock figures below.
     clk FF: insertion delay 184.4 to 323.0 ps, skew 138.5 ps
     ring_clk SS, TT, FF: skew 45.2, 33.3 and 26.8 ps
 
-What went unchecked: the remaining router markers are not repaired, so no ECO repair ran, and the
-RTL-to-netlist miss of the rtl check is not yet explained.
+What went unchecked: the remaining router markers are not repaired, so no ECO repair ran; the
+RTL-to-netlist miss of the rtl check is not yet explained; and ``make signoff`` as one command
+was not run, its parts (``make gds``, the whole sign-off and ``make own-checks``) were run one
+after another. ``make handoff`` wrote all 11 views from R5b's final database (Liberty and SPEF
+at SS, TT and FF, each corner in a session of its own).
