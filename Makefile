@@ -150,6 +150,7 @@ route-trial: place
 # Function checks, the flow through global placement and scan stitching, early sign-off on
 # the stitched database, and the floorplan check with its planted-fault test.
 SIGNOFF_CONFIG = signoff/dir_slice.toml
+SIGNOFF_CORES ?= 10
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 
 .PHONY: ci bench early
@@ -168,7 +169,7 @@ early: 3_2_scan_stitch
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	  $(MAKE) -k --no-print-directory own-checks || status=1; \
 	  exit $$status
 
