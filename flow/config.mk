@@ -24,12 +24,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
-# The stock adder map and ABC's generic pre-mapping give slow arithmetic on ASAP7 at this size.
+# The stock adder map gives slow arithmetic on ASAP7 at this size. flow/synth.tcl runs no ABC
+# pre-mapping, as synth -noabc would.
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 100
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4

@@ -2,17 +2,68 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# ARRAYS TO FLOPS
+# Every array is mapped to flops before the coarse passes. Otherwise memory_share widens arrays
+# that are read at constant indices (entry_info becomes two 640-bit words), and memory_dff pulls
+# pointer registers into read ports, so the flops lose the names that the rtl check pairs on.
+yosys proc
+memory_collect
+memory_map
+
 # COARSE SYNTHESIS
+# These are the coarse and fine steps of synth, with -keepdc on every opt and without fsm, so that
+# every RTL flop keeps a partner of its own for the rtl check. Otherwise opt_merge joins flops that
+# share a next state and a reset (memory.queue_count[0] with cmd_space[0], the line fields of
+# protocol.cmd), and fsm recodes registers.snapshot_select, which has no reset, into one-hot.
+proc coarse_synthesis {args} {
+  yosys proc
+  check
+  if {[llength $args]} {
+    flatten
+  }
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  opt -keepdc
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  memory -nomap
+  opt_clean
+}
+
 # Units above the size threshold keep their hierarchy, so that their cells keep the unit's name.
-synth -run :fine
+coarse_synthesis
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+coarse_synthesis flatten
+
+# FINE SYNTHESIS
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+
+# CONSTANT FLOPS
+# -keepdc also keeps flops without reset whose next state is constant (reserved header bits), so
+# they are removed here. opt_dff alone merges no flops. It is repeated because a removed flop can
+# make the next one constant.
+for {set round 0} {$round < 4} {incr round} {
+  opt_dff
+  opt_expr
+  opt_clean
+}
+hierarchy -check -top $::env(DESIGN_NAME)
+check
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # CLOCK GATES
 # One gate per enable group. SE is tied low here and connected to scan_en during scan insertion.
