@@ -136,3 +136,21 @@ each run is beside this table.
      - 0
      - not run
      - 20,431 after the tree (55%), 20,463 after global route (55%)
+   * - R7, `r7_make_signoff.rst`
+     - commit 5bcaf06 from an empty build folder, ``make signoff`` as one command
+     - GDS, a whole sign-off in both modes at SS, TT and FF, and the own checks
+     - -42.5 (func SS, extracted), +241.6 (TT), +328.7 (FF)
+     - -5,430
+     - +12.0 at SS, +4.6 at TT, -2.8 at FF (one scan input)
+     - 0
+     - 4,760 router markers after three passes; 4,018 markers of the router's checker, 244 deck markers beyond a stock block's, 219 LVS shorts
+     - 20,463 (55.3% with taps and macros); 90,517 standard cells
+   * - R8, `r8_synthesis_keeps_flops.rst`
+     - commit b5113a8, 4 threads
+     - global route; rtl check on the floorplan database
+     - -6.9 (after the tree and repair), -22.9 (global route, after repair)
+     - -7.4, -60.6
+     - +8.7 at FF, +28.5 at SS (global route)
+     - 0
+     - not run; rtl check passes (R7's synthesis: 4,986 register next states differ)
+     - 17,582.5 synthesized (79,267 cells); 20,415 after global route (55%), 87,816 standard cells

@@ -8,52 +8,53 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R5, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r5_final.png)
+![Run R7, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r7_final.png)
 
 **Status: not signed off.** The RTL was frozen at commit 7f5228b and has changed three times since,
-each for a report or a failing test (doc/specification.rst, RTL freeze). Run R5 took commit
-163319e from an empty build folder to GDS and a whole sign-off in both modes at SS, TT and FF:
-SIGNOFF OPEN (run R5b), with every miss listed in signoff/pending. The router is bounded to three passes
-and left 4,408 markers, so the ECO stage repaired nothing and the routed database still misses
-setup by 86 ps. Run R6 then ordered the scan chains by clock gate, which cut the hold cells of the
-clock-tree stage from 9,914 to 2,305 and brought utilization to 55% at global route; R6 has not
-been routed, so the routed figures below are R5's, from the flow before that change. Every run is
+each for a report or a failing test (doc/specification.rst, RTL freeze). Run R7 ran `make signoff`
+as one command at commit 5bcaf06, from an empty build folder to GDS, a whole sign-off in both modes
+at SS, TT and FF, and the own checks: SIGNOFF OPEN, with every miss listed in signoff/pending. The
+router is bounded to three passes and left 4,760 markers, so the ECO stage repaired nothing and the
+routed database misses setup by 42.5 ps and hold by 2.8 ps. Run R8 then found why the rtl check
+failed (synthesis widened arrays, merged flops and recoded a register), and the synthesis of commit
+b5113a8 passes that check on its floorplan database; R8 reached global route and has not been
+routed, so the routed figures below are R7's, from the synthesis before that change. Every run is
 on 8 threads (`NUM_CORES=8`) unless its record says otherwise, and results repeat only at a fixed
 count.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 12 min 37 s, passes (rehearsal of 67d1955 with the chain order of 5574200) | clean clone, empty HOME |
-| Setup, func | WNS >= 0 at SS, TT, FF | -86.0 ps at SS (204 of 34,190 endpoints, TNS -1,988 ps, into line buffer macro 3), +178.7 ps at TT, +251.5 ps at FF | R5, sign-off |
-| Setup, shift | WNS >= 0 at SS, TT, FF | +786.9, +913.2, +981.1 ps | R5, sign-off |
-| Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.5, +12.0, +2.9 ps | R5, sign-off |
-| Routing congestion | no overflow | 0 overflow; strip above the line buffer 86.4% used (85.9% in R6) | R5, R6 |
-| Routing (router's checker) | no marker | 3,676 router markers and 380 shorts (router bounded to three passes, which left 4,408) | R5b, sign-off |
-| DRC | no class beyond a stock block's | 232 markers in classes a stock block does not have (M4 spacing and bends, V4 and V5 spacing) | R5b, sign-off |
-| LVS | clean | 197 shorts at the router's markers; ports, wells and devices clean | R5b, sign-off |
-| Antenna | none | passes; the kit's LEF has no antenna rules | R5, sign-off |
-| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 3.75% (26.3 mV) at the table's payload macro, VSS 2.24%; fed at the block's M9 pins | R5, sign-off |
-| Power on the workload run | none stated | 83.1 mW at TT (macros 63.3, clock 4.4, leakage 1.9) | R5, sign-off |
-| Clock slew at TT | 60 ps | 165.3 ps, 191 of 16,546 clock pins over | R5, sign-off |
-| Signal slew | 320 ps | 137 pins over at SS (worst 555.7 ps), 105 at TT, 13 at FF | R5, sign-off |
-| Port-register skew | 62.5 ps | 28.8 ps at SS, 21.3 ps at TT | R5, sign-off |
-| Clock skew of clk (insertion delay) | none stated | SS 176.2 ps (314 to 491), TT 151.9 ps (231 to 383), FF 138.5 ps (184 to 323) | R5, make design-report |
-| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | R5, sign-off |
-| RTL against synthesized netlist | equal | 2 outputs, 4,988 of 14,190 register next states and 929 macro inputs differ; cause not found | R5, sign-off |
-| Request to memory command, uncontended | 6 cycles | 5 | B4, R5 sign-off |
-| Fill beat east to west, uncontended | 4 cycles | 3 | B4, R5 sign-off |
-| Sustained requests | 2.0 cycles a request | 1.935 | B4, R5 sign-off |
-| Sustained lines through the line buffer | 2.0 cycles a line | 1.932 | B4, R5 sign-off |
-| Testbench, RTL and synthesized netlist | every run passes | 12 of 12 on the RTL; every run on the netlist | R5, sign-off |
-| Coverage | 90% of lines and branches | 100% (1,425) and 100% (557) | R5, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R5, sign-off |
-| Cells, buffers and ties aside | 100,000 planned, 150,000 at most | 75,478 logic cells (83,126 synthesized); 98,713 standard cells placed, 90,517 in R6 | R5, R6 |
-| Utilization | 50% (band 45% to 56%) | 57.6% final (cells 14,351 um2, taps 108 um2, macros 6,844 um2); 55% at global route in R6 | R5, R6 |
-| SLVT share | at most 32% | 12.2% (12,079 of 98,713) | R5, make design-report |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | CIREHEARSAL | clean clone, empty HOME |
+| Setup, func | WNS >= 0 at SS, TT, FF | -42.5 ps at SS (753 of 34,190 endpoints, TNS -5,430 ps, ingress queue into the pending table's lines), +241.6 ps at TT, +328.7 ps at FF | R7, sign-off |
+| Setup, shift | WNS >= 0 at SS, TT, FF | +777.7, +906.2, +975.4 ps | R7, sign-off |
+| Hold, func and shift | WNS >= 0 at SS, TT, FF | +12.0, +4.6, -2.8 ps (one scan input at FF) | R7, sign-off |
+| Routing congestion | no overflow | 0 overflow; strip above the line buffer 85.9% used | R7, R8 |
+| Routing (router's checker) | no marker | 4,018 router markers and 458 shorts (router bounded to three passes, which left 4,760) | R7, sign-off |
+| DRC | no class beyond a stock block's | 244 markers in classes a stock block does not have (M4 spacing and bends, V4 and V5 spacing) | R7, sign-off |
+| LVS | clean | 219 shorts at the router's markers; ports, wells and devices clean | R7, sign-off |
+| Antenna | none | not applicable: the kit's LEF has no antenna rules | R7, sign-off |
+| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 3.75% (26.3 mV) at the table's payload macro, VSS 2.24%; fed at the block's M9 pins | R7, sign-off |
+| Power on the workload run | none stated | 83.1 mW at TT | R7, sign-off |
+| Clock slew at TT | 60 ps | 228.0 ps, 184 of 16,546 clock pins over | R7, sign-off |
+| Signal slew | 320 ps | 117 pins over at SS (worst 564.2 ps), 98 at TT, none at FF | R7, sign-off |
+| Port-register skew | 62.5 ps | 43.5 ps at SS, 30.1 ps at TT, 25.4 ps at FF | R7, sign-off |
+| Clock skew of clk (insertion delay) | none stated | SS 217.9 ps (312 to 530), TT 187.4 ps (232 to 420), FF 170.1 ps (188 to 358) | R7, make design-report |
+| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | R7, sign-off |
+| RTL against synthesized netlist | equal | R7: 2 outputs, 4,957 of 14,222 register next states and 935 macro inputs differ; R8's synthesis passes (4 of 52,966 points on random runs), not yet routed | R7, sign-off; R8, rtl check alone |
+| Request to memory command, uncontended | 6 cycles | 5 | B4, R7 sign-off |
+| Fill beat east to west, uncontended | 4 cycles | 3 | B4, R7 sign-off |
+| Sustained requests | 2.0 cycles a request | 1.935 | B4, R7 sign-off |
+| Sustained lines through the line buffer | 2.0 cycles a line | 1.932 | B4, R7 sign-off |
+| Testbench, RTL and synthesized netlist | every run passes | 12 of 12 on the RTL; every run on the netlist | R7, sign-off |
+| Coverage | 90% of lines and branches | 100% (1,425) and 100% (557) | R7, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R7, sign-off |
+| Cells, buffers and ties aside | 100,000 planned, 150,000 at most | 83,126 synthesized, 90,517 standard cells placed (R7); 79,267 synthesized, 87,816 at global route (R8) | R7, R8 |
+| Utilization | 50% (band 45% to 56%) | 55.3% final (cells 13,512 um2, taps 108 um2, macros 6,844 um2) | R7, make design-report |
+| SLVT share | at most 32% | 13.5% (12,181 of 90,517) | R7, make design-report |
 | Outline | 3:2, west-east long | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | R1 |
 | Protocol and pipeline models | no error, no deadlock | pass: 6.7 M states in 127 s, 2.9 M in 63 s | make model |
-| Scan chains | 16 chains, every flop shifts | 15 core chains of 1,096 flops and a ring chain of 106 shift clean on the final netlist; 16,546 scan flops | R5, make scan-shift |
-| Four-state simulation | no control output unknown after reset | passes | R5, make four-state |
+| Scan chains | 16 chains, every flop shifts | 15 core chains of 1,096 flops and a ring chain of 106 shift clean on the final netlist; 16,546 scan flops | R7, make scan-shift |
+| Four-state simulation | no control output unknown after reset | passes | R7, make four-state |
 
 ## Test command
 
@@ -96,16 +97,17 @@ the Debian packages it can.
 
 ## Open items
 
-- No database is signed off. signoff/pending lists every miss of run R5 with its figure: routing,
-  DRC and LVS (router markers left by a router bounded to three passes), setup at SS, clock and
-  signal slew, IR drop, the RTL-to-netlist comparison, and utilization in the design report.
-- The rtl check finds differences between the RTL and the synthesized netlist (mem_cmd_op[1:0],
-  4,988 register next states, 929 macro inputs) whose cause has not been found. The final netlist
-  proves equal to the synthesized one, and every bench run passes on the synthesized netlist.
-- The scan chain order of run R6 (by clock gate) is in the flow but has not been routed; the
-  routed figures are R5's.
-- The router is bounded to three passes, which leaves 4,408 markers, most of them M2 end-of-line
-  keep-outs beside cell pins; more passes, or more room for pin access on M2, are the next step.
+- No database is signed off. signoff/pending lists every miss of run R7 with its figure: routing,
+  DRC and LVS (router markers left by a router bounded to three passes), setup at SS and one hold
+  path at FF, clock and signal slew, IR drop, and the RTL-to-netlist comparison.
+- The synthesis of commit b5113a8 passes the rtl check on its floorplan database (run R8), but
+  it has not been routed; the routed database of R7 comes from the synthesis before it and still
+  fails the check. R8's netlist keeps 317 flops that duplicate others in the RTL.
+- The router is bounded to three passes, which leaves 4,760 markers, most of them M2 end-of-line
+  keep-outs beside cell pins and M3 spacing; more passes, or more room for pin access on M2, are
+  the next step, and the ECO stage repairs timing only on a route without markers.
+- Clock slew at TT reached 228 ps, 184 pins over, worst at the line buffer's `dat_data` registers
+  (R5: 165 ps).
 - Review finding R16 is fixed for the case that the overload run holds, and stays open in a
   narrower form: the slice still hangs if more writebacks have their data ahead of blocked headers
   than it has data lines left for them (doc/design_review.rst). No run holds that case.
