@@ -123,4 +123,6 @@ The congestion map of global route (``r7_congestion.png``) reads the strip above
 85.9% of 36,472 tracks with no cell over capacity, as in R6.
 
 What went unchecked: the router markers are not repaired, so the ECO stage repaired neither the
-setup paths nor the hold miss; ``make handoff`` was not run on R7's database.
+setup paths nor the hold miss. ``make handoff`` wrote all 11 views from R7's final database in
+5 min 22 s (Liberty at SS, TT and FF, each corner in a session of its own, SPEF, netlist, LEF, GDS
+and the SDC of both modes).
