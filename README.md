@@ -24,7 +24,7 @@ count.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | CIREHEARSAL | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 15 min 30 s, passes (rehearsal of a30afb5; later commits change runs/ and this file only) | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | -42.5 ps at SS (753 of 34,190 endpoints, TNS -5,430 ps, ingress queue into the pending table's lines), +241.6 ps at TT, +328.7 ps at FF | R7, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +777.7, +906.2, +975.4 ps | R7, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +12.0, +4.6, -2.8 ps (one scan input at FF) | R7, sign-off |
