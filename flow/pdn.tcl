@@ -10,6 +10,12 @@ add_global_connection -net VSS -pin_pattern {^VSSE$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ROWS
+# The M1 and M2 rails follow the rows, so the rows are cut before the grid is built. Cut after it,
+# the rails crossed every macro and shorted to the ways' M2 obstruction. Rows end 2 um from every
+# macro, and pieces narrower than 14 um are removed, so that every row left can hold its taps.
+cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 14.0
+
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 follow the platform. M7 ties them to the M8 and M9
 # mesh that top's grid lands on, and the block's supply pins are its M9 straps.

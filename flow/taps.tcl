@@ -2,14 +2,10 @@ set stage_input 2_4_pdn
 source [file join [file dirname [info script]] open.tcl]
 
 # ROWS
-# Rows end 2 um from every macro, and pieces narrower than 14 um are removed, so that every
-# row left can hold its taps.
+# Rows were cut around the macros before the grid. Rows under every blockage are cut here, since
+# the taps would land where no cell may go. The placement check counts a cell inside a partial
+# blockage as outside every row (DPL-0004), so the line buffer's corner blockage holds no cells.
 set min_row_width 14.0
-cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width $min_row_width
-
-# Rows under every blockage are cut too, since the taps would land where no cell may go. The
-# placement check counts a cell inside a partial blockage as outside every row (DPL-0004), so the
-# line buffer's corner blockage holds no cells.
 set dbu [$block getDbUnitsPerMicron]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
