@@ -179,7 +179,9 @@ def main():
         report.stop(f"Verilator could not build the bench (log {build_log})")
     longest = max(chain["flops"] for chain in chains.values())
     sim_log = os.path.join(out, "simulation.log")
-    status = run(report, [os.path.join(objects, "Vscan_shift_tb"), f"+max_length={max(longest, 1)}"], sim_log, 1800)
+    lengths = [f"+chain_length_{index}={chain['flops']}" for index, chain in chains.items() if chain["flops"] > 0]
+    status = run(report, [os.path.join(objects, "Vscan_shift_tb"), f"+max_length={max(longest, 1)}", *lengths],
+                 sim_log, 1800)
     if status != 0:
         report.stop(f"the simulation stopped with exit {status} (log {sim_log})")
 

@@ -77,7 +77,9 @@ module scan_shift_tb;
   // SCHEDULE
   // Bits 0 to F-1 are 0 and bits F to 2F-1 are 1, which flushes every chain twice and shows its
   // length as the delay of the rising step. Bits from 2F on are pseudo-random, and each output
-  // bit from 2F + length on is compared with the bit that entered length cycles before.
+  // bit from 2F + length on is compared with the bit that entered length cycles before. The
+  // patterns are compared at the database's length when it is given (+chain_length_N), so that a
+  // chain whose step never arrives still counts its errors.
   int max_length;
   int flush_bits;
   int done_chains = 0;
@@ -103,7 +105,12 @@ module scan_shift_tb;
     bit steady_one;
     int compared = 0;
     int errors = 0;
+    int pattern_length = -1;
     logic [31:0] random_state = 32'h1234_5678 ^ (chain * 32'h9E37_79B9);
+
+    initial
+      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), pattern_length))
+        pattern_length = -1;
 
     always @(posedge shift_clock)
       shifts <= shifts + 1;
@@ -118,11 +125,13 @@ module scan_shift_tb;
           length = shifts - flush_bits;
         if (shifts == 2 * flush_bits)
           steady_one = scan_out[chain];
-        if (length > 0 && shifts >= 2 * flush_bits + length) begin
+        if (shifts == 2 * flush_bits && pattern_length < 1)
+          pattern_length = length;
+        if (pattern_length > 0 && shifts >= 2 * flush_bits + pattern_length) begin
           compared++;
-          if (scan_out[chain] != (history[shifts - length] ^ steady_zero)) begin
+          if (scan_out[chain] != (history[shifts - pattern_length] ^ steady_zero)) begin
             if (errors < 4)
-              $display("SCAN: chain %0d bit %0d reads %0d", chain, shifts - length, scan_out[chain]);
+              $display("SCAN: chain %0d bit %0d reads %0d", chain, shifts - pattern_length, scan_out[chain]);
             errors++;
           end
         end
