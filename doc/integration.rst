@@ -7,6 +7,9 @@ same block. Its slice number comes from the ``SLICE_ID`` ring register, which re
 PA[9:6] of every output header, so it must be written over the ring before the slice sends its first
 message. Port behaviour is given in *Interface of the home directory slice*.
 
+The block comes in two revisions, ``base`` and ``spec``, in one outline with identical pins. These
+notes hold for both unless the section Revisions says otherwise.
+
 Outline
 -------
 
@@ -50,21 +53,29 @@ Pins
      - M5, M7
      - 17
 
-The exact pin positions are in the LEF abstract. The ring is daisy-chained, with each slice's
+Along each edge the pins follow the order below, spread evenly over the span and snapped to the
+tracks. Each bus runs in ascending bit order unless noted, and the layers alternate pin by pin
+within each group.
+
+- West, north half, from y = 157.7 um down to 80.1 um: ``mesh_in_req_valid``, ``_hdr``,
+  ``_credit``, then ``mesh_out_fwd_credit``, ``_valid``, ``_hdr``, then ``mesh_in_rsp_valid``,
+  ``_hdr``, ``_credit``, then ``mesh_out_rsp_credit``, ``_valid``, ``_hdr``.
+- West, south half, from y = 79.2 um down to 1.5 um: ``mesh_in_dat_valid``, ``_last``, ``_credit``,
+  ``_hdr``, ``_data``, then ``mesh_out_dat_credit``, ``_valid``, ``_last``, ``_hdr``, ``_data``.
+- East, north half, from y = 157.7 um down to 146.7 um at a 0.25 um step: ``mem_cmd_valid``,
+  ``_ready``, ``_op``, ``_spare``, ``_tag``, ``_addr``.
+- East, south half, from y = 79.2 um down to 1.5 um: ``mem_wr_valid``, ``_ready``, ``_last``,
+  ``_data``, then ``mem_rd_valid``, ``_ready``, ``_last``, ``_tag``, ``_data``.
+- North: ``clk`` at x = 118.7 um with ``rst_n`` 1 um west and ``scan_en`` 1 um east of it. Each
+  of chains 0 to 14 has ``scan_in`` and ``scan_out`` side by side, one pair per stripe of the core
+  from x = 8.1 um eastwards. In the north-east corner, from x = 235.9 um westwards at a 0.4 um
+  step: ``ring_clk``, ``scan_out[15]``, ``scan_in[15]``, ``ring_rst_n``, ``ring_in_valid``,
+  ``ring_in_data[15]`` down to ``[0]``.
+- South, from x = 235.9 um westwards at a 0.4 um step: ``ring_out_valid``, ``ring_out_data[15]``
+  down to ``[0]``.
+
+The exact pin shapes are in the LEF abstract. The ring is daisy-chained, with each slice's
 ``ring_out`` driving the next slice's ``ring_in``, and each slice adds one ``ring_clk`` cycle.
-
-Power
------
-
-The block's grid uses M1 and M2 rails, M5 and M6 straps, then M7, M8 and M9 straps. Its VDD and VSS
-pins are its M9 straps, and the chip's grid must land on them. Signal and clock routing in the block
-stays on M1 to M7, and M8 and M9 are power only.
-
-The static IR limit is 2.5% on each rail, measured from the block's M9 pins. The chip's grid adds its
-own drop in series, so the block is held to 1.5% by plan and leaves 1% to the chip. The analysis takes
-2.0 mW for each way macro, 1.5 mW for each line-buffer macro and 0.5 mW for the table macro, with the
-standard cells' power from the sustained workload's activity. The block's measured drop is recorded
-in the runs.
 
 Clocks and resets
 -----------------
@@ -79,18 +90,64 @@ Clocks and resets
    * - ``ring_clk``
      - register ring clock, 10 ns, asynchronous to ``clk``
    * - ``rst_n``
-     - reset of the chip's core clock domain, active low, at least 64 ``clk`` cycles
+     - reset of the chip's core clock domain, active low, asynchronous, at least 64 ``clk`` cycles (80 ns)
    * - ``ring_rst_n``
-     - reset of the ring domain, active low, at least 8 ``ring_clk`` cycles
+     - reset of the ring domain, active low, asynchronous, at least 8 ``ring_clk`` cycles (80 ns)
+
+Each reset is synchronized inside the block by two flops, so assertion and release take effect on
+the second edge of the domain's clock after the input changes. The minimum lengths cover those two
+edges and the crossings between the domains. The block needs no timing relation between a reset
+input and a clock edge.
 
 ``rst_n`` must reset the mesh stop and the memory controller's ports together with the slice, since
 transfers in flight on those ports are discarded on both sides. A reset of one slice alone is not
 supported. After ``rst_n`` the slice sweeps its directory cache for 256 cycles and returns its first
-credits only then. ``ring_rst_n`` may be asserted alone while the core runs.
+credits only then. ``ring_rst_n`` may be asserted alone while the core runs, and both resets may be
+asserted together.
 
 The slice keeps directory state in its cache that reaches DRAM only when the entry is replaced, and
 ``rst_n`` clears that cache. After a later ``rst_n`` the directory words in DRAM must therefore agree
-with what the agents then hold. The slice does not check this.
+with what the caches then hold. The slice does not check this.
+
+Clock insertion delay
+---------------------
+
+``clk`` drives one tree for every register, clock gate and macro of the block, and ``ring_clk`` a
+small tree in the north-east. The chip's tree must reach the block's ``clk`` pin earlier than the
+registers of the mesh stop and the memory controller by the block's insertion delay. The timing
+model gives it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
+which the chip's tree synthesis can read.
+
+The figures below are the rising edge at the pin, from run R9's hand-off views (R9's clock tree,
+before the balanced tree of run C1). The final run's views replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ps)
+     - ``ring_clk`` (ps)
+     - Worst clock to output (ps)
+     - Worst hold at an input (ps)
+   * - SS, 0.63 V, 100 C
+     - 295.7 to 397.5
+     - 81.1 to 110.4
+     - 946.8
+     - 264.8
+   * - TT, 0.70 V, 25 C
+     - 224.6 to 305.4
+     - 61.6 to 83.1
+     - 720.9
+     - 196.2
+   * - FF, 0.77 V, 0 C
+     - 183.5 to 256.3
+     - 50.5 to 67.6
+     - 591.5
+     - 163.0
+
+The worst clock to output is that of ``mem_wr_data``, at 10 fF, which is selected from the write
+data buffer after its registers. Every arc of the model counts from the clock pin, so it holds the
+insertion delay.
 
 Port budgets
 ------------
@@ -100,44 +157,92 @@ Port budgets
 
    * - Ports
      - Input and output delay
+     - Clock
      - Driver
      - Load
    * - ``mesh_*`` (west)
      - 500 ps
+     - ``clk``
      - ``BUFx4_ASAP7_75t_R``
      - 4 fF
    * - ``mem_*`` (east)
      - 625 ps
+     - ``clk``
      - ``BUFx4_ASAP7_75t_R``
      - 10 fF
    * - ``ring_in_*``, ``ring_out_*``
      - 4.5 ns
+     - ``ring_clk``
      - ``BUFx4_ASAP7_75t_R``
      - 10 fF
-   * - ``scan_in``, ``scan_out`` (``shift`` mode)
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 500 ps
+     - the chain's clock
+     - ``BUFx4_ASAP7_75t_R``
+     - 10 fF
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - 4.5 ns
+     - the chain's clock at 10 ns
      - ``BUFx4_ASAP7_75t_R``
      - 10 fF
 
-Delays are relative to the clock of the port at the block's pin, with a minimum of 0 ps. Every port is
-registered inside the block. The clock insertion delay at the port registers is carried in the
-Liberty model, and the chip must balance it against the mesh stop's and the memory controller's
-clocks.
+The minimum delay is 0 ps everywhere. A budget counts from the mean arrival of its clock at the
+block's registers, not from the clock pin. The block's SDC states this by a ``-reference_pin`` on
+the register nearest that mean, and the written copy in the hand-off names it. The chip therefore
+meets the budgets when its tree balances the block's registers against the neighbours' registers,
+which the insertion delay above allows for. Chains 0 to 14 shift on ``clk`` and chain 15 on
+``ring_clk``. ``rst_n`` and ``ring_rst_n`` are bounded to one ``clk`` period inside the block and
+carry no hold check.
 
-Neighbours
-----------
+Power
+-----
 
-The slice relies on these rules outside it:
+The block's grid uses M1 and M2 rails, M5 and M6 straps, then M7, M8 and M9 straps, with macro
+grids over the line buffer and the table macro. Its VDD and VSS pins are its eleven pairs of M9
+straps, 1.6 um wide and running the full height of the core (y = 1.071 to 158.229 um). VSS starts at
+x = 4.28 um and VDD at x = 7.48 um, and both repeat every 21.6 um. The chip's grid must land on them
+there. Signal and clock routing in the block stays on M1 to M7, M8 and M9 are power only, and the
+abstract blocks M1 to M9 over the whole block, so the chip routes nothing across it.
 
-- The mesh stop sends a message only with a credit and takes the slice's credits by pulse, 8 a class
-  on the inputs. It gives the slice at most 15 credits on each output channel.
-- The caching agents follow the agent rules in *Interface of the home directory slice*.
-- The memory controller makes line commands to one address, and directory commands to one address,
-  take effect in command order.
-- The memory controller writes every directory word to zero during its own initialization and holds
+The static IR limit is 2.5% on each rail. The chip's grid adds its own drop in series with the
+block's, so we share the limit between the levels: the block is held to 1.5% from its M9 pins, and
+1% is left to the chip's grid down to those pins. The analysis takes 2.0 mW for each way macro, 1.5 mW
+for each line-buffer macro and 0.5 mW for the table macro, with the standard cells' power from the
+sustained workload's activity. Run R9 measured 3.76% on VDD at the table macro and 2.25% on VSS,
+on the grid before the macro grids. With the macro grids, run I1 measured 1.33% and 1.26% on run R7's
+database with its grid rebuilt, which is within the block's share. The final run's figures replace
+these.
+
+Memory controller
+-----------------
+
+The slice relies on these rules of the controller:
+
+- Line commands to one address take effect in the order in which they cross the port, and so do
+  directory commands to one address. A line read that follows a line write of the same address
+  returns the written data, also when the write's data beats reach the controller after the read
+  command. Everything else may be reordered.
+- The beats of one read return together, and reads with different tags in any order.
+- Write data follows the command order.
+- The controller accepts up to 48 line reads (one per fill line) and one directory read per table
+  entry outstanding. The slice reuses a read tag only after the last beat of its read has returned.
+- The controller writes every directory word to zero during its own initialization and holds
   ``mem_cmd_ready`` low until that is done. The slice never initializes the DRAM directory itself.
-- The memory controller accepts up to 48 line reads (one per fill line) and one directory read per table entry
-  outstanding. A read tag is reused only after the last beat of its read has returned.
+
+The slice needs the order rule because the memory port has no write response. A victim's directory
+write can be followed at once by a directory read of the same line, and a writeback's line write by
+a read of the same line for the next request in that line's queue.
+
+``mem_cmd_spare`` is 0 in ``base``. In ``spec`` it is 1 on a speculative line read, and only then.
+Such a read has ``mem_cmd_op`` 0 and a tag with bit 7 set (kinds 2 and 3). The controller orders it
+as any line read and returns both beats with its tag, and it may not drop or refuse it once taken.
+
+Mesh stop
+---------
+
+The mesh stop sends a message only with a credit and takes the slice's credits by pulse, 8 a class
+on the inputs. It gives the slice at most 15 credits on each output channel. The caches on the mesh
+follow the rules of *Interface of the home directory slice*, section Agent rules.
 
 Scan
 ----
@@ -153,46 +258,76 @@ Revisions
 .. list-table::
    :header-rows: 1
 
-   * - Revision
-     - Content
-     - ``mem_cmd_spare``
-   * - ``base``
+   * - Item
+     - ``base``
+     - ``spec``
+   * - content
      - the slice without speculative reads
-     - always 0
-   * - ``spec``
      - speculative memory reads for reads that miss the directory cache or find an owner
+   * - ``mem_cmd_spare``
+     - always 0
      - 1 on a speculative line read
+   * - read tag kinds
+     - 0 (fill line), 1 (directory read)
+     - 0 and 1, with 2 and 3 for speculative reads
+   * - order at the memory port
+     - the order of the passes
+     - speculative reads may pass queued directory commands and line reads, never a line write
+   * - service at the controller
+     - every read alike
+     - kind 2 as an ordinary read, kind 3 may wait behind later reads for a bound that the controller states
+   * - ``FWD_CLEAN`` (opcode 3 on ``mesh_in_rsp``)
+     - counted as unknown, must not be sent
+     - accepted from an owner whose copy equals memory
+   * - memory reads for a read of an owned line
+     - none
+     - one speculative line read, dropped unless the owner answers ``FWD_CLEAN``
+   * - utilization
+     - 55.2% (run R9)
+     - about 54% planned, estimated at 57.8% after timing repair
+   * - timing model
+     - ``mem_cmd_spare`` and ``mem_cmd_tag[7]`` are constant and have no arc
+     - both have clock-to-output arcs
 
-The two revisions have the same outline and identical pins, and a pin comparison against ``base`` is
-part of the hand-off. ``spec`` raises the memory read bandwidth, so it is used only once the memory
-controller can accept it. ``base`` ships first, and both are delivered.
+Everything else is the same: the outline, the pins and their meaning, the supply pins, the resets
+and their minimum lengths, and the port budgets. ``spec`` raises the memory read bandwidth, so it is
+used only once the memory controller can accept it. ``base`` ships first, and both are delivered.
+The details of ``spec`` are in *Speculative memory reads of the home directory slice*.
 
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, built by the Makefile from the routed database.
+Each revision is delivered with the views below, built from its routed database by ``make handoff``
+(``make REVISION=spec handoff`` for ``spec``). ``make compare-lef`` then compares the two abstracts
+pin by pin (name, direction, use, layer and every shape) and the macro size, and must pass.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``dir_slice.gds``
      - the final layout
-   * - LEF
-     - the abstract with pins, obstructions and supply pins
-   * - Liberty
-     - a timing model at each corner, SS 0.63 V 100 C, TT and FF
-   * - netlist
-     - the routed Verilog netlist with scan chains
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+   * - ``dir_slice.lef``
+     - the abstract with every pin, the supply pins on M9 and obstructions on M1 to M9
+   * - ``dir_slice.v``
+     - the routed netlist with scan chains, without taps, fill and decaps
+   * - ``dir_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model of ``func`` at each corner, each written with that corner alone loaded
+   * - ``dir_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed block, the same at every corner since the kit has one set of extraction rules
+   * - ``dir_slice_func.sdc``, ``dir_slice_shift.sdc``
+     - the block's constraints of each mode, with the reference pins resolved
+
+The timing models carry no driving cell on the inputs and no derate, so the chip applies its own
+drivers and its own 5% OCV to the block's arcs. Ports that the slice ignores (input header bits) or
+drives constant (output header bits that are zero, and the items in the table above) have no arc,
+and neither has ``scan_en``, which ``func`` holds at 0.
+Supply pins are ``pg_pin`` groups.
 
 Estimates
 ---------
 
-The kit gives the SRAM macros typical timing only. Their paths are derated by 10%, so every timing
-figure that rests on a macro path, the Liberty model's included, is an estimate. The IR figures rest
-on the given macro powers. Every other figure is measured in the runs.
+The kit gives the SRAM macros typical timing only. Inside the block their paths are derated by 10%,
+so every timing figure that rests on a macro path is an estimate. The IR figures rest on the given
+macro powers. Every other figure is measured in the runs.

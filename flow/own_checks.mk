@@ -1,8 +1,9 @@
 # OWN CHECKS
 # The scan shift simulation and the design report read the final database, the four-state
 # simulation the RTL. Each is run once more on a planted fault from tests/cases/, where it must
-# fail with every line of the case's .expect file. Figures go to build/own/.
-OWN := $(PROJECT_DIR)/build/own
+# fail with every line of the case's .expect file. Figures go to own/ in the revision's build folder.
+REVISION_BUILD ?= $(PROJECT_DIR)/build
+OWN := $(REVISION_BUILD)/own
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 DESIGN_REPORT = $(OPENROAD) -python -no_init -exit scripts/design_report.py
@@ -60,16 +61,35 @@ design-report-bad:
 
 # HAND-OFF VIEWS
 # Abstract, netlist, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the GDS, all from
-# the final database.
-HANDOFF := $(PROJECT_DIR)/build/handoff
+# the final database. The OpenROAD runs go one after another and take about 10 minutes.
+HANDOFF := $(REVISION_BUILD)/handoff
 
 .PHONY: handoff
 handoff:
 	$(PYTHON) scripts/handoff.py --odb $(FINAL_ODB) --gds $(FINAL_GDS) --out $(HANDOFF)
 
+# PIN COMPARISON
+# The spec abstract must match the base abstract pin for pin, whichever revision make was given.
+BASE_LEF ?= $(PROJECT_DIR)/build/handoff/dir_slice.lef
+SPEC_LEF ?= $(PROJECT_DIR)/build/spec/handoff/dir_slice.lef
+
+.PHONY: compare-lef compare-lef-bad
+compare-lef:
+	mkdir -p $(OWN)
+	$(PYTHON) scripts/compare_lef.py $(BASE_LEF) $(SPEC_LEF) > $(OWN)/compare_lef.txt 2>&1; \
+	  status=$$?; tail -20 $(OWN)/compare_lef.txt; exit $$status
+
+# The planted copy moves a pin shape, changes a layer and a direction, drops a pin and adds a
+# statement that the comparison does not read.
+compare-lef-bad:
+	mkdir -p $(OWN)/compare_lef_bad
+	$(PYTHON) tests/cases/lef_bad.py $(BASE_LEF) $(OWN)/compare_lef_bad/bad.lef > $(OWN)/compare_lef_bad/plant.log
+	@$(PYTHON) scripts/compare_lef.py $(BASE_LEF) $(OWN)/compare_lef_bad/bad.lef > $(OWN)/compare_lef_bad.txt 2>&1; \
+	  $(call expect_failure,compare-lef-bad,$(OWN)/compare_lef_bad.txt,tests/cases/lef_bad.expect)
+
 # IR DROP MAP
 # Pictures of the sign-off's static drop on each supply, from its voltage files.
-SIGNOFF_IR := $(PROJECT_DIR)/build/signoff/full/ir
+SIGNOFF_IR := $(SIGNOFF_OUT)/full/ir
 
 .PHONY: ir-map
 ir-map:

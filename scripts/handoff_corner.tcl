@@ -3,16 +3,17 @@ set out $::env(HANDOFF_OUT)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # LIBRARIES OF ONE CORNER
-# Several corners in one session give the fast view the slow clock-to-output, so each corner has a
-# session of its own. The macros have a typical view only, which serves every corner.
+# With several corners loaded, the fast view gets the slow clock-to-output, so each corner is
+# written by an OpenROAD run of its own. The macros have a typical view only, which serves every corner.
+define_corners $corner
 source $platform_dir/liberty_suppressions.tcl
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+    read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
   }
 }
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46} {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
 }
 
 # DESIGN
@@ -34,7 +35,7 @@ if {!$routed} {
 # The kit's extraction rules hold one process corner, so every corner's SPEF has the same RC.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/dir_slice_$corner.spef
-read_spef $out/dir_slice_$corner.spef
+read_spef -corner $corner $out/dir_slice_$corner.spef
 
 # TIMING MODEL
 # The model's SDC leaves out set_driving_cell, which write_timing_model would count into every
@@ -42,5 +43,5 @@ read_spef $out/dir_slice_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set library dir_slice_[string tolower $corner]
-write_timing_model -library_name $library -cell_name dir_slice $out/dir_slice_$corner.lib
+write_timing_model -scene $corner -library_name $library -cell_name dir_slice $out/dir_slice_$corner.lib
 puts "Handoff: $corner views written"
