@@ -14,18 +14,8 @@ puts "ECO: before"
 report_corners
 report_check_types -max_slew -max_capacitance -violators
 
-# Pins and masters of every net, so that the nets that the repair touches can be rerouted.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-
-# An ECO reroute takes up every router marker left, which at thousands costs a full pass, so the
-# repair runs only on a route with a handful at most.
+# A route that the router left with more than a handful of markers is passed on unchanged, since
+# routing it once more would not clear them.
 set markers [route_violations $::env(REPORTS)/5_2_route_drc.rpt]
 set marker_limit 20
 set setup_misses [expr {[sta::worst_slack -max -scene SS] < 0}]
@@ -41,10 +31,6 @@ if {!$setup_misses && !$hold_misses && $markers == 0} {
 
 # REPAIR
 # Cells that stand keep their place; only new and resized cells are legalized.
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_signature $net]
-}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -65,35 +51,26 @@ foreach inst $locked {
 }
 
 # REROUTE
-# Wires of every net whose pins, cells or places changed, or that a router marker names, are
-# removed, and the router makes them again.
-set marked [dict create]
-set report [open $::env(REPORTS)/5_2_route_drc.rpt]
-while {[gets $report line] >= 0} {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    dict set marked $name 1
-    dict set marked [string map {\\ {}} $name] 1
-  }
-}
-close $report
-set touched 0
+# Every signal wire is removed and the router runs again inside the global route's guides, which
+# the incremental global route renews for the nets that the repair touched. Rerouting only the
+# touched nets on top of the old wires left the router's first pass with over three million
+# markers and 43 GB in use (run R11), while the whole route had converged in 47 minutes.
+set rerouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
   if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $marked $name] && [dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
-  incr touched
 }
-puts "ECO: $touched nets to reroute"
+puts "ECO: $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter 2 -verbose 1
+detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
+  -droute_end_iter 10 -drc_report_iter_step 1 -verbose 1
+check_antennas -report_file $::env(REPORTS)/5_3_eco_antennas.rpt
 puts "ECO: [route_violations $::env(REPORTS)/5_3_eco_drc.rpt] router violations"
 
 global_connect
