@@ -472,6 +472,63 @@ took every data credit, so the traffic did not drain within 3,000 cycles. The tw
 that this run found, R17 and R18, are fixed (run B3). With the writeback rule the early release of
 R17 is gone, and the run's former owners' writebacks wait behind the read without data.
 
+The spec revision
+-----------------
+
+The same bench runs the ``spec`` revision when it is built with the define ``SPEC_REVISION``, which
+the spec's design file sets. The RTL is never touched to tell the revisions apart. On ``spec`` the
+bench adds these rules:
+
+- The memory model takes ``mem_cmd_spare`` only with ``mem_cmd_tag[7]`` high and ``mem_cmd_op`` 0,
+  never lets one entry have two speculative reads out, and holds a tag of any kind until both beats
+  have returned. It can hold returned data by kind or by line, space the two beats of a line, and
+  defer kind 3 data.
+- Agents whose copy equals memory may answer a forward with ``FWD_CLEAN``. An agent with a writeback
+  outstanding always answers with data.
+- Each speculative read is matched to its request by the entry in its tag. Kind 3 is allowed only
+  where the request found an owner, and kind 2 only where a directory read of the line follows. A
+  request sends at most one speculative read, and an ordinary read after it only when the owner
+  answered ``FWD_CLEAN``.
+- A fill may not leave before its ``FWD_CLEAN`` or before every ``INV_ACK``. Each request still gets
+  exactly one fill with the right data, or none when the owner sent the line, so a dropped fill at
+  the west edge fails.
+
+Twelve runs make the spec's list. ``reset_core`` and ``reset_ring`` play in one run, and so do
+``registers`` and ``overload``, which leaves room for two runs of directed cases of *Speculative
+memory reads of the home directory slice*, section Hazard cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``+test=spec_answers +seed=21``
+     - 1 to 3 as one sweep of ``FWD_CLEAN`` from 12 cycles before the first beat to 10 after, with
+       another fill's beats right behind the squashed ones; 4 and 5; 6 with 26; 7; 16; 17; 18; 19 with a
+       writeback and with a clean evict; 20; 21 in both orders; 22; 25 with and without a third fill
+   * - ``+test=spec_resources +seed=22``
+     - 8 and 9 as a sweep; 10; 11; 12 with 23; 24; 13, where 31 of 32 slots hold dropped reads and 17
+       reads that hit take the remaining fill lines
+   * - ``+test=reset_core,reset_ring +seed=8``
+     - on spec, 14 at six offsets of ``rst_n``, after each 24 misses from the first credited cycle
+       that must all send kind 2 reads, and 15 with three ring resets
+   * - ``+test=workload +seed=1``
+     - on spec, reads of owned lines answered with ``FWD_CLEAN`` in the mix, and kind 3 data deferred
+       by up to 24 cycles
+
+Every new check was seen to fail on a one-line fault in a copy of the spec RTL, with the RTL's own
+assertions taken out (19 faults, each failing a run). Among them are ``mem_cmd_spare`` forced to 0,
+the squash removed, the line write rule of the arbiter removed, ``FWD_CLEAN`` ignored, the hold
+state passing beats, and a kind 3 slot starting in use. Five checks were never seen to fail: a line
+read before ``FWD_CLEAN``, a speculative read after an ordinary read, the bound of four edges from a
+beat to its fill, a tag entry other than the request's home entry, and the 48-line limit in case 13.
+
+On the patch of the first spec commit, 11 of the 12 runs pass (run SP1). The workload run gives
+2.144 cycles a request against the limit of 2.0, and 2.13 to 2.19 over seeds 2 to 4. The same mix
+on the base RTL gave 1.904 with a temporary bench copy. The latencies are 6 cycles (a read that finds
+an owner sends its read at E6) and 3. The workload miss stays listed until the spec revision meets
+the throughput target.
+
 Reference model
 ---------------
 
@@ -485,7 +542,10 @@ The file states its generator in its first line.
 What is not covered
 -------------------
 
-- The ``spec`` revision's speculative reads. ``mem_cmd_spare`` is checked to be 0.
+- On ``spec``, the same-edge coincidences of cases 9, 16 and 25 are swept around but the exact edge is
+  not visible at the ports. Case 24 reaches the reused entry only in its ``FWD_CLEAN`` form, and
+  fills kept and then dropped cannot be seen at the ports, so the workload prints them as 0.
+- On ``spec``, coverage, mutants and gate simulation of the new logic.
 - ``REQUEST_COUNT`` wrap, which needs 65,536 accepted requests.
 - ``link_queue_entry_reuse`` reaches a join behind a freed head's entry while that entry's old link
   is still queued, but the second hand-over comes after the queue has drained. An RTL copy that keeps
