@@ -221,16 +221,60 @@ The F1 register gains two flags, and the select at F2 gains no gate:
 - ``f1_valid`` is low for a squashed beat, which is neither written nor sent.
 - ``f1_may_bypass`` is low for a kept beat, which is written into its line and not staged.
 
-A beat whose action is pass follows the ``base`` rules: it bypasses to F2 when no staged fill waits
-and F2 is free or sending, and is staged otherwise. Kept lines stay out of the stage queue until they
-are released. A line that waits for the directory or for acknowledgements then holds up no other
-fill.
+A beat whose action is pass bypasses to F2 or is staged, as in ``base``, but it may go ahead of
+staged lines (Bypass order, below). Kept lines stay out of the stage queue until they are released.
+A line that waits for the directory or for acknowledgements then holds up no other fill.
 
 Each cycle a second push port of the stage queue takes the lowest fill line whose release flag is
 set, behind a line that an F1 beat pushes in the same cycle, and clears the flag. The flags are
 needed because two slots can reach use at one edge, one by a DRAM word's pass and the other by the
 last ``INV_ACK`` or by ``FWD_CLEAN``, and a second release at that edge would otherwise be lost with
-its fill.
+its fill. The port pushes at every edge where a flag is set. It need not wait for the second beat of
+a fill whose first beat bypassed, because that beat never enters the stage queue (below), so a
+released line cannot come between the two beats of a fill at the west edge.
+
+Bypass order
+~~~~~~~~~~~~
+
+``base`` lets a fill bypass only while no staged fill waits. Under that rule a released line sends
+every fill that arrives behind it through the write port until the stage queue runs empty, and
+with memory read data arriving in most cycles that takes many fills. In the workload run (seed 1)
+it wrote 923 pass beats besides the 236 kept ones, and the ingress data that lost the write port to
+them held ``mem_rd_ready`` low for 540 cycles. ``spec`` therefore lets pass beats go ahead of staged
+lines:
+
+- A first beat bypasses when F2 is between fills (the last beat it took was a second beat) and the
+  egress holds a data credit for it. The beat leaves F2 in the next cycle, so its second beat
+  always finds F2 free and follows it. A fill's second beat therefore never waits in the stage
+  queue, and no fill is split at the west edge.
+- A staged line enters F2 only between fills, at an edge where no first beat bypasses. A read that
+  loses F2 to a bypass is issued again. Once its first beat is in F2, its second beat goes next.
+- A staged line that has not reached F2 for 15 cycles closes the bypass to first beats until it
+  has, so a steady stream of fills cannot hold it back. A fill that finds the bypass closed is
+  staged.
+
+The order of fills to different requesters is free, and the controller returns reads in any order
+already, so the order at F2 adds no rule at the ports. The bypass gate is a flop, loaded from the F0
+beat index, the F2 state, the credit count of the next cycle and the wait of the stage head, and it
+takes the place of the stage count compare of ``base`` in the bypass term. Assertions in the line
+buffer check that a second beat always follows its bypassed first beat and that a staged beat never
+reaches F2 beside a bypass.
+
+Memory read hold
+~~~~~~~~~~~~~~~~
+
+Kept and staged beats win the line buffer's write port, and ``WB_DATA`` and ``DG_DATA`` beats that
+lose it wait in the four-beat ingress queue. ``mem_rd_ready`` falls while two or more beats will
+wait in that queue after the edge. It is registered, so two fill beats that passed it before it fell
+can still take the write port, and the queue absorbs them only while at most two beats wait. An
+assertion in ``mesh_ingress`` checks that the queue never overflows.
+
+The ``base`` rule, which lowers ``mem_rd_ready`` only while an ingress beat is refused, lets the
+queue stay partly full without a hold. With kept and staged beats taking the port every few cycles
+the queue then overflows, under either bypass order, and the workload and ``spec_resources`` runs
+hang. A hold while any beat waits is safe but costs read data cycles that the workload mix cannot
+spare: with the bypass order above and that hold, the workload run took 1.974 to 2.024 cycles a
+request over seeds 1 to 10.
 
 A used speculative fill ends like an ordinary one. Its last beat at the west edge frees the line and
 reports the entry on ``fill_done``. A dropped one does not reach F2 and reports nothing.
@@ -428,6 +472,71 @@ saves the downgrade's line write. A speculative read holds a fill line from its 
 last beat, and dropped reads therefore lengthen the residence of fill lines. The ``spec`` workload
 run measures both rates with reads of owned lines in its mix.
 
+The workload run of the ``spec`` testbench (seed 1, bench group of the ``spec`` sign-off
+configuration) prints its mix over a window of 1,900 requests: f = 0.77, w = 0.22, m = 0.11,
+v = 0.11 and d = 0.11 (0.19 speculative reads a request, of which 0.08 became fills). p was 12
+lines in the window, 0.006 a request. The port counts below were taken by counters in a copy of
+the testbench, which is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - From the mix
+     - Counted at the port
+   * - line buffer writes
+     - 1.99 + 2p = 2.00
+     - 0.73 (548 fill beats and 844 ingress beats)
+   * - memory read data
+     - 1.87
+     - 1.87 (3,545 beats)
+   * - memory write data
+     - 0.55
+     - 0.55 (1,049 beats)
+   * - memory commands
+     - 1.32
+     - 1.32 (2,506 commands)
+
+The line buffer sum counts every fill as staged, and it reaches its limit through the fills alone.
+Four fill beats in five bypass, so the write port does not limit the mix. Memory read data does: at
+one request every two cycles the mix uses 93% of it, so the target holds only while
+``mem_rd_ready`` is low in less than about 6% of the cycles. The controller model had read data
+waiting in all but 29 cycles of the window, so every cycle of ``mem_rd_ready`` low is lost to the
+request rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, workload run
+     - Cycles a request
+     - Cycles a line
+     - ``mem_rd_ready`` low, cycles of the window
+     - Fill beats written
+   * - ``spec`` with the ``base`` bypass order and a hold while any ingress beat waits, seed 1
+     - 2.144
+     - 2.144
+     - 540 of 4,073
+     - 1,159
+   * - ``spec`` with the bypass order and the memory read hold above, seed 1
+     - 1.931
+     - 1.940
+     - 95 of 3,669
+     - 548
+   * - the same, seeds 1 to 20
+     - 1.903 to 1.966
+     - 1.904 to 1.961
+     -
+     -
+   * - ``base`` RTL with the ``spec`` mix (owners write back more often), seeds 1 to 20
+     - 1.895 to 1.915
+     -
+     - 0
+     - 0
+
+``base`` with the same mix is held by the way port instead and reads 1.61 beats a request. The
+request latency stays at 6 cycles and the fill beat latency at 3 cycles (burst run), and the mean
+time from arrival to answer in the workload window fell from 60.5 to 48.1 cycles.
+
 Timing
 ------
 
@@ -499,6 +608,13 @@ only (the pick register, the line write count and the command register's room), 
 pick register is known about 235 ps into the cycle. With 190 um of wire (230 ps), the AND with the
 select's one-hot slot (70 ps) and setup, the picked flag is set about 565 ps after the clock.
 
+The bypass order leaves the F1 to F2 select and the write data select as short as in ``base``,
+because the bypass term takes its gate from a flop where ``base`` compares the stage count. The F2
+load of a staged beat gains one AND-OR gate of flops beside ``f2_free``. The memory read hold adds
+the ingress queue's count after the edge and its compare with two (about 3 levels, 105 ps) to the
+path that ``base`` already has from the write decision and the ingress queue to the ``mem_rd_ready``
+register at the east edge, which crosses the block.
+
 The paths that the slot write and the owner's answers add stay inside the west end of the middle
 band, beside the table's event decode. The routed ``base`` misses setup at SS by 42.5 ps (run R7),
 so nothing is added to its worst paths: the accept stage and the line buffer's write data.
@@ -521,12 +637,12 @@ Area
      - 640
    * - pick register, line write count and arbiter term
      - 100
-   * - F1 flags, release and free flags of the fill lines with their lowest-line selects, and the release port of the stage queue
-     - 400
+   * - F1 flags, release and free flags of the fill lines with their lowest-line selects, the release port of the stage queue, and the bypass gate with the wait count of the stage head
+     - 430
    * - ``FWD_CLEAN``, the follow-up read and the header revision write
      - 250
    * - total
-     - about 4,150, 1,680 of them flops
+     - about 4,180, 1,686 of them flops
 
 At 0.36 um2 a scan flop and 0.09 um2 for the mean other cell of the ``base`` netlist (10,904 um2 of
 cells with 16,546 flops), this is about 830 um2, 2.2% of the 36,980 um2 core. The stitched ``base``
@@ -636,7 +752,11 @@ Open points
   changes the agent rules.
 - *Specification of the home directory slice*, section The spec revision, says that the line buffer
   still writes at most two beats a request. That holds except for the fills counted in p above.
-- The squash lookup crosses the block twice, and its margin rests on estimated wire delay.
+- The squash lookup crosses the block twice, and its margin rests on estimated wire delay. So does
+  the memory read hold, from the line buffer's write decision to ``mem_rd_ready`` at the east edge.
+- The workload mix uses 1.87 of the 2 beats of memory read data a request. A mix with more reads of
+  owned lines answered with data, or fewer writebacks by owners, moves it past the limit, and the
+  request rate then follows the read data rather than the way port.
 - The slice has no ring register to turn speculation off. A ``spec`` slice cannot run as ``base``
   while the controller's read bandwidth is being approved.
 - The sign-off configuration of ``spec`` must drop the allowances that hold ``mem_cmd_spare`` and
