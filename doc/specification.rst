@@ -769,9 +769,12 @@ The spec revision
 32-entry drop scoreboard beside the table records each speculative read, the memory command arbiter
 gains a term for it in the spare edge, and ``mem_cmd_spare`` marks it. A speculative fill for an owned
 line is squashed at F1 without a line-buffer write unless the owner has already answered without data,
-and an ordinary read follows if the owner answers without data later. The line buffer then still
-writes at most two beats a request, so the sustained rates are unchanged. Each squashed fill adds two
-beats of memory read data and a command to the sums above. The outline, the pins and
+and an ordinary read follows if the owner answers without data later. Each squashed fill adds two
+beats of memory read data and a command to the sums above, and a miss's fill that is kept and then
+dropped adds two line-buffer writes. The throughput targets are unchanged. Memory read data becomes
+the busiest port of the mix (1.86 beats a request in the spec workload run), so a pass beat may
+bypass ahead of staged lines and ``mem_rd_ready`` falls only at a backlog of two ingress beats. The
+workload run gives 1.931 cycles a request and 1.940 a line (run SP2). The outline, the pins and
 ``mem_cmd_spare`` are frozen from ``base``, where the bit is 0.
 
 The speculative read, the drop scoreboard, the owner's answer without data and the outcomes where a

@@ -523,11 +523,13 @@ state passing beats, and a kind 3 slot starting in use. Five checks were never s
 read before ``FWD_CLEAN``, a speculative read after an ordinary read, the bound of four edges from a
 beat to its fill, a tag entry other than the request's home entry, and the 48-line limit in case 13.
 
-On the patch of the first spec commit, 11 of the 12 runs pass (run SP1). The workload run gives
-2.144 cycles a request against the limit of 2.0, and 2.13 to 2.19 over seeds 2 to 4. The same mix
-on the base RTL gave 1.904 with a temporary bench copy. The latencies are 6 cycles (a read that finds
-an owner sends its read at E6) and 3. The workload miss stays listed until the spec revision meets
-the throughput target.
+On the first spec patch, 11 of the 12 runs passed (run SP1). The workload run gave 2.144 cycles a
+request against the limit of 2.0, because ``mem_rd_ready`` was low in 540 cycles of the window and
+memory read data is the busiest port of the spec mix (1.86 beats a request). With the bypass order
+and the memory read hold of *Speculative memory reads of the home directory slice*, all 12 runs
+pass (run SP2): 1.931 cycles a request and 1.940 a line, 1.903 to 1.966 over workload seeds 1 to 20,
+and latencies of 6 cycles (a read that finds an owner sends its read at E6) and 3. The margin rests
+on read data alone, about 3.5%.
 
 Reference model
 ---------------
