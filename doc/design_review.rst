@@ -119,8 +119,8 @@ Speculative memory reads
 
 *Speculative memory reads of the home directory slice*, which changes the architecture of ``spec``,
 was reviewed in the same way before its RTL, with only the requirements and the specification in
-hand. Seven cases failed (S1 to S7). S1 to S5 are fixed in that note, and S6 and S7 wait for a
-decision. The hazard cases named below are those of that note, each a directed run of the ``spec``
+hand. Seven cases failed (S1 to S7). S1 to S5 are fixed in that note. S6 is decided, S7 waits for
+the placement of ``spec``, and S8 was found by the ``spec`` workload run. The hazard cases named below are those of that note, each a directed run of the ``spec``
 testbench.
 
 .. list-table::
@@ -160,10 +160,15 @@ testbench.
    * - S6
      - Under the agent rules of the interface an owner always sends the line, from its cache or its writeback buffer, so the requirement to drop the fill when the owner's data supplies the line is met with every kind 3 fill squashed. ``FWD_CLEAN`` exists only to use a kind 3 fill, and for it every kind 3 read takes one of the 48 fill lines from recording to its last beat, which ``base`` never takes for a read of an owned line. At one such read every two cycles the lines last only while spare reads return within 96 cycles on average, beyond which acceptance waits for room and ``spec`` runs slower than ``base``. The message also adds an agent rule that the requirements do not ask for, and a ``base`` slice counts it as an error.
      - medium
-     - Open. We propose to leave ``FWD_CLEAN`` out of ``spec``: kind 3 reads take no fill line, all their beats are squashed, and hazard cases 1 to 3, 17, 18 and 20 go. If the chip's architects want the answer, it comes with their agent rule, is checked in the message model first, and is served by an ordinary read, so that kind 3 reads still take no line.
+     - Kept. The requirements ask the slice to use the fill when the owner answers without data, and that answer is ``FWD_CLEAN``. Its agent rule is given in the note, and the ``spec`` workload run measures the cost in fill lines and read data (run SP2).
      - message model with the owner's answers of ``spec``; ``spec`` workload run with reads of owned lines, fill line residence measured
    * - S7
      - ``spec`` is estimated at 57.8% after timing repair, above the 56% that the floorplan check holds in the frozen outline, and the note left the choice open. Of the 1,472 slot flops, 1,024 hold line addresses that the fill header of the slot's fill line already holds. The whole scoreboard is placed beside the table, where run R7 has its worst setup path (ingress queue to ``entry_line``, -42.5 ps, with one buffer stage of 820 ps) and its worst VDD drop (3.75% at the table's payload macro).
      - medium
-     - Open. We propose to keep only state, beat flags and fill line beside the table (12 bits a slot). The pass's record puts line address, kind and entry into a four-entry command FIFO beside the arbiter in place of the 32-way pick, and a pass that finds the FIFO full, as registered a cycle early, records nothing. That removes about 960 flops and the pick select (about 430 um2), the west-to-east pick path and the picked flag of S1, for about 56.5% after repair. The trial synthesis of ``spec`` decides the rest.
+     - Open. The trial synthesis of ``spec`` gives 84,068 cells against the base's 74,056 (+10,012, of them 5,830 in the scoreboard) and +1,320 um2 (3.6% of the core), against the note's 4,150 cells and 830 um2, for about 56% placed. The slimmer scoreboard above (state, beat flags and fill line beside the table, a four-entry command FIFO beside the arbiter) would remove about 960 flops and the pick select. The placement of ``spec`` in the frozen outline decides.
      - trial synthesis and placement of ``spec``: floorplan check, the accept path group against R7's -42.5 ps, static IR at the table macro against R7's 3.75%
+   * - S8
+     - The ``spec`` workload run, with reads of owned lines in its mix, gave 2.144 cycles a request against 2.0. Kept fills staged behind released lines sent every fill that arrived behind them through the line buffer's write port until the stage queue emptied, because ``base`` lets a fill bypass only when no staged fill waits. The ingress data queue then backed up, ``mem_rd_ready`` was low in 540 cycles of a 4,073-cycle window, and memory read data, at 1.86 beats a request the busiest port of the mix, lost those cycles.
+     - high
+     - A pass beat may bypass ahead of staged lines when F2 is between fills and the egress has a data credit, and a staged line that has waited 15 cycles closes the bypass to first beats until it gets through. ``mem_rd_ready`` falls at a backlog of two ingress beats, which the 4-beat queue absorbs, and an assertion checks that the queue never overflows. Either change alone missed (2.063, and 1.974 to 2.024).
+     - ``spec`` workload run (run SP2: 1.931 cycles a request, seeds 1 to 20 at 1.903 to 1.966), and the queue and bypass assertions
