@@ -4,13 +4,30 @@ PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 NUM_CORES ?= 8
 
-BUILD := $(PROJECT_DIR)/build/flow
+# REVISIONS
+# base is the frozen design. spec adds the speculative memory reads as a patch and new files in
+# eco/, applied to a copy of the RTL, and builds through the same stages into build/spec.
+REVISION ?= base
+ifeq ($(REVISION),base)
+REVISION_BUILD := $(PROJECT_DIR)/build
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/dir_slice.toml
+else ifeq ($(REVISION),spec)
+REVISION_BUILD := $(PROJECT_DIR)/build/spec
+DESIGN_JSON := design_spec.json
+SIGNOFF_CONFIG := signoff/dir_slice_spec.toml
+RTL_COPY := spec-rtl
+else
+$(error REVISION must be base or spec, not $(REVISION))
+endif
+
+BUILD := $(REVISION_BUILD)/flow
 RESULTS := $(BUILD)/results
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 
-RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py $(PROJECT_DIR))
+RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py $(PROJECT_DIR) $(DESIGN_JSON))
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 STAGE = $(PYTHON) scripts/stage.py --stamps $(STAMPS)
@@ -27,8 +44,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(BUILD)/objects \
 	$(FLOW_SETTINGS)
 
+# SPEC RTL
+# A copy of rtl/ with eco/spec.patch applied and the new files of eco/rtl/ added. It is made
+# again whenever the content of any of them changes, and must hold every file of design_spec.json.
+SPEC_RTL_INPUTS = $(wildcard rtl/*) eco/spec.patch $(wildcard eco/rtl/*)
+SPEC_RTL_FILES = $(shell $(PYTHON) scripts/rtl_files.py $(PROJECT_DIR) design_spec.json)
+
+.PHONY: spec-rtl
+spec-rtl:
+	@$(PYTHON) scripts/stage.py --stamps $(PROJECT_DIR)/build/spec/stamps --name spec_rtl \
+	  --log $(PROJECT_DIR)/build/spec/logs/spec_rtl.log \
+	  --inputs $(SPEC_RTL_INPUTS) --outputs $(SPEC_RTL_FILES) \
+	  -- sh -c 'rm -rf build/spec/rtl && mkdir -p build/spec && cp -r rtl build/spec/ && \
+	    patch -s -p1 -d build/spec < eco/spec.patch && cp eco/rtl/*.sv build/spec/rtl/'
+
 .PHONY: synth
-synth:
+synth: $(RTL_COPY)
 	@$(STAGE) --name 1_synth --log $(LOGS)/1_synth.make.log \
 	  --inputs $(RTL_FILES) flow/config.mk flow/synth.tcl \
 	  --settings '$(FLOW_SETTINGS)' \
@@ -148,29 +179,57 @@ route-trial: place
 
 # CONTINUOUS INTEGRATION
 # The flow through global placement and scan stitching, early sign-off on the stitched database,
-# the floorplan check with its planted-fault test, and the function checks. The goals include
-# the die area, which only a layout gives, so the function run also reads the detail-placed
-# database that CI builds.
-SIGNOFF_CONFIG = signoff/dir_slice.toml
+# the floorplan check with its planted-fault test, and the function checks of both revisions.
+# The goals include the die area, which only the placement check gives, and only on a legally
+# placed database. base reads the detail-placed database that CI builds anyway. spec reads a quick
+# placement of its own netlist in its own floorplan, which takes under a minute against several
+# for the placement and repair of the flow.
 SIGNOFF_CORES ?= 10
-SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
+SIGNOFF_OUT = $(REVISION_BUILD)/signoff
 
-.PHONY: ci bench early
-ci: ci-flow early bench
+$(eval $(call stage,ci_place,ci_place,2_5_tap,2_5_tap))
 
-bench: 3_4_dpl
+ifeq ($(REVISION),spec)
+FUNCTION_STAGE := ci_place
+else
+FUNCTION_STAGE := 3_4_dpl
+endif
+
+.PHONY: ci bench bench-spec early
+ci: ci-flow early bench bench-spec
+
+bench: $(FUNCTION_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \
-	  -D odb=$(RESULTS)/3_4_dpl.odb --out $(SIGNOFF_OUT)/function
+	  -D odb=$(RESULTS)/$(FUNCTION_STAGE).odb --out $(SIGNOFF_OUT)/function
+
+bench-spec:
+	@$(MAKE) --no-print-directory REVISION=spec bench
 
 early: 3_2_scan_stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_2_scan_stitch.odb --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# From a clean checkout to GDS, then the whole sign-off and the project's own checks. It takes
-# hours, so it runs outside CI.
-# Both parts run even when the first fails, and the target fails if either did.
-.PHONY: signoff
-signoff: gds
+# From a clean checkout to GDS, then the whole sign-off and the project's own checks, base first.
+# It takes hours, so it runs outside CI. Every part runs even when one before it fails, and the
+# target fails if any did.
+.PHONY: signoff signoff-base signoff-spec signoff-revision
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory signoff-spec || status=1; \
+	  exit $$status
+
+signoff-base:
+	@$(MAKE) --no-print-directory REVISION=base signoff-revision
+
+# The frozen check of spec compares its layout with the base's final database.
+signoff-spec:
+	@status=0; \
+	  $(MAKE) --no-print-directory REVISION=base 6_final || status=1; \
+	  $(MAKE) --no-print-directory REVISION=spec signoff-revision || status=1; \
+	  exit $$status
+
+signoff-revision: gds
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	  $(MAKE) --no-print-directory ir-map || status=1; \

@@ -5,7 +5,7 @@ import os
 import sys
 
 root = sys.argv[1] if len(sys.argv) > 1 else "."
-design = os.path.join(root, "design.json")
+design = os.path.join(root, sys.argv[2] if len(sys.argv) > 2 else "design.json")
 if os.path.exists(design):
     with open(design) as handle:
         files = json.load(handle)["files"]

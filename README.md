@@ -71,7 +71,9 @@ supply), `signoff run --early` on the stitched database, `scripts/check_floorpla
 the placement to the floorplan and scan targets and is run once on a database with planted faults,
 where it must fail, and `signoff run signoff/dir_slice.toml --only
 lock,design,bench,coverage,mutants,placement,goals` on the detail-placed database that it built, so
-that the goals include the die area as well as the throughput and latency.
+that the goals include the die area as well as the throughput and latency. `make bench-spec` then
+runs the same function checks on the `spec` revision with `signoff/dir_slice_spec.toml`, after its
+synthesis, floorplan and a quick placement without timing, from which the die is measured.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco` (extracted timing
 of the routed database, with repair and reroute of whatever misses), `make final` (fill and GDS),
@@ -81,6 +83,13 @@ density beside the spec revision's logic and clock report, each with its planted
 Liberty and SDC from the final database), `make signoff` (from a clean checkout to GDS, then the
 whole sign-off and the own checks; hours, outside CI) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
+
+The `spec` revision is built by the same targets with `REVISION=spec` (for example
+`make REVISION=spec place`) into build/spec. Its RTL is a copy of rtl/ with eco/spec.patch and the
+files of eco/rtl/ applied, which `make spec-rtl` writes to build/spec/rtl. `make signoff` signs off
+both revisions, base first, and `make signoff-base` or `make signoff-spec` signs off one.
+`make signoff-spec` builds the base's final database first, because the frozen check compares the
+outline and pins of `spec` with it.
 
 ## Tools
 
