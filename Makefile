@@ -15,6 +15,7 @@ SIGNOFF_CONFIG := signoff/dir_slice.toml
 else ifeq ($(REVISION),spec)
 REVISION_BUILD := $(PROJECT_DIR)/build/spec
 DESIGN_JSON := design_spec.json
+RTL_DIR := build/spec/rtl
 SIGNOFF_CONFIG := signoff/dir_slice_spec.toml
 RTL_COPY := spec-rtl
 else

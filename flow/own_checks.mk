@@ -3,6 +3,8 @@
 # simulation the RTL. Each is run once more on a planted fault from tests/cases/, where it must
 # fail with every line of the case's .expect file. Figures go to own/ in the revision's build folder.
 REVISION_BUILD ?= $(PROJECT_DIR)/build
+DESIGN_JSON ?= design.json
+RTL_DIR ?= rtl
 OWN := $(REVISION_BUILD)/own
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_GDS ?= $(RESULTS)/6_final.gds
@@ -37,13 +39,13 @@ scan-shift-bad:
 
 # FOUR-STATE SIMULATION
 four-state:
-	$(PYTHON) scripts/four_state.py --out $(OWN)/four_state --report $(OWN)/four_state.txt
+	$(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --out $(OWN)/four_state --report $(OWN)/four_state.txt
 
-# The planted fault is a patch on a copy of the RTL.
+# The planted fault is a patch on a copy of the revision's RTL.
 four-state-bad:
-	rm -rf $(OWN)/four_state_bad && mkdir -p $(OWN)/four_state_bad && cp -r rtl $(OWN)/four_state_bad/
-	patch -s -p1 -d $(OWN)/four_state_bad < tests/cases/four_state_bad.patch
-	@$(PYTHON) scripts/four_state.py --rtl-root $(OWN)/four_state_bad --out $(OWN)/four_state_bad \
+	rm -rf $(OWN)/four_state_bad && mkdir -p $(OWN)/four_state_bad/$(dir $(RTL_DIR)) && cp -r $(RTL_DIR) $(OWN)/four_state_bad/$(dir $(RTL_DIR))
+	patch -s -p1 -d $(OWN)/four_state_bad/$(dir $(RTL_DIR)) < tests/cases/four_state_bad.patch
+	@$(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --rtl-root $(OWN)/four_state_bad --out $(OWN)/four_state_bad \
 	  --report $(OWN)/four_state_bad.txt > $(OWN)/four_state_bad.log 2>&1; \
 	  $(call expect_failure,four-state-bad,$(OWN)/four_state_bad.txt,tests/cases/four_state_bad.expect)
 

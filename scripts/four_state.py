@@ -8,7 +8,8 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl-root", help="folder that holds rtl/, when it is not the repository")
+    parser.add_argument("--rtl-root", help="folder that holds the design's files, when it is not the repository")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -27,7 +28,7 @@ def main():
         return 0 if passed else 1
 
     # SOURCES
-    with open(os.path.join(root, "design.json")) as handle:
+    with open(os.path.join(root, args.design)) as handle:
         design = json.load(handle)
     sources = [os.path.join(rtl_root, path) for path in design["files"]]
     sources.append(os.path.join(root, "tb", "dir_slice_tb_pkg.sv"))
