@@ -1,11 +1,13 @@
 Protocol and pipeline models
 ============================
 
-We check the directory protocol and the request pipeline with two Murphi models before
-their RTL is written. The message model follows one line through the protocol with three
-caching agents. The pipeline model runs the accept, lookup and protocol stages of the slice
-cycle by cycle over a small directory. Both are checked exhaustively by rumur, and every
-state of every run is compared against the checks listed below.
+We check the directory protocol and the request pipeline with Murphi models before their RTL
+is written. The message model follows one line through the protocol with three caching
+agents. The pipeline model runs the accept, lookup and protocol stages of the slice cycle by
+cycle over a small directory. The message model of ``spec`` adds the speculative memory reads
+and ``FWD_CLEAN`` of that revision to the message model, which stays as it is and keeps
+checking ``base``. All three are checked exhaustively by rumur, and every state of every run
+is compared against the checks listed below.
 
 ``make model`` runs ``model/run_models.sh``, which generates each verifier with rumur,
 compiles it with ``cc -O2 -mcx16``, runs it on four threads under a limit of 300 s and fails
@@ -15,9 +17,9 @@ Results
 -------
 
 Measured with rumur 2025.02.02 on four threads, with the settings that are checked in. The
-run times are the range over our runs on a shared machine. The message model's figures are
-from the model with the writeback rule of review finding R16, run with its four threads held
-to two cores.
+run times are the range over our runs on a shared machine, with the four threads held to two
+or three cores. The message model's figures are from the model with the writeback rule of
+review finding R16.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +32,18 @@ to two cores.
    * - message
      - 4,008,192
      - 14,763,300
-     - 107 s to 112 s
+     - 78 s to 125 s
      - no error, 17 of 17 covers reached, liveness proved
    * - pipeline
      - 2,928,300
      - 6,273,900
-     - 60 s to 71 s
+     - 60 s to 91 s
      - no error, 11 of 11 covers reached
+   * - message_spec
+     - 1,988,620
+     - 8,443,176
+     - 63 s to 95 s
+     - no error, 34 of 34 covers reached, liveness proved
 
 Each model also has ``cover`` properties for the cases that matter, and a cover that is
 never reached fails the run, so that a check cannot pass because its case was cut away.
@@ -169,6 +176,139 @@ To keep the run under five minutes the model leaves out the following:
 - memory read data in another order than the commands (the controller's reorder between
   tags only delays a waiting entry, which the scheduler already does)
 
+Message model of the spec revision
+----------------------------------
+
+``model/message_spec.m`` is the message model with the speculative reads of *Speculative
+memory reads of the home directory slice*. The agents, the home's passes and the checks of
+the base model are kept, and the following is added.
+
+A ``RD_SHARED`` or ``RD_OWN`` records a speculative read at its pass when it misses the
+directory cache or finds an owner other than itself, unless its entry's slot is busy. The
+slot then moves through the states of the note's section Drop scoreboard:
+
+- open at a miss, and from there use, hold, owner or drop by the DRAM word
+- owner at a hit, and from there use by ``FWD_CLEAN`` while the first beat has not been
+  squashed, or drop by ``FWD_ACK`` or ``DG_DATA``
+- hold to use by the last ``INV_ACK``
+
+Every event acts only on the state that its row names. The first beat of the read is kept,
+passed or squashed by the state that it finds, and the last beat takes the same action. The
+requester's fill leaves once the slot is in use and both beats are in, and its entry then
+retires. A slot squashed in owner is freed at its last beat, and a ``FWD_CLEAN`` that comes
+after that, or that finds the first beat squashed, gets an ordinary line read. An entry
+retires with its slot busy only in drop, and the next request in that entry finds the slot
+busy and records nothing.
+
+Downgrade data and writeback data become line writes in the memory command queue, and the
+controller takes them later. A read returns the value of the last line write that crossed
+the port before it, which is the controller's order rule, and the arbiter sends a speculative
+read only while no line write of the line is queued. The controller returns the two beats of
+one read together, and reads with different tags in any order.
+
+An owner whose copy equals memory (M and clean, or with its ``CLEAN_EVICT`` outstanding) may
+answer ``FWD_SHARED`` or ``FWD_OWN`` with ``FWD_CLEAN``. After ``FWD_SHARED`` it keeps a
+shared copy, after ``FWD_OWN`` none, and an owner whose clean evict is outstanding keeps
+none in either case.
+
+The model adds these checks to those of the base model:
+
+- A speculative fill that the slice will use (a slot in hold or use) holds the last store,
+  and a fill is never sent with a squashed beat.
+- Drop is final, and a dropped fill is never sent.
+- A slot outside drop belongs to the request at the head of the line, and a slot left behind
+  by a retired request is in drop.
+- The requester gets exactly one fill, from the slot or from memory.
+- The line drains with no read in memory and no line write queued.
+
+Its covers include each meeting in the note's outcome tables: ``FWD_CLEAN`` before the read is
+sent, before the first beat, between squashed beats and after kept beats, the owner's data on
+its way while the slot drops, the DRAM word showing I, S or M with a read open, a ``RD_OWN``
+holding its fill for invalidations, a writeback and a clean evict behind the read, a
+speculative read held by a queued line write, a request whose entry's slot still holds a
+dropped read of the line, and the ordinary read after ``FWD_CLEAN``, for an ``UPGRADE`` too.
+
+To keep the run under five minutes the model leaves out the following:
+
+- the pointer and coarse formats. The agents are interchangeable (a scalarset) and the entry
+  keeps its sharers as a set, so rumur's symmetry reduction applies.
+- the other line, and with it the data credits. The credit that ``FWD_CLEAN`` retires
+  (the note's hazard case 20) is left to the testbench.
+- a second request credit, so one request crosses the mesh at a time
+- a second slot for the line's reads. While a dropped read of the line is in memory, the next
+  request finds its slot busy. With two slots the model also passes (3,828,500 states, 243 s).
+- a second queued line write of the line. The next downgrade or writeback waits for room.
+- the fill lines, the pick register, the arbiter's timing and the resets
+- the failing writeback and ``INV`` rules of the base model, which are fixed here at the
+  rules that pass
+- a read recorded while no line write of the line is queued is taken as sent at once,
+  because it returns the same data whenever it is sent. Kept, passed and dropped beats of one
+  read are taken in one step, and only a squashed first beat is seen on its own.
+
+Other lines act on the line through two free choices. A pass that could record a read may
+find its slot busy with a read of another line. The first pass of a request that found no
+other request of its line in the table may miss or hit, because other lines' misses can evict
+the entry while the line is idle, and a pass after a hand-over always hits. Data has two
+values, as in the base model. With three values the model also passes (6,319,518 states,
+225 s).
+
+Wrong rules
+~~~~~~~~~~~
+
+Each constant below brings back a rule that fails. All three are false in the checked-in
+model, and each gives a counterexample within a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Rule
+     - Result, on one thread
+   * - ``SPEC_READ_PASSES_WRITES``
+     - the arbiter may send a speculative read ahead of a queued line write
+     - invariant "a speculative fill that the slice will use holds the last store", 8,904 states
+   * - ``CLEAN_USES_SQUASHED_FILL``
+     - ``FWD_CLEAN`` moves a slot to use after its first beat was squashed
+     - assertion "fill sent with a squashed beat", 1,898 states
+   * - ``CLEAN_IGNORES_SLOT_STATE``
+     - ``FWD_CLEAN`` moves any slot whose first beat was not squashed, as before review finding S2
+     - invariant "drop is final", 10,714 states, and with that invariant taken out, assertion
+       "dropped fill delivered", 15,870 states
+
+The first read passes the downgrade's line write (agents 0 to 2, an excerpt of the trace)::
+
+  Rule "home serves the head"                 RD_OWN of agent 1, FILL_OWN
+  Rule "agent stores", agent: 1
+  Rule "home serves the head"                 RD_SHARED of agent 0, FWD_SHARED to agent 1
+  Rule "agent takes FWD_SHARED", agent: 1
+  Rule "home takes an answer", agent: 1       DG_DATA, line write queued, S {0, 1}
+  Rule "home serves the head"                 RD_SHARED of agent 2 misses, read open
+  Rule "home takes the DRAM word"             S, the slot goes to use
+  Rule "arbiter sends a speculative read"     ahead of the line write, old data
+  invariant "a speculative fill that the slice will use holds the last store" failed
+
+The squashed fill is used after ``FWD_CLEAN``::
+
+  Rule "home serves the head"                 RD_OWN of agent 1, FILL_OWN, clean
+  Rule "home serves the head"                 RD_SHARED of agent 0, slot in owner
+  Rule "agent answers a forward with FWD_CLEAN", agent: 1
+  Rule "memory returns a speculative read's first beat"    squashed
+  Rule "home takes an answer", agent: 1       FWD_CLEAN, the slot goes to use
+  Rule "memory returns a squashed read's last beat"
+  Assertion failed: fill sent with a squashed beat
+
+A dropped read is used by the next request of its entry::
+
+  Rule "home serves the head"                 RD_OWN of agent 1, FILL_OWN, clean
+  Rule "home serves the head"                 RD_OWN of agent 0, slot in owner, FWD_OWN
+  Rule "agent takes FWD_OWN", agent: 1        line to agent 0, clean
+  Rule "home takes an answer", agent: 1       FWD_ACK, drop, the entry retires
+  Rule "home serves the head with its slot held by a dropped read of the line"
+                                              RD_SHARED of agent 2, FWD_SHARED to agent 0
+  Rule "agent answers a forward with FWD_CLEAN", agent: 0
+  Rule "home takes an answer", agent: 0       FWD_CLEAN moves the slot from drop to use
+  invariant "drop is final" failed
+
 What the models found
 ---------------------
 
@@ -274,6 +414,29 @@ head, the joined request is left behind a freed entry (2,904 states,
 ``JOIN_AT_RETIRE_AS_HEAD`` set false). This is the lost join of the design review, and the
 rule as specified passes.
 
+Beats of one read and the slot's retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specified rules pass. The scoreboard's assertion that an entry retires with its slot busy
+only in drop rests on the controller's rule that the two beats of one read return together.
+A ``FWD_CLEAN`` that finds the first beat squashed leaves the slot in owner until its last
+beat, and the request's ordinary read then cannot return before that beat. If the model lets
+the ordinary read return between the two beats, the assertion fails (1,898 states on one
+thread, an excerpt)::
+
+  Rule "home serves the head"                 RD_SHARED of agent 0, slot in owner
+  Rule "agent answers a forward with FWD_CLEAN", agent: 1
+  Rule "memory returns a speculative read's first beat"    squashed
+  Rule "home takes an answer", agent: 1       FWD_CLEAN, ordinary read sent
+  Rule "memory returns the ordinary read"     fill sent, the entry retires
+  Assertion failed: entry retires with its slot busy outside drop
+
+The smallest change that removes the dependence is that a ``FWD_CLEAN`` which finds the slot
+in owner with its first beat squashed moves it to drop. The second beat is squashed in either
+state and the slot is freed at that beat, so nothing else changes. With that change and the
+beats of different reads interleaved in any order, the model passes (2,000,644 states). The
+checked-in model keeps the rule as specified and the controller's rule.
+
 Decisions the specification should state
 ----------------------------------------
 
@@ -302,6 +465,14 @@ The owner compare decides every stale writeback. With the revision at two bits, 
 writeback whose revision equals the entry's is reached after a wrap and is rejected by the
 owner compare, and no writeback is ever stale by its revision alone. The revision width is
 therefore not critical under the agent rules.
+
+Speculative reads:
+
+- an owner whose ``CLEAN_EVICT`` is outstanding and that answers ``FWD_SHARED`` with
+  ``FWD_CLEAN`` keeps no copy, and stays listed as a sharer until its evict is served as
+  stale
+- the scoreboard's retirement assertion depends on the beats of one read returning together,
+  or else ``FWD_CLEAN`` on a squashed slot in owner moves it to drop (above)
 
 Pipeline:
 
@@ -353,3 +524,29 @@ Testbench cases from the counterexamples
    * - ``join_at_head_retirement``
      - Sustained same-line traffic that retires a head in every accept cycle offset.
      - Every request completes, in acceptance order.
+   * - ``spec_read_behind_downgrade_write``
+     - Agent A takes line X with ``RD_OWN`` and stores. B sends ``RD_SHARED`` X, and A answers
+       ``FWD_SHARED`` with the line and ``DG_DATA``. ``mem_cmd_ready`` is held low so that the
+       line write of X stays queued, X's entry is evicted by misses of other lines of its set,
+       and C sends ``RD_SHARED`` X, which misses and records a kind 2 read. Then
+       ``mem_cmd_ready`` rises.
+     - The read with ``mem_cmd_spare`` high crosses the port after the line write of X, and
+       C's ``FILL_SHARED`` holds A's store.
+   * - ``fwd_clean_between_squashed_beats``
+     - A takes X with ``RD_OWN`` and does not store. B sends ``RD_SHARED`` X, which finds A and
+       records a kind 3 read. Memory returns the first beat, A's ``FWD_CLEAN`` is delivered,
+       and then the second beat.
+     - Both beats are squashed, one line read with ``mem_cmd_spare`` low follows, and B gets
+       one ``FILL_SHARED`` with memory's data.
+   * - ``fwd_clean_on_reused_entry``
+     - A takes X with ``RD_OWN``. B's ``RD_OWN`` X records a kind 3 read in entry e, whose data
+       memory holds back, and A answers with the line and ``FWD_ACK``. C's ``RD_SHARED`` X takes
+       entry e, finds owner B, which has not stored, and B answers ``FWD_CLEAN``. Memory then
+       returns the old read.
+     - The old beats are squashed, C's fill comes from an ordinary read and is sent once, and
+       no ``fill_done`` names entry e twice.
+   * - ``ordinary_read_behind_squashed_beat``
+     - As ``fwd_clean_between_squashed_beats``, with the ordinary read's data ready in the
+       memory model before the kind 3 read's second beat.
+     - The memory model returns the second beat first, B's entry retires after it, and the
+       scoreboard's retirement assertion stays quiet.

@@ -736,20 +736,18 @@ the ``spec`` testbench.
 Open points
 -----------
 
-- The message model must gain ``FWD_CLEAN`` and the speculative fill, and the pipeline model the
-  scoreboard, the pick register and the line write rule of the arbiter, before the ``spec`` RTL is
-  written. The message model already runs for about 125 s of its 300 s limit and may need to be cut
-  down further.
-- This note changes the architecture and was reviewed as the plan was (*Design review of the plan*,
-  section Speculative memory reads). Findings S1 to S5 are applied above, and S6 and S7 wait for a
-  decision.
-- After timing repair ``spec`` is estimated at 57.8%, above the 56% ceiling of the floorplan check.
-  *Design review of the plan*, section Speculative memory reads, finding S7, proposes to keep only
-  state, beat flags and fill line in the slots and to send the reads through a short command FIFO
-  beside the arbiter, which would bring the estimate to about 56.5%. The trial synthesis decides.
-- Finding S6 of the same section proposes to leave ``FWD_CLEAN`` out of ``spec``, so that kind 3
-  reads are always squashed and take no fill line. The chip's architects decide, because the message
-  changes the agent rules.
+- The message model of ``spec`` (*Protocol and pipeline models*) checks the speculative read, the
+  slot states and ``FWD_CLEAN`` with one slot for the line's reads. The pipeline model does not yet
+  hold the scoreboard, the pick register or the line write rule of the arbiter.
+- The assertion that an entry retires with its slot busy only in drop holds because the controller
+  returns both beats of a read together, as the interface requires. Were an ordinary read to return
+  between the two squashed beats of a kind 3 read, the entry could retire with its slot in owner. A
+  ``FWD_CLEAN`` that finds the slot in owner with its first beat squashed could move it to drop,
+  which the message model passes also with interleaved beats.
+- Findings S1 to S5 of *Design review of the plan*, section Speculative memory reads, are applied
+  above. ``FWD_CLEAN`` is kept (S6), because the requirements ask the slice to use the fill when the
+  owner answers without data. S7 waits for the placement of ``spec``. The trial synthesis gives
+  84,068 cells against the base's 74,056.
 - *Specification of the home directory slice*, section The spec revision, says that the line buffer
   still writes at most two beats a request. That holds except for the fills counted in p above.
 - The squash lookup crosses the block twice, and its margin rests on estimated wire delay. So does

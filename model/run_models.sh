@@ -7,13 +7,13 @@ BUILD=${MODEL_BUILD:-$ROOT/build/models}     # generated C, verifiers and logs
 TIME_LIMIT=${MODEL_TIME_LIMIT:-300}
 THREADS=4
 
-MODELS="message pipeline"
+MODELS="message pipeline message_spec"
 
 # TOOLS
 for tool in rumur cc timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "run_models: $tool not found (rumur comes from the Debian package rumur)" >&2
-    echo "0 passed, 2 failed"
+    echo "0 passed, $(echo $MODELS | wc -w) failed"
     exit 1
   fi
 done
