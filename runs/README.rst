@@ -208,3 +208,30 @@ each run is beside this table.
      - 0
      - 0 router markers after eight passes; 26 shorts of an M2 rail to the way macros' obstruction; DRC and LVS clean
      - 13,463 cells (79,254 synthesized); 909,400 um of wire
+   * - SP1, `../doc/verification.rst`
+     - spec patch of commit 3b9dfac, bench of 2d47c4e
+     - testbench on the spec RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 12 runs pass; workload 2.144 cycles a request against 2.0 (design review S8)
+   * - SP2, `../doc/verification.rst`
+     - spec patch of commit 88631c5
+     - testbench on the spec RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass; workload 1.931 a request, 1.940 a line (seeds 1 to 20: 1.903 to 1.966); latencies 6 and 3
+   * - SM1, `../doc/models.rst`
+     - model/message_spec.m of commit 4c1482e
+     - message model of the spec revision
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,988,620 states, 34 of 34 covers, liveness proved; three wrong rules each give a counterexample
