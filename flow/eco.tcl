@@ -32,20 +32,34 @@ if {!$setup_misses && !$hold_misses && $markers == 0} {
 # REPAIR
 # Cells that stand keep their place; only new and resized cells are legalized.
 set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
+# The whole reroute moved slack by up to 11 ps either way in run R11 (SS setup -18.2 to -14.6 ps
+# after a repair to 0, FF hold -2.5 to -8.7 ps after a repair to +10), so the repair keeps margins
+# of 15 ps for setup and 20 ps for hold.
 global_route -start_incremental
 repair_design
 if {$setup_misses} {
-  repair_timing -setup -setup_margin 0 -max_utilization 70
+  repair_timing -setup -setup_margin 15 -max_utilization 70
 }
-repair_hold
+repair_timing -hold -hold_margin 20 -max_utilization 70
+
+# A locked cell that the repair resized grows in place, which overlapped its neighbours in run
+# R11, so resized cells are legalized with the new ones.
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
