@@ -41,15 +41,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The whole reroute moved slack by up to 11 ps either way in run R11 (SS setup -18.2 to -14.6 ps
-# after a repair to 0, FF hold -2.5 to -8.7 ps after a repair to +10), so the repair keeps margins
-# of 15 ps for setup and 20 ps for hold.
+# The whole reroute moved slack by up to 19 ps in run R11 (SS setup from a repair to 0 back to
+# -14.6 ps, FF hold from +10 to -8.7 ps), so setup is repaired with 15 ps of margin. Hold keeps
+# the flow's 10 ps, since 20 ps asked for 9,980 hold buffers.
 global_route -start_incremental
 repair_design
 if {$setup_misses} {
   repair_timing -setup -setup_margin 15 -max_utilization 70
 }
-repair_timing -hold -hold_margin 20 -max_utilization 70
+repair_hold
 
 # A locked cell that the repair resized grows in place, which overlapped its neighbours in run
 # R11, so resized cells are legalized with the new ones.
