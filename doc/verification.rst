@@ -508,7 +508,11 @@ memory reads of the home directory slice*, section Hazard cases:
        writeback and with a clean evict; 20; 21 in both orders; 22; 25 with and without a third fill
    * - ``+test=spec_resources +seed=22``
      - 8 and 9 as a sweep; 10; 11; 12 with 23; 24; 13, where 31 of 32 slots hold dropped reads and 17
-       reads that hit take the remaining fill lines
+       reads that hit take the remaining fill lines; then 24 misses in entries 0 to 23 and in 8 to
+       31 (behind eight writebacks whose ``WB_GO`` is held), each of which must send its kind 2 read
+       and no ordinary read; 24 reads of clean owned lines in entries 8 to 31 whose kind 3 data is
+       held until every ``FWD_CLEAN`` is taken, each filled from its speculative read; and a read
+       that finds two open ways while six heads of its set wait on owners and entry 1 waits as a join
    * - ``+test=reset_core,reset_ring +seed=8``
      - on spec, 14 at six offsets of ``rst_n``, after each 24 misses from the first credited cycle
        that must all send kind 2 reads, and 15 with three ring resets
@@ -530,6 +534,13 @@ and the memory read hold of *Speculative memory reads of the home directory slic
 pass (run SP2): 1.931 cycles a request and 1.940 a line, 1.903 to 1.966 over workload seeds 1 to 20,
 and latencies of 6 cycles (a read that finds an owner sends its read at E6) and 3. The margin rests
 on read data alone, about 3.5%.
+
+The first mutant draw of the spec RTL left six survivors (24 of 30, against 26, run SP3), each a fault in one
+table entry that the directed cases, which mostly used low entries, never reached. The last three
+cases of ``spec_resources`` catch four of them, for 28 of 30 and 19 of 20 in control logic (run
+SP4). The two left change a reset write of ``entry_ack_count`` that allocation clears before it is
+read, and a directory-read flag that only a beat with no directory read outstanding, which the
+interface rules out, could show. The base draw has the same two survivors.
 
 Reference model
 ---------------
