@@ -235,3 +235,30 @@ each run is beside this table.
      - n/a
      - n/a
      - 1,988,620 states, 34 of 34 covers, liveness proved; three wrong rules each give a counterexample
+   * - SP3, `../doc/verification.rst`
+     - spec function run of commit eabc405 (`make REVISION=spec bench`)
+     - testbench, coverage and mutants of the spec RTL; quick placement for the die
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs; coverage passes; mutants 24 of 30 against 26 (6 survivors), control passes; die 37,832 um2
+   * - SP4, `../doc/verification.rst`
+     - spec bench of commit 99cd4d8
+     - testbench and mutants of the spec RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs; mutants 28 of 30 and 19 of 20; base unchanged (28 of 30, 20 of 20)
+   * - SL1, `sl1_spec_global_route.rst`
+     - spec revision at commit 4c1482e from an empty build folder, 4 threads
+     - global route
+     - +4.1 (placed), +0.2 (after the tree and repair), -2.2 (global route, after repair)
+     - 0, 0, -9.3
+     - +8.9 at FF (global route); 2,824 hold buffers after the tree
+     - 0
+     - not run
+     - 18,232.1 synthesized (84,525 cells); 21,201 after global route (57%)
