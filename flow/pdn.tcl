@@ -41,15 +41,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRIDS
 # The payload and line buffer macros draw 4.9 and 6.0 mW through M4 bars that only one or two core
 # M5 straps crossed. Each gets its own M5 straps every 0.6 um, at least 0.22 um clear of its pin
-# edge, and a wide M7 pair over its middle that meets the M8 straps crossing it. A halo would cut
-# the core M7 straps beside the payload macro.
+# edge, and an M7 pair over its middle that meets the M8 straps crossing it. The M7 straps keep the
+# core's 0.544 um, since the deck allows M7 at most 0.64 um wide (M7.W.2, found on the 1.0 um
+# straps in run R11's sign-off). A halo would cut the core M7 straps beside the payload macro.
 foreach {grid cells m5_offset m7_pitch m7_offset} {
   payload fakeregfile_32x46 0.4 6.08 2.3
   lines fakeregfile_128x64 0.57 8.36 3.44
 } {
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -halo {0 0 0 0}
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.18 -pitch 0.6 -offset $m5_offset -starts_with POWER
-  add_pdn_stripe -grid $grid -layer M7 -width 1.0 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset -starts_with POWER
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
