@@ -262,3 +262,12 @@ each run is beside this table.
      - 0
      - not run
      - 18,232.1 synthesized (84,525 cells); 21,201 after global route (57%)
+   * - R11, `r11_make_signoff.rst`
+     - `make signoff-base` from an empty build folder at aa7fca5, ECO stage of e4ecc35, 12 threads
+     - GDS, a whole sign-off and the own checks
+     - -19.3 (func SS, extracted), +204.2 (TT), +290.9 (FF)
+     - -366
+     - +24.8 at SS, +16.6 at TT, -10.8 at FF (5 endpoints)
+     - 0
+     - 0 router markers after seven passes, and again after the ECO reroute; routing, LVS and IR clean; 4 DRC markers of M7.W.2 on the macro grids' straps
+     - 12,561.5 cells (74,043 synthesized, 81,554 placed, 52.8%); 858,914 um of wire
