@@ -8,58 +8,57 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R9, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r9_final.png)
+![Run R11, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r11_final.png)
 
-**Status: not signed off.** Run R9 routed the synthesis of run R8 to no router marker (eight
-passes, 4 hours on 8 threads) and signed it off: the rtl check, DRC and LVS pass on a routed
-database for the first time, and what stays open is 26 shorts of an M2 supply rail into the way
-macros' obstruction, setup at SS (-45.1 ps), hold at FF (-7.8 ps), clock and signal slew and IR
-drop, each in signoff/pending. R9's ECO stage was stopped for time, so none of its setup, hold or
-slew misses were repaired. R9 ran its stages by hand on R8's build and is not a `make signoff`
-from a clean checkout. Since R9, the RTL closes review finding R16 (commit 33dd648) and drops 91
-duplicate flops, and the flow has the macro grids of run I1, the balanced clock tree of run C1,
-pin access padding (run D1) and a router bound of eleven passes; run R10 took all of it to global
-route with setup and hold met (SS 0.0 ps, FF +10.0 ps) and no overflow, but nothing of HEAD has
-been routed. Every run is on 8 threads (`NUM_CORES=8`) unless its record says otherwise, and
-results repeat only at a fixed count.
+**Status: not signed off.** Run R11 built the base revision from an empty build folder with
+`make signoff-base NUM_CORES=12` and signed it off at commit e4ecc35: routing (no short, open or
+rule marker), LVS, the rtl check, gate simulation, IR drop and the clock checks pass. What stays
+open is four DRC markers on the 1.0 um M7 straps of the macro grids, setup at SS (-19.3 ps, 64
+endpoints) and hold at FF (-10.8 ps, 5 endpoints) after the ECO stage, and signal slew, each in
+signoff/pending, so the verdict with those rows is SIGNOFF OPEN. Commit 8b42bfc narrows the M7
+straps after R11 and has not been through layout. The `spec` revision passes its function checks
+(12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and reached global route in the base's
+floorplan (run SL1), but has no routed database, so it is not signed off either. Runs are on the
+thread count that their record gives, and results repeat only at a fixed count.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 14 min 5 s, passes (rehearsal of 0eae8db; later commits change the README only) | clean clone, empty HOME |
-| Setup, func | WNS >= 0 at SS, TT, FF | -45.1 ps at SS (161 of 34,762 endpoints, TNS -1,443 ps; ports -11.9 ps), +222.6 ps at TT, +315.5 ps at FF, before ECO repair; HEAD at global route: SS 0.0 ps | R9, sign-off; R10, flow |
-| Setup, shift | WNS >= 0 at SS, TT, FF | +794.3, +917.8, +984.3 ps | R9, sign-off |
-| Hold, func and shift | WNS >= 0 at SS, TT, FF | +24.8, +9.5, -7.8 ps (11 endpoints at FF) | R9, sign-off |
-| Routing congestion | no overflow | 0 overflow; strip above the line buffer 86.4% used | R10, global route |
-| Routing (router's checker) | no marker | 0 router markers after eight passes; 26 shorts of the core M2 VDD rail into the way macros' obstruction | R9, sign-off |
-| DRC | no class beyond a stock block's | none | R9, sign-off |
-| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | R9, sign-off |
-| Antenna | none | not applicable: the kit's LEF has no antenna rules | R9, sign-off |
-| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 3.76% at the table's payload macro, VSS 2.25% (grid before I1); with the macro grids 1.33% and 1.26% on R7's database with the grid rebuilt | R9, sign-off; I1 |
-| Power on the workload run | none stated | 83.3 mW at TT | R9, sign-off |
-| Clock slew | 60 ps | 176.2 ps at TT, 150 of 16,832 clock pins over (tree before C1); C1's tree at global route: 73.4 / 57.9 / 51.8 ps at SS / TT / FF | R9, sign-off; C1 |
-| Signal slew | 320 ps | 161 pins over at SS (worst 552.9 ps), 52 at TT, 7 at FF | R9, sign-off |
-| Port-register skew | 62.5 ps | 39.2 ps at SS, 29.1 ps at TT, 23.7 ps at FF | R9, sign-off |
-| Clock skew of clk | about 80 ps at SS aimed | R9 routed (R8's tree): SS 141.2 ps (309.0 to 450.1), TT 109.3, FF 96.1; C1's tree at global route: SS 101.2, TT 77.0, FF 63.4 ps | R9, make design-report; C1 |
-| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | R9, sign-off |
-| RTL against synthesized netlist | equal | passes (3 of 52,966 points on random runs); HEAD's synthesis passes on its floorplan database (4 of 49,996) | R9, sign-off; R10 |
-| Request to memory command, uncontended | 6 cycles | 5 | HEAD, function run |
-| Fill beat east to west, uncontended | 4 cycles | 3 | HEAD, function run |
-| Sustained requests | 2.0 cycles a request | 1.937 | HEAD, function run |
-| Sustained lines through the line buffer | 2.0 cycles a line | 1.942 | HEAD, function run |
-| Testbench, RTL and synthesized netlist | every run passes | 12 of 12 on HEAD's RTL (wb_order included); every run on R9's netlist | HEAD, function run; R9 |
-| Coverage | 90% of lines and branches | 100% (1,368) and 100% (544) | HEAD, function run |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | HEAD, function run |
-| Cells | the requirements plan about 50,000; the specification's limit is 100,000, which the size check takes as its planned figure and fails above 150,000 | 71,729 synthesized without buffers and ties (78,906 standard cells, run S2); HEAD synthesizes 74,056 cells, 81,405 at global route | S2, R10 |
-| Utilization | 50% (band 45% to 56%) | 55.2% final (R9, 87,816 standard cells); HEAD 53% at global route | R9, make design-report; R10 |
-| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 62.9%, 60.1%, 65.9% (90th percentile of 10 um bins) | R7 final, make design-report |
-| SLVT share | at most 32% | 16.2% final (R9); HEAD 15.1% at global route | R9, make design-report; R10 |
-| Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | R9, sign-off |
-| Protocol and pipeline models | no error, no deadlock | pass: 4.0 M states in 72 s, 2.9 M in 49 s | HEAD, make model |
-| Scan chains | 16 chains, every flop shifts | 15 core chains of 1,115 or 1,116 flops and a ring chain of 104 shift clean on the final netlist; 16,832 scan flops | R9, make scan-shift |
-| Four-state simulation | no control output unknown after reset | passes | R9, make four-state |
+| Target | Limit | base | spec | Run |
+|---|---|---|---|---|
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 27 min 7 s, passes, on a machine shared with R11's router (rehearsal of 99cd4d8) | in the same run | clean clone, empty HOME |
+| Setup, func | WNS >= 0 at SS, TT, FF | -19.3 ps at SS (64 of 33,738 endpoints, TNS -366 ps, ingress `req_head` to `table_unit/entry_line`), +204.2 ps at TT, +290.9 ps at FF | -2.2 ps at SS after global route repair | R11, sign-off; SL1, flow |
+| Setup, shift | WNS >= 0 at SS, TT, FF | +782.4, +927.4, +1,008.4 ps | not run | R11, sign-off |
+| Hold, func and shift | WNS >= 0 at SS, TT, FF | +24.8, +16.6, -10.8 ps (5 endpoints at FF, `lines/f1_data` to the line macros) | +8.9 ps at FF after global route | R11, sign-off; SL1 |
+| Routing congestion | no overflow | 0 overflow; 70.1% of tracks, strip above the line buffer 87.0% | 0 overflow; 73.2%, 87.5% | R11, SL1, global route |
+| Routing | no marker, short or open | 0 router markers; no short, open or rule marker at sign-off | not routed | R11, sign-off |
+| DRC | no class beyond a stock block's | 4 markers of M7.W.2 (M7 at most 0.64 um) on the macro grids' 1.0 um straps; narrowed in 8b42bfc, not yet run | not run | R11, sign-off |
+| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | not run | R11, sign-off |
+| Antenna | none | not applicable: the kit's LEF has no antenna rules | | R11, sign-off |
+| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.34% (9.37 mV), VSS 1.26%, both at the table's payload macro | not run | R11, sign-off |
+| Power on the workload run | none stated | 83.5 mW at TT | not run | R11, sign-off |
+| Clock slew | 60 ps | 48.9 ps at TT, no pin over | not run | R11, sign-off |
+| Signal slew | 320 ps | 146 pins over at SS (worst 528 ps, `lines/fill_header` D pins), 133 at TT, 35 at FF | not run | R11, sign-off |
+| Port-register skew | 62.5 ps | 20.5 ps at SS, 17.7 at TT, 17.4 at FF | not run | R11, sign-off |
+| Clock skew of clk | about 80 ps at SS aimed | SS 109.2 ps (243.3 to 352.5), TT 85.8, FF 74.2 | 135.6 ps setup skew at global route | R11, make design-report; SL1 |
+| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | not run | R11, sign-off |
+| RTL against synthesized netlist | equal | passes (3 of 49,996 points on random runs) | not run | R11, sign-off |
+| Request to memory command, uncontended | 6 cycles | 5 | 6 (a read that finds an owner sends its speculative read at E6) | R11, sign-off; SP4 |
+| Fill beat east to west, uncontended | 4 cycles | 3 | 3 | R11; SP4 |
+| Sustained requests | 2.0 cycles a request | 1.937 | 1.931 (seeds 1 to 20: 1.903 to 1.966) | R11; SP2, SP4 |
+| Sustained lines through the line buffer | 2.0 cycles a line | 1.942 | 1.940 | R11; SP4 |
+| Testbench, RTL and netlists | every run passes | 12 of 12 on the RTL, the synthesized and the final netlist | 12 of 12 on the RTL | R11, sign-off; SP4 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R11; SP4 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R11; SP4 |
+| Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 81,554 placed | 84,525 synthesized | R11; SL1 |
+| Utilization | 50% (band 45% to 56%) | 52.8% final | 57% at global route | R11, make design-report; SL1 |
+| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 62.0%, 61.9%, 60.6% (90th percentile of 10 um bins) | | R11, make design-report |
+| SLVT share | at most 32% | 15.0% final | not measured | R11, make design-report |
+| Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same, measured on its own quick placement | R11; SP3 |
+| Frozen pins, pin order and outline | equal to base | | not run: the frozen check reads a netlist from the layout, which Yosys cannot read before the final stage | SL1 |
+| Protocol and pipeline models | no error, no deadlock | message 4.0 M states, pipeline 2.9 M, pass | message model of spec 2.0 M states, 34 of 34 covers, liveness proved | make model; SM1 |
+| Scan chains | 16 chains, every flop shifts | 15 core chains of 1,050 or 1,051 flops and a ring chain of 104 shift clean; 15,857 scan flops | not run | R11, make scan-shift |
+| Four-state simulation | no control output unknown after reset | cannot run: Icarus 13 aborts on `rtl/protocol_engine.sv` line 456 (since f3ebc94); passed at 7e74040 (R9) | not run | R11, make four-state |
 
-"HEAD, function run" is `signoff run --only lock,design,bench,coverage,mutants,placement,goals`
-at commit 33dd648, the check that CI runs.
+"R11, sign-off" is `signoff run signoff/dir_slice.toml` at commit e4ecc35 on R11's final database.
+SP2 to SP4 are function runs of the `spec` configuration (`make REVISION=spec bench`).
 
 ## Test command
 
@@ -79,8 +78,10 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco` 
 of the routed database, with repair and reroute of whatever misses), `make final` (fill and GDS),
 `make own-checks` (scan shift simulation, four-state Icarus run, utilization, SLVT share,
 density beside the spec revision's logic and clock report, each with its planted-fault test),
-`make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (abstract, netlist, SPEF,
-Liberty and SDC from the final database), `make signoff` (from a clean checkout to GDS, then the
+`make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (GDS, abstract, netlist,
+SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, from
+the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
+planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS, then the
 whole sign-off and the own checks; hours, outside CI) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
@@ -103,6 +104,7 @@ the Debian packages it can.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `dir_pkg.sv` holds the shared types |
+| eco/ | the spec revision: a patch on rtl/ and its new files |
 | tb/ | the self-checking testbench and its models; tb/macros/ the macro simulation models |
 | model/ | Python reference model and the Murphi models |
 | constraints/ | SDC for the func and shift modes |
@@ -113,35 +115,39 @@ the Debian packages it can.
 
 ## Open items
 
-- No database is signed off. signoff/pending lists every miss of run R9 with its figure: 26 shorts
-  of an M2 supply rail into the way macros' obstruction, setup at SS and hold at FF, clock and
-  signal slew, and IR drop. The design report's density beside the pending table, the command
-  arbiter and the fill bypass misses 60% (R7 final) and is listed too.
-- HEAD has not been through `make signoff`. Its RTL (the R16 fix and the duplicate flops removed)
-  and flow (macro grids, clock tree, padding, router bound, ECO stage) reached global route in run
-  R10 only; the IR fix of run I1 is measured on R7's database with the grid rebuilt, not on a
-  routed one.
-- The ECO stage's reroute on R9's route restarted the router's first pass over the whole die
-  (36.8 GB, 20% in 8.5 minutes) and was stopped for time, so the ECO repair of setup, hold and slew
-  on a routed database has not yet run to the end.
-- Clock skew at SS is 101.2 ps at global route with C1's tree, above the 80 ps aimed at, and three
-  clock pins stay over 60 ps at SS. Scan chains now cross gate clones, which raised the hold
-  buffers after the tree to about 2,800; stitching chains by clone group is the likely fix.
+- No database is signed off. signoff/pending lists every miss of run R11 with its figure: M7 width
+  markers on the macro grids' straps (fixed in the flow after R11, not yet run), setup at SS and
+  hold at FF, signal slew, the density beside the spec revision's logic and the four-state run.
+- The ECO stage's repair does not survive its reroute. Rerouting only the touched nets over the old
+  wires blew up the router's first pass (3.1 million markers, 43 GB); rerouting every wire converges
+  but lands timing elsewhere (SS -19.3 ps after a repair with 15 ps of margin). An incremental
+  reroute that keeps the untouched wires is the next step, and why it blew up is not known.
+- The `spec` revision has its model, RTL, testbench and design review, and its function checks pass
+  in CI, but its layout stops at global route (run SL1): no detailed route, ECO, sign-off, frozen
+  pin check, hand-off or LEF comparison of the two revisions has run. It places at 57%, above the
+  base's 56% ceiling (review finding S7), from 84,525 cells against the 4,150 cells added that its
+  note estimated.
+- The frozen check cannot read a placed database before the final stage, because the scan enable
+  tree's nets share their buffers' names until the final stage renames them (Yosys stops).
+- The four-state simulation has not run since commit f3ebc94, whose form of one `always_comb` in
+  the protocol engine stops Icarus 13.
+- Clock skew at SS is 109.2 ps on R11's routed database, above the 80 ps aimed at. Scan chains cross
+  gate clones; stitching chains by clone group is the likely fix.
 - A partial placement blockage cannot thin placement here, since the placement check counts a
   cell inside one as outside every row; the density beside the spec revision's logic needs
   another means.
+- The base's ingress data queue keeps its rule of holding `mem_rd_ready` only while a beat is
+  refused. No base run has overflowed it, but that is not proved.
 - The testbench's checks for WB_ACK before the writeback data, a forward between WB_GO and WB_ACK,
   a shared home, a line write before its data, and WB_GO to an agent with no data have not been
-  seen to fail on a faulty RTL. The slice matches WB_DATA by home alone, and no run sends data from
-  another agent naming a waiting writeback's entry.
-- Two surviving mutants are held equivalent at the ports (doc/verification.rst).
-- The `spec` revision has a specification (doc/speculative_read.rst) and a design review (findings
-  S1 to S7; S6 and S7 open), but no model, RTL, testbench or layout.
+  seen to fail on a faulty RTL; five spec checks have not either (doc/verification.rst). The slice
+  matches WB_DATA by home alone, and no run sends data from another agent naming a waiting
+  writeback's entry.
+- Two surviving mutants in each revision are held unreachable at the ports (doc/verification.rst);
+  signoff did not prove them equivalent.
 - The ir check adds the configuration's `macro_mw` to the macros' own Liberty power (4.94 mW at
   the payload macro), which may count a macro twice; this is not settled.
-- Placed databases before the final stage cannot be read by Yosys, because the scan enable tree's
-  nets share their buffers' names until the final stage renames them.
 - The three handshake crossings of ring_registers repeat one pattern and could share a module;
   in scripts/, the per-corner library loading (design report, hand-off) is repeated; the message
-  model pops its forward queues and its FIFOs with two procedures of one shape, and two of the
+  models pop their forward queues and FIFOs with two procedures of one shape, and two of the
   testbench's drain loops repeat each other.
