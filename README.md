@@ -151,3 +151,8 @@ the Debian packages it can.
   in scripts/, the per-corner library loading (design report, hand-off) is repeated; the message
   models pop their forward queues and FIFOs with two procedures of one shape, and two of the
   testbench's drain loops repeat each other.
+- model/message_spec.m is a copy of model/message.m with the speculative read added, since the base
+  model must keep checking the base and Murphi has no include; the two share most of their text.
+  The drop scoreboard's slot update repeats the shape of the pending table's entry update, the
+  spec cases of the testbench repeat its drain and credit loops, and scripts/compare_lef.py reads
+  pins and obstructions with two loops of one shape.
