@@ -153,6 +153,7 @@ the Debian packages it can.
   testbench's drain loops repeat each other.
 - model/message_spec.m is a copy of model/message.m with the speculative read added, since the base
   model must keep checking the base and Murphi has no include; the two share most of their text.
-  The drop scoreboard's slot update repeats the shape of the pending table's entry update, the
-  spec cases of the testbench repeat its drain and credit loops, and scripts/compare_lef.py reads
-  pins and obstructions with two loops of one shape.
+  The drop scoreboard's per-slot flag updates repeat the shape of the pending table's per-entry
+  updates, the spec cases of the testbench set up their traffic with the same run of weights as
+  the base cases, and scripts/compare_lef.py reads a macro's and a pin's block with two loops of
+  one shape.
