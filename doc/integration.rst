@@ -118,8 +118,8 @@ registers of the mesh stop and the memory controller by the block's insertion de
 model gives it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
 which the chip's tree synthesis can read.
 
-The figures below are the rising edge at the pin, from run R9's hand-off views (R9's clock tree,
-before the balanced tree of run C1). The final run's views replace them.
+The figures below are the rising edge at the pin, from the hand-off views of run R11's final
+database (``make handoff``), the base revision. The spec revision's views have not been written.
 
 .. list-table::
    :header-rows: 1
@@ -130,20 +130,20 @@ before the balanced tree of run C1). The final run's views replace them.
      - Worst clock to output (ps)
      - Worst hold at an input (ps)
    * - SS, 0.63 V, 100 C
-     - 295.7 to 397.5
-     - 81.1 to 110.4
-     - 946.8
-     - 264.8
+     - 223.3 to 302.4
+     - 66.3 to 85.0
+     - 810.7
+     - 204.1
    * - TT, 0.70 V, 25 C
-     - 224.6 to 305.4
-     - 61.6 to 83.1
-     - 720.9
-     - 196.2
+     - 169.5 to 233.1
+     - 50.4 to 64.5
+     - 585.7
+     - 152.0
    * - FF, 0.77 V, 0 C
-     - 183.5 to 256.3
-     - 50.5 to 67.6
-     - 591.5
-     - 163.0
+     - 138.4 to 194.6
+     - 41.4 to 53.0
+     - 460.8
+     - 124.1
 
 The worst clock to output is that of ``mem_wr_data``, at 10 fF, which is selected from the write
 data buffer after its registers. Every arc of the model counts from the clock pin, so it holds the
@@ -208,10 +208,10 @@ The static IR limit is 2.5% on each rail. The chip's grid adds its own drop in s
 block's, so we share the limit between the levels: the block is held to 1.5% from its M9 pins, and
 1% is left to the chip's grid down to those pins. The analysis takes 2.0 mW for each way macro, 1.5 mW
 for each line-buffer macro and 0.5 mW for the table macro, with the standard cells' power from the
-sustained workload's activity. Run R9 measured 3.76% on VDD at the table macro and 2.25% on VSS,
-on the grid before the macro grids. With the macro grids, run I1 measured 1.33% and 1.26% on run R7's
-database with its grid rebuilt, which is within the block's share. The final run's figures replace
-these.
+sustained workload's activity. Run R11's sign-off measured 1.34% (9.37 mV) on VDD and 1.26% on VSS,
+both at the table macro, which is within the block's share. Its macro grids had 1.0 um M7 straps,
+which the deck does not allow; the straps are 0.544 um wide from commit 8b42bfc, and the drop with
+them has not been measured.
 
 Memory controller
 -----------------
@@ -283,8 +283,8 @@ Revisions
      - none
      - one speculative line read, dropped unless the owner answers ``FWD_CLEAN``
    * - utilization
-     - 55.2% (run R9)
-     - about 54% planned, estimated at 57.8% after timing repair
+     - 52.8% (run R11)
+     - 57% at global route (run SL1)
    * - timing model
      - ``mem_cmd_spare`` and ``mem_cmd_tag[7]`` are constant and have no arc
      - both have clock-to-output arcs

@@ -218,5 +218,19 @@ Own checks
   element in an ``always_comb`` that commit f3ebc94 wrote. It and its planted fault both fail, and
   the miss is listed.
 
-Not run in R11: the hand-off views, ``make signoff-spec`` and the layout of ``spec`` beyond global
-route (run SL1).
+Hand-off
+--------
+
+``make handoff`` on the final database wrote all eleven views (``PASS handoff: 11 of 11 views, 0
+failures``), each corner's Liberty and SPEF in a session of its own:
+
+.. code-block:: text
+
+    SS: clk insertion delay 223.3 to 302.4 ps (rising edge at the pin)
+    SS: 816 clock to output arcs, worst 810.7 ps at mem_wr_data[104]
+    TT: clk insertion delay 169.5 to 233.1 ps (rising edge at the pin)
+    FF: clk insertion delay 138.4 to 194.6 ps (rising edge at the pin)
+    clk insertion falls from SS to TT to FF: 302.4, 233.1, 194.6 ps
+
+Not run in R11: ``make signoff-spec`` and the layout of ``spec`` beyond global route (run SL1), so
+the LEF comparison of the two revisions has no spec abstract to read.
