@@ -23,7 +23,7 @@ thread count that their record gives, and results repeat only at a fixed count.
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 27 min 7 s, passes, on a machine shared with R11's router (rehearsal of 99cd4d8) | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 21 min 31 s, passes, on a machine shared with a sign-off run (rehearsal of 8b42bfc; later commits change documents, records and signoff/pending only) | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | -19.3 ps at SS (64 of 33,738 endpoints, TNS -366 ps, ingress `req_head` to `table_unit/entry_line`), +204.2 ps at TT, +290.9 ps at FF | -2.2 ps at SS after global route repair | R11, sign-off; SL1, flow |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +782.4, +927.4, +1,008.4 ps | not run | R11, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +24.8, +16.6, -10.8 ps (5 endpoints at FF, `lines/f1_data` to the line macros) | +8.9 ps at FF after global route | R11, sign-off; SL1 |
