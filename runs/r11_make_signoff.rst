@@ -106,8 +106,9 @@ A repair on the old wires does not survive a whole new route: the endpoints that
 are not those it repaired. Closing timing needs the reroute to keep the wires it does not have to
 change, which is the incremental route of attempt 1, and why that route's first pass exploded is
 not yet known. A trial on R11's route, with the wires of 202 nets removed and nothing else changed,
-reported ``DRT-1231`` (a pin without an access point, ``ingress/beat_queue[3][90]`` D) before its first pass reached 10%, and was stopped there at 38 GB in use so as not
-to starve the release run beside it.
+reported ``DRT-1231`` (a pin without an access point, ``ingress/beat_queue[3][90]`` D) before
+its first pass reached 10%, and was stopped there at 38 GB in use so as not to starve the release
+run beside it.
 
 Sign-off
 --------
