@@ -102,8 +102,7 @@ markers), but timing on the new wires was no better:
     Timing SS: setup WNS -19.3 ps, TNS -365.6 ps; hold WNS 25.3 ps, TNS 0.0 ps
     Timing FF: setup WNS 291.2 ps, TNS 0.0 ps; hold WNS -10.8 ps, TNS -24.8 ps
 
-A repair on the old wires does not survive a whole new route: the endpoints that miss afterwards
-are not those it repaired. Closing timing needs the reroute to keep the wires it does not have to
+A repair made on the old wires does not survive a whole new route. Closing timing needs the reroute to keep the wires it does not have to
 change, which is the incremental route of attempt 1, and why that route's first pass exploded is
 not yet known. A trial on R11's route, with the wires of 202 nets removed and nothing else changed,
 reported ``DRT-1231`` (a pin without an access point, ``ingress/beat_queue[3][90]`` D) before
