@@ -47,3 +47,21 @@ so whether they are the scoreboard's cross-block paths of the note's Timing sect
 
 Not run: detailed routing, the ECO stage, fill, GDS, sign-off and the own checks of ``spec``. The
 congestion map is ``sl1_congestion.png``.
+
+Release run of spec
+-------------------
+
+``signoff run signoff/dir_slice_spec.toml --release -j 4`` at commit c07dacd, on SL1's build
+folder, which has no final database:
+
+.. code-block:: text
+
+    PASS  lock, design, size, bench, coverage, mutants
+    ERROR rtl, ir, placement, lvs, antenna, routing, drc, structure, grid, macros, frozen, ... :
+            error run: files.odb: there is no file build/spec/flow/results/6_final.odb
+    ERROR gatesim      12 of 13 items passed
+    SIGNOFF FAIL dir_slice_spec (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+    parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record
+
+Only the checks that need no layout pass. The spec revision is not signed off.
