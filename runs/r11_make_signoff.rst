@@ -236,3 +236,19 @@ failures``), each corner's Liberty and SPEF in a session of its own:
 
 Not run in R11: ``make signoff-spec`` and the layout of ``spec`` beyond global route (run SL1), so
 the LEF comparison of the two revisions has no spec abstract to read.
+
+Release run of base
+-------------------
+
+``signoff run signoff/dir_slice.toml --release -j 8`` on R11's final database, with the pending
+rows of commit da49da1 (a release run takes no pending row):
+
+.. code-block:: text
+
+    FAIL  drc          3 of 4 items passed
+    OPEN  slack, electrical (as above)
+    PASS  clocks, ir, routing, lvs, rtl, gatesim, equiv, record and the rest
+    SIGNOFF FAIL dir_slice (not signed off): 26 passed; failed: drc, slack, electrical; not
+    applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is therefore not made.
