@@ -246,7 +246,7 @@ rows of commit da49da1 (a release run takes no pending row):
 .. code-block:: text
 
     FAIL  drc          3 of 4 items passed
-    OPEN  slack, electrical (as above)
+    FAIL  slack, electrical (the misses above)
     PASS  clocks, ir, routing, lvs, rtl, gatesim, equiv, record and the rest
     SIGNOFF FAIL dir_slice (not signed off): 26 passed; failed: drc, slack, electrical; not
     applicable: frozen, antenna, rebuilt, levels, faults

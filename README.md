@@ -19,7 +19,9 @@ signoff/pending, so the verdict with those rows is SIGNOFF OPEN. Commit 8b42bfc 
 straps after R11 and has not been through layout. The `spec` revision passes its function checks
 (12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and reached global route in the base's
 floorplan (run SL1), but has no routed database, so it is not signed off either. Runs are on the
-thread count that their record gives, and results repeat only at a fixed count.
+thread count that their record gives, and results repeat only at a fixed count. No commit is
+release 1.0: `signoff run --release` fails on base (drc, slack, electrical; R11 record) and on
+spec (no final database; SL1 record).
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
