@@ -5,7 +5,7 @@ The base revision was built from an empty build folder with ``make signoff NUM_C
 aa7fca5, whose only flow change over run R10 is that the rows are cut before the power grid. The
 run was stopped twice in the ECO stage and taken up again with ``make signoff-base NUM_CORES=12``
 at commits bb7494b and e4ecc35, which change ``flow/eco.tcl`` alone, so every stage before it kept
-its stamp. Helpers shared the machine, so the times below are those of a loaded machine.
+its stamp. Other jobs shared the machine, so the times below are those of a loaded machine.
 
 Supply rails across the macros
 ------------------------------
