@@ -73,13 +73,23 @@ synth: $(RTL_COPY)
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 STAGE_COMMON = flow/open.tcl constraints/flow.sdc constraints/func.sdc
 
+# The router stages run at ROUTE_CORES threads, the others at NUM_CORES, so that a revision's
+# placement can run on a few cores beside the other revision's route. Each stage's thread count is
+# part of its key, since results repeat exactly only at a fixed count.
+ROUTE_CORES ?= $(NUM_CORES)
+5_2_drt_CORES = $(ROUTE_CORES)
+5_3_eco_CORES = $(ROUTE_CORES)
+stage_cores = $(or $($(1)_CORES),$(NUM_CORES))
+
 define stage
 .PHONY: $(1)
 $(1): $(3)
 	@$$(STAGE) --name $(1) --after $(4) --log $$(LOGS)/$(1).log \
-	  --inputs $$(STAGE_COMMON) flow/$(2).tcl $(5) --settings '$$(FLOW_SETTINGS)' \
+	  --inputs $$(STAGE_COMMON) flow/$(2).tcl $(5) \
+	  --settings 'NUM_CORES=$$(call stage_cores,$(1)) DONT_USE_CELLS="$$(DONT_USE_CELLS)"' \
 	  --outputs $$(RESULTS)/$(1).odb \
-	  -- $$(OPENROAD_RUN) flow/$(2).tcl
+	  -- env NUM_CORES=$$(call stage_cores,$(1)) \
+	    $$(OPENROAD) -exit -no_init -threads $$(call stage_cores,$(1)) flow/$(2).tcl
 endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,synth,1_synth))

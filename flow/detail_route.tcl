@@ -2,8 +2,8 @@ set stage_input 5_1_grt
 source [file join [file dirname [info script]] open.tcl]
 
 # DETAILED ROUTE
-# The router runs on the flow's thread count (NUM_CORES, 8 by default): at 14 threads its first
-# pass peaked at 37 GB of the machine's 48.
+# The router runs on ROUTE_CORES threads (NUM_CORES unless set): at 14 threads its first pass
+# peaked at 37 GB of the machine's 48, and at 12 threads in run R11 at 33.0 GB.
 # In run R9 the passes left 35,041, 6,024, 4,854, 288, 4, 3 and 3 markers, the last three on clock
 # root nets, and the eighth pass, on stubborn tiles, cleared them: 4 hours on 8 threads, 39.7 GB at
 # the peak. The router stops after its eleventh pass at the latest, and the ECO stage takes up a
