@@ -73,12 +73,11 @@ synth: $(RTL_COPY)
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 STAGE_COMMON = flow/open.tcl constraints/flow.sdc constraints/func.sdc
 
-# The router stages run at ROUTE_CORES threads, the others at NUM_CORES, so that a revision's
-# placement can run on a few cores beside the other revision's route. Each stage's thread count is
-# part of its key, since results repeat exactly only at a fixed count.
+# The route stage, with its ECO, runs at ROUTE_CORES threads and the others at NUM_CORES, so that
+# one revision's placement can run on a few cores beside the other revision's route. Each stage's
+# thread count is part of its key, since results repeat exactly only at a fixed count.
 ROUTE_CORES ?= $(NUM_CORES)
 5_2_drt_CORES = $(ROUTE_CORES)
-5_3_eco_CORES = $(ROUTE_CORES)
 stage_cores = $(or $($(1)_CORES),$(NUM_CORES))
 
 define stage
@@ -105,7 +104,7 @@ $(eval $(call stage,3_4_dpl,detail_place,3_3_repair,3_3_repair,scripts/path_summ
 $(eval $(call stage,4_1_cts,clock_tree,3_4_dpl,3_4_dpl))
 $(eval $(call stage,4_2_cts_repair,clock_repair,4_1_cts,4_1_cts))
 $(eval $(call stage,5_1_grt,global_route,4_2_cts_repair,4_2_cts_repair))
-$(eval $(call stage,5_2_drt,detail_route,5_1_grt,5_1_grt))
+$(eval $(call stage,5_2_drt,detail_route,5_1_grt,5_1_grt,flow/route_eco.tcl flow/extract_db.tcl flow/extract.tcl))
 $(eval $(call stage,5_3_eco,eco,5_2_drt,5_2_drt,flow/extract.tcl))
 $(eval $(call stage,6_1_fill,fill,5_3_eco,5_3_eco))
 $(eval $(call stage,6_final,final,6_1_fill,6_1_fill,flow/extract.tcl))

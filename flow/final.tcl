@@ -50,4 +50,9 @@ report_cell_usage
 check_placement -verbose
 
 # ROUTING
-puts "Final: [route_violations $::env(REPORTS)/5_2_route_drc.rpt] violations left by the router"
+# The route stage's ECO writes a report of its own when it routes again.
+set route_report $::env(REPORTS)/5_2_route_drc.rpt
+if {[file exists $::env(REPORTS)/5_2_eco_drc.rpt]} {
+  set route_report $::env(REPORTS)/5_2_eco_drc.rpt
+}
+puts "Final: [route_violations $route_report] violations left by the router ([file tail $route_report])"
