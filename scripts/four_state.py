@@ -6,6 +6,30 @@ import subprocess
 import sys
 
 
+MERGE_BLOCK = """  always_comb begin
+    cmd[0] = command_first;
+    cmd[0].line[SET_BITS-1:0] = command_second.line[SET_BITS-1:0];
+    cmd[0].home = command_second.home;
+    cmd[0].fill.dst = command_first.fill.src;
+    cmd[1] = command_second;
+    cmd[1].fill.dst = command_second.fill.src;
+  end
+"""
+
+MERGE_FORM = """  mem_request_t four_state_cmd_first, four_state_cmd_second;
+  always_comb begin
+    four_state_cmd_first = command_first;
+    four_state_cmd_first.line[SET_BITS-1:0] = command_second.line[SET_BITS-1:0];
+    four_state_cmd_first.home = command_second.home;
+    four_state_cmd_first.fill.dst = command_first.fill.src;
+    four_state_cmd_second = command_second;
+    four_state_cmd_second.fill.dst = command_second.fill.src;
+    cmd[0] = four_state_cmd_first;
+    cmd[1] = four_state_cmd_second;
+  end
+"""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl-root", help="folder that holds the design's files, when it is not the repository")
@@ -37,6 +61,27 @@ def main():
     missing = [path for path in sources if not os.path.exists(path)]
     if missing:
         return finish(False, f"missing {' '.join(missing)}")
+
+    # ICARUS FORM
+    # Icarus 13 aborts (elab_lval.cc:1277) on an assignment to a field of one element of an
+    # unpacked array, which protocol_engine.sv makes where it merges the two memory commands into
+    # its cmd output. The run reads a copy of that file in which the merge is built in two local
+    # variables and then assigned whole, which is the same logic. The check fails when the copy
+    # does not hold the original block exactly once.
+    engine = [path for path in sources if os.path.basename(path) == "protocol_engine.sv"]
+    if len(engine) != 1:
+        return finish(False, "protocol_engine.sv is not among the design's files exactly once")
+    with open(engine[0]) as handle:
+        text = handle.read()
+    if text.count(MERGE_BLOCK) != 1:
+        return finish(False, "the cmd merge block of protocol_engine.sv is not there exactly once, so the Icarus form cannot be applied")
+    copy_dir = os.path.join(out, "icarus_form")
+    os.makedirs(copy_dir, exist_ok=True)
+    copy = os.path.join(copy_dir, "protocol_engine.sv")
+    with open(copy, "w") as handle:
+        handle.write(text.replace(MERGE_BLOCK, MERGE_FORM))
+    sources[sources.index(engine[0])] = copy
+    lines.append(f"Icarus form: {engine[0]} read as {copy} (cmd merge through local variables)")
 
     # BUILD
     image = os.path.join(out, "four_state.vvp")

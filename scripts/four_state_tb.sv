@@ -141,6 +141,8 @@ module four_state_tb;
   int dat_owed = 0;
   int fills = 0;
   int writeback_acks = 0;
+  int writeback_gos = 0;
+  int writeback_home = 0;
   int invalidations = 0;
   int memory_writes = 0;
   logic [4:0] owned_revision;
@@ -163,6 +165,10 @@ module four_state_tb;
     if (mesh_out_rsp_valid === 1'b1) begin
       rsp_owed <= rsp_owed + 1;
       if (header_opcode(mesh_out_rsp_hdr) == OUT_WB_ACK) writeback_acks <= writeback_acks + 1;
+      if (header_opcode(mesh_out_rsp_hdr) == OUT_WB_GO) begin
+        writeback_gos <= writeback_gos + 1;
+        writeback_home <= header_home(mesh_out_rsp_hdr);
+      end
     end
     if (mesh_out_dat_valid === 1'b1 && mesh_out_dat_last === 1'b1) begin
       dat_owed <= dat_owed + 1;
@@ -235,7 +241,8 @@ module four_state_tb;
     mesh_in_req_hdr <= {4{$urandom}};
   endtask
 
-  task automatic send_writeback_data(int agent, int txn, logic [31:0] line);
+  // Writeback data follows the slice's WB_GO and carries the entry that WB_GO named.
+  task automatic send_writeback_data(int agent, int txn, int home, logic [31:0] line);
     logic [511:0] data;
     data = line_data(line, 7);
     while (data_credits == 0) @(negedge clk);
@@ -243,7 +250,7 @@ module four_state_tb;
     data_credits <= data_credits - 1;
     for (int beat = 0; beat < 2; beat++) begin
       mesh_in_dat_valid <= 1'b1;
-      mesh_in_dat_hdr <= make_header(DAT_WB_DATA, agent, 0, txn, 0, 0, line, 4'd0);
+      mesh_in_dat_hdr <= make_header(DAT_WB_DATA, agent, 0, txn, 0, home, line, 4'd0);
       mesh_in_dat_data <= data[256*beat +: 256];
       mesh_in_dat_last <= beat[0];
       @(negedge clk);
@@ -252,7 +259,7 @@ module four_state_tb;
     mesh_in_dat_last <= 1'b0;
   endtask
 
-  typedef enum {REQUEST_CREDITS, RESPONSE_CREDITS, DATA_CREDITS, FILLS, WRITEBACK_ACKS, MEMORY_WRITES} event_t;
+  typedef enum {REQUEST_CREDITS, RESPONSE_CREDITS, DATA_CREDITS, FILLS, WRITEBACK_GOS, WRITEBACK_ACKS, MEMORY_WRITES} event_t;
 
   function automatic int event_count(event_t which);
     case (which)
@@ -260,6 +267,7 @@ module four_state_tb;
       RESPONSE_CREDITS: return response_credits;
       DATA_CREDITS: return data_credits;
       FILLS: return fills;
+      WRITEBACK_GOS: return writeback_gos;
       WRITEBACK_ACKS: return writeback_acks;
       default: return memory_writes;
     endcase
@@ -433,7 +441,8 @@ module four_state_tb;
     send_request(REQ_RD_OWN, 5, 2, 0, LINE_A);
     wait_for(FILLS, 5);
     send_request(REQ_WRITEBACK, 5, 3, owned_revision, LINE_A);
-    send_writeback_data(5, 3, LINE_A);
+    wait_for(WRITEBACK_GOS, 1);
+    send_writeback_data(5, 3, writeback_home, LINE_A);
     wait_for(WRITEBACK_ACKS, 1);
     wait_for(MEMORY_WRITES, 1);
 
