@@ -13,17 +13,6 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# GLOBAL ROUTE
-# No overflow is allowed, so the stage stops on congestion instead of passing it on.
-pin_access
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
-estimate_parasitics -global_routing
-read_clocked_sdc
-report_corners
-report_clock_skew -digits 1
-report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $::env(REPORTS)/5_1_setup_paths_routed.txt
-
 # CONSTANT NETS
 # Units keep their hierarchy through synthesis, so a constant that enters a unit through a port
 # is left driving gates. In run R11 two such nets, fill_alloc_header[69] and [70] (an AND2 and an
@@ -74,7 +63,22 @@ proc tie_constant_loads {min_loads} {
   }
   puts "Constant nets: $tied_nets nets, $ties tie cells"
 }
+# The tie cells start on their loads and are legalized before the route. The netlist changes
+# before any parasitics are estimated, which repair_design would otherwise refuse (EST-0104).
 tie_constant_loads 8
+detailed_placement -max_displacement {200 100}
+
+# GLOBAL ROUTE
+# No overflow is allowed, so the stage stops on congestion instead of passing it on.
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
+estimate_parasitics -global_routing
+read_clocked_sdc
+report_corners
+report_clock_skew -digits 1
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $::env(REPORTS)/5_1_setup_paths_routed.txt
+
 
 # ELECTRICAL REPAIR
 # Slew and capacitance carry margins: in run R11 the SE pins of split clock gates were at 288 ps
