@@ -76,8 +76,10 @@ that the goals include the die area as well as the throughput and latency. `make
 runs the same function checks on the `spec` revision with `signoff/dir_slice_spec.toml`, after its
 synthesis, floorplan and a quick placement without timing, from which the die is measured.
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco` (extracted timing
-of the routed database, with repair and reroute of whatever misses), `make final` (fill and GDS),
+Other targets: `make synth`, `make place`, `make cts`, `make route` (detailed route, then the ECO
+in the router's own session: the saved route is extracted in a process of its own, slew,
+capacitance, setup and hold are repaired on that timing, and the router takes up only what the
+repair changed), `make eco` (extracted timing of the routed database, read back), `make final` (fill and GDS),
 `make own-checks` (scan shift simulation, four-state Icarus run, utilization, SLVT share,
 density beside the spec revision's logic and clock report, each with its planted-fault test),
 `make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (GDS, abstract, netlist,
