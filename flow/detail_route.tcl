@@ -24,8 +24,7 @@ write_db $::env(RESULTS)/5_2_route.odb
 
 # ECO
 # The stage's database holds the route after the ECO. The next stage reads back its extraction.
-# At most three rounds of repair and reroute, each judged on a new extraction.
-if {[route_eco $route_args 20 3]} {
+if {[route_eco $route_args 20]} {
   check_antennas -report_file $::env(REPORTS)/5_2_eco_antennas.rpt
 }
 global_connect

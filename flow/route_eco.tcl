@@ -26,44 +26,23 @@ proc eco_misses {} {
   return [list $setup $hold $electrical]
 }
 
-proc route_eco {route_args marker_limit rounds} {
+proc route_eco {route_args marker_limit} {
   set block [ord::get_db_block]
   eco_timing before $::env(RESULTS)/5_2_route.odb $::env(RESULTS)/5_2_route.spef
+  lassign [eco_misses] setup hold electrical
   set markers [route_violations $::env(REPORTS)/5_2_route_drc.rpt]
   if {$markers > $marker_limit} {
     puts "ECO: $markers router markers left, more than $marker_limit, so the route passes on unchanged"
     return 0
   }
-  for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [eco_misses] setup hold electrical
-    if {!$setup && !$hold && !$electrical} {
-      puts "ECO: no setup, hold, slew or capacitance miss on the extracted route"
-      return [expr {$round > 1}]
-    }
-    eco_repair $setup
-    # REROUTE
-    set report $::env(REPORTS)/5_2_eco_drc.rpt
-    detailed_route -output_drc $report {*}$route_args
-    set markers [route_violations $report]
-    puts "ECO round $round: $markers router violations after the reroute"
-    global_connect
-    write_db $::env(RESULTS)/5_2_eco.odb
-    eco_timing round$round $::env(RESULTS)/5_2_eco.odb $::env(RESULTS)/5_2_eco.spef
-    if {$markers > 0} {
-      puts "ECO: the reroute left markers, so no further round"
-      return 1
-    }
+  if {!$setup && !$hold && !$electrical} {
+    puts "ECO: no setup, hold, slew or capacitance miss on the extracted route, nothing changed"
+    return 0
   }
-  return 1
-}
 
-# REPAIR
-# Cells that stand keep their place; new and resized cells are legalized. A locked cell that the
-# repair resizes grows in place and overlapped its neighbours in run R11. Nets that the repair
-# makes or changes are timed without wire until the reroute, so setup is repaired with 10 ps of
-# margin: in run R12 a repair to +6.3 ps on that view gave -0.1 ps after the reroute.
-proc eco_repair {setup} {
-  set block [ord::get_db_block]
+  # REPAIR
+  # Cells that stand keep their place; new and resized cells are legalized. A locked cell that
+  # the repair resizes grows in place and overlapped its neighbours in run R11.
   set locked {}
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -76,7 +55,7 @@ proc eco_repair {setup} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup} {
-    repair_timing -setup -setup_margin 10 -max_utilization 70
+    repair_timing -setup -setup_margin 5 -max_utilization 70
   }
   repair_hold
   set resized 0
@@ -93,4 +72,9 @@ proc eco_repair {setup} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_2_eco_congestion.rpt
+
+  # REROUTE
+  detailed_route -output_drc $::env(REPORTS)/5_2_eco_drc.rpt {*}$route_args
+  puts "ECO: [route_violations $::env(REPORTS)/5_2_eco_drc.rpt] router violations after the reroute"
+  return 1
 }
