@@ -105,9 +105,9 @@ $(eval $(call stage,4_1_cts,clock_tree,3_4_dpl,3_4_dpl))
 $(eval $(call stage,4_2_cts_repair,clock_repair,4_1_cts,4_1_cts))
 $(eval $(call stage,5_1_grt,global_route,4_2_cts_repair,4_2_cts_repair))
 $(eval $(call stage,5_2_drt,detail_route,5_1_grt,5_1_grt,flow/route_eco.tcl flow/extract_db.tcl flow/extract.tcl))
-$(eval $(call stage,5_3_eco,eco,5_2_drt,5_2_drt,flow/extract.tcl))
+$(eval $(call stage,5_3_eco,eco,5_2_drt,5_2_drt,flow/route_eco.tcl flow/extract_db.tcl flow/extract.tcl flow/net_names.tcl))
 $(eval $(call stage,6_1_fill,fill,5_3_eco,5_3_eco))
-$(eval $(call stage,6_final,final,6_1_fill,6_1_fill,flow/extract.tcl))
+$(eval $(call stage,6_final,final,6_1_fill,6_1_fill,flow/extract.tcl flow/net_names.tcl))
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and merges the cell layouts as

@@ -3,20 +3,9 @@ set corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 
 # NET NAMES
-# A net named like an instance stops Verilator, which the netlist simulations use. The scan
-# enable tree's nets were named after their buffers, so such nets take a suffix.
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "Final: $renamed nets renamed apart from their instances"
+# The ECO stage renames them already; this catches any left.
+source [file join [file dirname [info script]] net_names.tcl]
+puts "Final: [rename_nets_apart] nets renamed apart from their instances"
 
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the router's patches.
