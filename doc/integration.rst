@@ -118,7 +118,7 @@ registers of the mesh stop and the memory controller by the block's insertion de
 model gives it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
 which the chip's tree synthesis can read.
 
-The figures below are the rising edge at the pin, from the hand-off views of run R11's final
+The figures below are the rising edge at the pin, from the hand-off views of run R12's final
 database (``make handoff``), the base revision. The spec revision's views have not been written.
 
 .. list-table::
@@ -130,20 +130,20 @@ database (``make handoff``), the base revision. The spec revision's views have n
      - Worst clock to output (ps)
      - Worst hold at an input (ps)
    * - SS, 0.63 V, 100 C
-     - 223.3 to 302.4
-     - 66.3 to 85.0
-     - 810.7
-     - 204.1
+     - 227.3 to 303.2
+     - 66.2 to 85.0
+     - 788.0
+     - 213.1
    * - TT, 0.70 V, 25 C
-     - 169.5 to 233.1
-     - 50.4 to 64.5
-     - 585.7
-     - 152.0
+     - 172.4 to 233.1
+     - 50.3 to 64.5
+     - 579.1
+     - 157.8
    * - FF, 0.77 V, 0 C
-     - 138.4 to 194.6
+     - 140.7 to 194.2
      - 41.4 to 53.0
-     - 460.8
-     - 124.1
+     - 459.8
+     - 129.5
 
 The worst clock to output is that of ``mem_wr_data``, at 10 fF, which is selected from the write
 data buffer after its registers. Every arc of the model counts from the clock pin, so it holds the
@@ -208,10 +208,10 @@ The static IR limit is 2.5% on each rail. The chip's grid adds its own drop in s
 block's, so we share the limit between the levels: the block is held to 1.5% from its M9 pins, and
 1% is left to the chip's grid down to those pins. The analysis takes 2.0 mW for each way macro, 1.5 mW
 for each line-buffer macro and 0.5 mW for the table macro, with the standard cells' power from the
-sustained workload's activity. Run R11's sign-off measured 1.34% (9.37 mV) on VDD and 1.26% on VSS,
-both at the table macro, which is within the block's share. Its macro grids had 1.0 um M7 straps,
-which the deck does not allow; the straps are 0.544 um wide from commit 8b42bfc, and the drop with
-them has not been measured.
+sustained workload's activity. Run R12's sign-off measured 1.42% (9.97 mV) on VDD at the table
+macro, which is within the block's share, with the macro grids' M7 straps at 0.544 um (run R11,
+with 1.0 um straps that the deck does not allow, measured 1.34% on VDD and 1.26% on VSS). The spec
+revision's drop has not been measured.
 
 Memory controller
 -----------------
@@ -283,8 +283,8 @@ Revisions
      - none
      - one speculative line read, dropped unless the owner answers ``FWD_CLEAN``
    * - utilization
-     - 52.8% (run R11)
-     - 57% at global route (run SL1)
+     - 53.0% (run R12)
+     - 58% at global route (run SL2)
    * - timing model
      - ``mem_cmd_spare`` and ``mem_cmd_tag[7]`` are constant and have no arc
      - both have clock-to-output arcs

@@ -271,3 +271,21 @@ each run is beside this table.
      - 0
      - 0 router markers after seven passes, and again after the ECO reroute; routing, LVS and IR clean; 4 DRC markers of M7.W.2 on the macro grids' straps
      - 12,561.5 cells (74,043 synthesized, 81,554 placed, 52.8%); 858,914 um of wire
+   * - R12, `r12_closure.rst`
+     - base from an empty build folder at 83f0f7e; global route and route of 0908f81; ECO stage and later of 6cf26d5; 12 threads
+     - GDS, a whole sign-off, a release run and the own checks
+     - +6.2 (func SS, extracted, after the VT swap), +215.1 (TT), +296.5 (FF); -0.1 at SS before the swap
+     - 0
+     - +21.4 at SS, +15.6 at TT, +2.2 at FF
+     - 0
+     - 0 router markers after the route and after the ECO reroute; routing, LVS, DRC and IR clean
+     - 12,634.4 cells (74,043 synthesized, 82,047 placed, 53.0%); 859,197 um of wire
+   * - SL2, `sl2_spec_route_attempt.rst`
+     - spec from an empty build folder at 83f0f7e, global route of 0908f81; 3 threads, route on 12
+     - global route; three starts of the route stopped
+     - -4.7 (global route, after repair)
+     - -4.7
+     - +9.5 at FF (global route)
+     - 0
+     - route not finished: 23,561 markers after its first pass
+     - 21,289 after global route (58%)

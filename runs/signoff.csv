@@ -4,16 +4,16 @@ dir_slice,bench_cycles_per_line,1.942
 dir_slice,bench_cycles_per_request,1.937
 dir_slice,bench_fill_latency_cycles,3
 dir_slice,bench_request_latency_cycles,5
-dir_slice,cell_area_um2,12561.5
+dir_slice,cell_area_um2,12634.4
 dir_slice,core_area_um2,36980.1
 dir_slice,die_area_um2,37832.5
 dir_slice,excepted_endpoints,180
 dir_slice,exceptions,14
-dir_slice,hold_slack_ns,-0.010848
+dir_slice,hold_slack_ns,0.002248
 dir_slice,max_delays_ns,1.25
 dir_slice,period_ns,1.25
-dir_slice,power_mw,83.5353
-dir_slice,setup_slack_ns,-0.019265
+dir_slice,power_mw,83.6451
+dir_slice,setup_slack_ns,0.006161
 dir_slice,synth_cells,74043
 dir_slice,timed_endpoints,69108
-dir_slice,wire_length_um,858914
+dir_slice,wire_length_um,859197

@@ -8,7 +8,7 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R11, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r11_final.png)
+![Run R12, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r12_final.png)
 
 **Status: not signed off.** Run R11 built the base revision from an empty build folder with
 `make signoff-base NUM_CORES=12` and signed it off at commit e4ecc35: routing (no short, open or
@@ -26,40 +26,41 @@ spec (no final database; SL1 record).
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
 | CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 21 min 31 s, passes, on a machine shared with a sign-off run (rehearsal of 8b42bfc; later commits change documents, records and signoff/pending only) | in the same run | clean clone, empty HOME |
-| Setup, func | WNS >= 0 at SS, TT, FF | -19.3 ps at SS (64 of 33,738 endpoints, TNS -366 ps, ingress `req_head` to `table_unit/entry_line`), +204.2 ps at TT, +290.9 ps at FF | -2.2 ps at SS after global route repair | R11, sign-off; SL1, flow |
-| Setup, shift | WNS >= 0 at SS, TT, FF | +782.4, +927.4, +1,008.4 ps | not run | R11, sign-off |
-| Hold, func and shift | WNS >= 0 at SS, TT, FF | +24.8, +16.6, -10.8 ps (5 endpoints at FF, `lines/f1_data` to the line macros) | +8.9 ps at FF after global route | R11, sign-off; SL1 |
-| Routing congestion | no overflow | 0 overflow; 70.1% of tracks, strip above the line buffer 87.0% | 0 overflow; 73.2%, 87.5% | R11, SL1, global route |
-| Routing | no marker, short or open | 0 router markers; no short, open or rule marker at sign-off | not routed | R11, sign-off |
-| DRC | no class beyond a stock block's | 4 markers of M7.W.2 (M7 at most 0.64 um) on the macro grids' 1.0 um straps; narrowed in 8b42bfc, not yet run | not run | R11, sign-off |
-| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | not run | R11, sign-off |
-| Antenna | none | not applicable: the kit's LEF has no antenna rules | | R11, sign-off |
-| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.34% (9.37 mV), VSS 1.26%, both at the table's payload macro | not run | R11, sign-off |
-| Power on the workload run | none stated | 83.5 mW at TT | not run | R11, sign-off |
-| Clock slew | 60 ps | 48.9 ps at TT, no pin over | not run | R11, sign-off |
-| Signal slew | 320 ps | 146 pins over at SS (worst 528 ps, `lines/fill_header` D pins), 133 at TT, 35 at FF | not run | R11, sign-off |
-| Port-register skew | 62.5 ps | 20.5 ps at SS, 17.7 at TT, 17.4 at FF | not run | R11, sign-off |
-| Clock skew of clk | about 80 ps at SS aimed | SS 109.2 ps (243.3 to 352.5), TT 85.8, FF 74.2 | 135.6 ps setup skew at global route | R11, make design-report; SL1 |
-| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | not run | R11, sign-off |
-| RTL against synthesized netlist | equal | passes (3 of 49,996 points on random runs) | not run | R11, sign-off |
-| Request to memory command, uncontended | 6 cycles | 5 | 6 (a read that finds an owner sends its speculative read at E6) | R11, sign-off; SP4 |
-| Fill beat east to west, uncontended | 4 cycles | 3 | 3 | R11; SP4 |
-| Sustained requests | 2.0 cycles a request | 1.937 | 1.931 (seeds 1 to 20: 1.903 to 1.966) | R11; SP2, SP4 |
-| Sustained lines through the line buffer | 2.0 cycles a line | 1.942 | 1.940 | R11; SP4 |
-| Testbench, RTL and netlists | every run passes | 12 of 12 on the RTL, the synthesized and the final netlist | 12 of 12 on the RTL | R11, sign-off; SP4 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R11; SP4 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R11; SP4 |
-| Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 81,554 placed | 84,525 synthesized | R11; SL1 |
-| Utilization | 50% (band 45% to 56%) | 52.8% final | 57% at global route | R11, make design-report; SL1 |
-| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 62.0%, 61.9%, 60.6% (90th percentile of 10 um bins) | | R11, make design-report |
-| SLVT share | at most 32% | 15.0% final | not measured | R11, make design-report |
-| Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same, measured on its own quick placement | R11; SP3 |
+| Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | -4.7 ps at SS after global route repair | R12, sign-off; SL2, flow |
+| Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | not run | R12, sign-off |
+| Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | +9.5 ps at FF after global route | R12, sign-off; SL2 |
+| Routing congestion | no overflow | 0 overflow; 70.1% of tracks, strip above the line buffer 85.9% | 0 overflow; 73.2%, 87.6% | R12, SL2, global route |
+| Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off | not routed (three starts stopped, SL2 record) | R12, sign-off; SL2 |
+| DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | not run | R12, sign-off |
+| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | not run | R12, sign-off |
+| Antenna | none | not applicable: the kit's LEF has no antenna rules | | R12, sign-off |
+| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.42% (9.97 mV) at the table's payload macro | not run | R12, sign-off |
+| Power on the workload run | none stated | 83.6 mW at TT | not run | R12, sign-off |
+| Clock slew | 60 ps | 55.9 ps at TT, no pin over | not run | R12, sign-off |
+| Signal slew and capacitance | 320 ps | no pin over at SS, TT or FF (R11: 146 pins at SS, worst 528 ps on two constant nets) | not run | R12, sign-off |
+| Port-register skew | 62.5 ps | 21.0 ps | not run | R12, sign-off |
+| Clock skew of clk | about 80 ps at SS aimed | SS 106.1 ps (246.5 to 352.6), TT 83.1, FF 71.4 | 135.6 ps setup skew at global route (SL1) | R12, make design-report; SL1 |
+| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | not run | R12, sign-off |
+| RTL against synthesized netlist | equal | passes | not run | R12, sign-off |
+| Request to memory command, uncontended | 6 cycles | 5 | 6 (a read that finds an owner sends its speculative read at E6) | R12, sign-off; SP4 |
+| Fill beat east to west, uncontended | 4 cycles | 3 | 3 | R12, sign-off; SP4 |
+| Sustained requests | 2.0 cycles a request | 1.937 | 1.931 (seeds 1 to 20: 1.903 to 1.966) | R12, sign-off; SP2, SP4 |
+| Sustained lines through the line buffer | 2.0 cycles a line | 1.942 | 1.940 | R12, sign-off; SP4 |
+| Testbench, RTL and netlists | every run passes | 16 of 16 items on the RTL, the synthesized and the final netlist | 12 of 12 on the RTL | R12, sign-off; SP4 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R12, sign-off; SP4 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R12, sign-off; SP4 |
+| Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 82,047 placed | 84,525 synthesized | R12; SL1 |
+| Utilization | 50% (band 45% to 56%) | 53.0% final | 58% after global route | R12, make design-report; SL2 |
+| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 62.3%, 62.0%, 61.1% (90th percentile of 10 um bins) | | R12, make design-report |
+| SLVT share | at most 32% | 15.1% final | not measured | R12, make design-report |
+| Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same, measured on its own quick placement | R12; SP3 |
 | Frozen pins, pin order and outline | equal to base | | not run: the frozen check reads a netlist from the layout, which Yosys cannot read before the final stage | SL1 |
 | Protocol and pipeline models | no error, no deadlock | message 4.0 M states, pipeline 2.9 M, pass | message model of spec 2.0 M states, 34 of 34 covers, liveness proved | make model; SM1 |
-| Scan chains | 16 chains, every flop shifts | 15 core chains of 1,050 or 1,051 flops and a ring chain of 104 shift clean; 15,857 scan flops | not run | R11, make scan-shift |
-| Four-state simulation | no control output unknown after reset | cannot run: Icarus 13 aborts on `rtl/protocol_engine.sv` line 456 (since f3ebc94); passed at 7e74040 (R9) | not run | R11, make four-state |
+| Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | not run | R12, make scan-shift |
+| Four-state simulation | no control output unknown after reset | passes (649 core and 79 ring samples), with the protocol engine's cmd merge read in a form that Icarus 13 can build | cannot run: Icarus 13 also stops on the spec patch's `line_buffer.sv` line 166 | make four-state (R12's RTL); make REVISION=spec four-state |
 
-"R11, sign-off" is `signoff run signoff/dir_slice.toml` at commit e4ecc35 on R11's final database.
+"R12, sign-off" is `signoff run signoff/dir_slice.toml -j 11` at commit 2a63a2b on R12's final database
+(flow of commit 6cf26d5); every check passed, and slack failed only on its stale pending row.
 SP2 to SP4 are function runs of the `spec` configuration (`make REVISION=spec bench`).
 
 ## Test command
@@ -119,24 +120,31 @@ the Debian packages it can.
 
 ## Open items
 
-- No database is signed off. signoff/pending lists every miss of run R11 with its figure: M7 width
-  markers on the macro grids' straps (fixed in the flow after R11, not yet run), setup at SS and
-  hold at FF, signal slew, the density beside the spec revision's logic and the four-state run.
-- The ECO stage's repair does not survive its reroute. Rerouting only the touched nets over the old
-  wires blew up the router's first pass (3.1 million markers, 43 GB); rerouting every wire converges
-  but lands timing elsewhere (SS -19.3 ps after a repair with 15 ps of margin). An incremental
-  reroute that keeps the untouched wires is the next step, and why it blew up is not known.
-- The `spec` revision has its model, RTL, testbench and design review, and its function checks pass
-  in CI, but its layout stops at global route (run SL1): no detailed route, ECO, sign-off, frozen
-  pin check, hand-off or LEF comparison of the two revisions has run. It places at 57%, above the
+- The `spec` revision is not signed off. It has its model, RTL, testbench and design review, its
+  function checks pass in CI, and it places and routes globally in the base's floorplan with the
+  base's flow (run SL2: 58%, -4.7 ps at SS after global route, no overflow), but its route stage did
+  not finish in the session of SL2 (three starts stopped, for memory beside the base's runs), so no
+  sign-off, frozen pin check, hand-off or LEF comparison of the two revisions has run. Its route's
+  first pass left 23,561 markers against the base's 17,782. It places at 57% to 58%, above the
   base's 56% ceiling (review finding S7), from 84,525 cells against the 4,150 cells added that its
   note estimated.
+- The route stage's ECO times the nets that its repair makes or changes without wire until the
+  reroute (`EST-0027`), so it repairs setup with margin (5 ps in R12, which gave -0.1 ps after the
+  reroute); the VT swap of the ECO stage took the last 0.1 ps. The swap works only on setup, and
+  only while the worst path has a cell that is not already SLVT.
+- The density beside the spec revision's logic misses its 60% by up to 2.3 points (R12), listed in
+  signoff/pending.
 - The frozen check cannot read a placed database before the final stage, because the scan enable
-  tree's nets share their buffers' names until the final stage renames them (Yosys stops).
-- The four-state simulation has not run since commit f3ebc94, whose form of one `always_comb` in
-  the protocol engine stops Icarus 13.
-- Clock skew at SS is 109.2 ps on R11's routed database, above the 80 ps aimed at. Scan chains cross
-  gate clones; stitching chains by clone group is the likely fix.
+  tree's nets share their buffers' names until they are renamed after the route (Yosys stops).
+- The four-state run reads the protocol engine's cmd merge in a form of its own (local variables
+  assigned whole), since Icarus 13 aborts on the RTL's assignment to a field of one element of an
+  unpacked array; scripts/four_state.py checks that the RTL holds the original block exactly once
+  and fails otherwise. On `spec` it cannot run at all: Icarus also stops on line 166 of the spec
+  patch's `line_buffer.sv`.
+- Clock skew at SS is 106.1 ps on R12's routed database, above the 80 ps aimed at. The tree's
+  outputs spread over 43 ps and the gates and leaf buffers take 15 to 41 ps by their load, and the
+  macro clock pins hang one stage higher than the registers (R12 record); clocking the macros at
+  the registers' depth and sizing the gates to one delay have not been tried.
 - A partial placement blockage cannot thin placement here, since the placement check counts a
   cell inside one as outside every row; the density beside the spec revision's logic needs
   another means.
@@ -160,4 +168,5 @@ the Debian packages it can.
   The drop scoreboard's per-slot flag updates repeat the shape of the pending table's per-entry
   updates, the spec cases of the testbench set up their traffic with the same run of weights as
   the base cases, and scripts/compare_lef.py reads a macro's and a pin's block with two loops of
-  one shape.
+  one shape. scripts/four_state.py holds the protocol engine's cmd merge block as text, since it
+  checks that the RTL holds that block exactly before it reads its own form of it.
