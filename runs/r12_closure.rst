@@ -207,6 +207,19 @@ global route: ``r12_congestion.png`` (70.1% of the core's tracks used, 85.9% in 
 line buffer, no cell over capacity). With the macro grids' M7 straps 0.456 um narrower than in
 R11, the drop rose from 9.37 to 9.97 mV, within 2.5%.
 
+Release run
+-----------
+
+``signoff run signoff/dir_slice.toml --release -j 10`` on the same final database at commit
+ceee18e (a release run takes no pending row):
+
+.. code-block:: text
+
+    PASS  lock, design, bench, size, structure, coverage, placement, grid, crossings, equiv,
+          mutants, gatesim, lvs, electrical, parasitics, corners, slack, power, macros, rtl, drc,
+          ir, routing, constrained, clocks, sdc, goals, record
+    SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 

@@ -10,22 +10,26 @@ revisions, `base` and `spec` (speculative memory reads), in one outline with ide
 
 ![Run R12, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r12_final.png)
 
-**Status: not signed off.** Run R11 built the base revision from an empty build folder with
-`make signoff-base NUM_CORES=12` and signed it off at commit e4ecc35: routing (no short, open or
-rule marker), LVS, the rtl check, gate simulation, IR drop and the clock checks pass. What stays
-open is four DRC markers on the 1.0 um M7 straps of the macro grids, setup at SS (-19.3 ps, 64
-endpoints) and hold at FF (-10.8 ps, 5 endpoints) after the ECO stage, and signal slew, each in
-signoff/pending, so the verdict with those rows is SIGNOFF OPEN. Commit 8b42bfc narrows the M7
-straps after R11 and has not been through layout. The `spec` revision passes its function checks
-(12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and reached global route in the base's
-floorplan (run SL1), but has no routed database, so it is not signed off either. Runs are on the
-thread count that their record gives, and results repeat only at a fixed count. No commit is
-release 1.0: `signoff run --release` fails on base (drc, slack, electrical; R11 record) and on
-spec (no final database; SL1 record).
+**Status: base signed off (run R12); spec not signed off.** Run R12 built the base revision from
+an empty build folder with `NUM_CORES=12` (record runs/r12_closure.rst). Its sign-off at commit
+2a63a2b passed every check on the design: routing and DRC with no marker, LVS, the rtl check,
+equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup +6.2 ps
+at SS, worst hold +2.2 ps at FF), slew and capacitance, the clock checks and IR drop (1.42%); slack
+failed only on its stale pending row, which commit ceee18e removes. `signoff run --release` on the
+same database at commit ceee18e: SIGNOFF PASS (29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults). The own checks pass except the density beside the spec
+revision's logic (62.3% against 60%, listed in signoff/pending). R12 was built in three steps as
+the flow changed (record), each stage keyed by its files' content; a single clean `make signoff-base
+NUM_CORES=12` at one commit has not been run. The `spec` revision passes its
+function checks (12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and places and routes
+globally in the base's floorplan at 58% (run SL2), but its route did not finish in that session,
+so it is not signed off and no commit is release 1.0. Runs are on the thread count that their
+record gives, and results repeat only at a fixed count (`ROUTE_CORES` sets the route stage's count
+apart from `NUM_CORES`).
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | 21 min 31 s, passes, on a machine shared with a sign-off run (rehearsal of 8b42bfc; later commits change documents, records and signoff/pending only) | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 30 min 18 s with NUM_CORES=3 on a machine shared with R12's sign-off (rehearsal of 2a63a2b; later commits change documents, records and signoff/pending only); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | -4.7 ps at SS after global route repair | R12, sign-off; SL2, flow |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | not run | R12, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | +9.5 ps at FF after global route | R12, sign-off; SL2 |
