@@ -237,9 +237,11 @@ Clock skew
 ----------
 
 The skew stays above the 80 ps aimed at. On R11's final database the register clock pins of clk
-at SS arrive between 279.8 and 339.2 ps: the tree's outputs at the gates and leaf buffers spread
-from 255 to 298 ps (43 ps), and the gates and leaf buffers themselves take 15 to 41 ps, by their
-group's load. The macro clock pins hang one stage higher, on a BUFx12 beside a leaf buffer, and
-are the earliest sinks (from 243 ps), which is what takes the design report's figure past 100 ps.
-Clocking the macros at the registers' depth and sizing the gates to one delay are the next steps;
-no run has tried them.
+at SS arrive (late, rising) between 279.8 and 339.2 ps: the tree's outputs at the gates and leaf
+buffers spread from 255 to 298 ps (43 ps), and the gates and leaf buffers themselves take 15 to 41
+ps, by their group's load. The design report's figure takes the early arrival of the first pin
+against the late arrival of the last, so the 5% derates on about 300 ps of tree add the rest of
+its 106 ps. The macros hang on a BUFx12 beside a group driver, at the registers' depth; a trial
+that moved them one stage down (after the group driver) raised the skew at the clock tree stage
+from 97.7 to 136.7 ps and was dropped. Sizing the gates to one delay and balancing the tree's
+last level are the next steps; no run has tried them.

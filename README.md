@@ -145,10 +145,10 @@ the Debian packages it can.
   unpacked array; scripts/four_state.py checks that the RTL holds the original block exactly once
   and fails otherwise. On `spec` it cannot run at all: Icarus also stops on line 166 of the spec
   patch's `line_buffer.sv`.
-- Clock skew at SS is 106.1 ps on R12's routed database, above the 80 ps aimed at. The tree's
-  outputs spread over 43 ps and the gates and leaf buffers take 15 to 41 ps by their load, and the
-  macro clock pins hang one stage higher than the registers (R12 record); clocking the macros at
-  the registers' depth and sizing the gates to one delay have not been tried.
+- Clock skew at SS is 106.1 ps on R12's routed database (early arrival of the first pin against
+  the late arrival of the last), above the 80 ps aimed at. The tree's outputs spread over 43 ps
+  and the gates and leaf buffers take 15 to 41 ps by their load (R12 record); sizing the gates to
+  one delay and balancing the tree's last level have not been tried.
 - A partial placement blockage cannot thin placement here, since the placement check counts a
   cell inside one as outside every row; the density beside the spec revision's logic needs
   another means.
