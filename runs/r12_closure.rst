@@ -243,5 +243,8 @@ ps, by their group's load. The design report's figure takes the early arrival of
 against the late arrival of the last, so the 5% derates on about 300 ps of tree add the rest of
 its 106 ps. The macros hang on a BUFx12 beside a group driver, at the registers' depth; a trial
 that moved them one stage down (after the group driver) raised the skew at the clock tree stage
-from 97.7 to 136.7 ps and was dropped. Sizing the gates to one delay and balancing the tree's
-last level are the next steps; no run has tried them.
+from 97.7 to 136.7 ps and was dropped. Two more trials of the clock tree stage alone, on R12's
+placed database, also raised it: groups of at most 8 registers instead of 16 gave 108.1 ps, and
+gates and leaf buffers one size larger for the same load gave 103.4 ps. The spread of the tree's
+own outputs is the larger part, and balancing the tree's last level is the next step; no run has
+tried it.

@@ -147,8 +147,9 @@ the Debian packages it can.
   patch's `line_buffer.sv`.
 - Clock skew at SS is 106.1 ps on R12's routed database (early arrival of the first pin against
   the late arrival of the last), above the 80 ps aimed at. The tree's outputs spread over 43 ps
-  and the gates and leaf buffers take 15 to 41 ps by their load (R12 record); sizing the gates to
-  one delay and balancing the tree's last level have not been tried.
+  and the gates and leaf buffers take 15 to 41 ps by their load (R12 record); smaller groups and
+  larger gates raised it in trials at the tree stage, and balancing the tree's last level has not
+  been tried.
 - A partial placement blockage cannot thin placement here, since the placement check counts a
   cell inside one as outside every row; the density beside the spec revision's logic needs
   another means.
