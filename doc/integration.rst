@@ -119,7 +119,9 @@ model gives it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs o
 which the chip's tree synthesis can read.
 
 The figures below are the rising edge at the pin, from the hand-off views of run R12's final
-database (``make handoff``), the base revision. The spec revision's views have not been written.
+database (``make handoff``), the base revision. The spec revision's views (run SL2, not signed off)
+give clk 228.8 to 301.4 ps at SS, 173.2 to 233.9 ps at TT and 139.7 to 194.6 ps at FF, and a worst
+clock to output of 811.7 ps at SS; its abstract agrees with the base's on size and all 1,938 pins.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +286,7 @@ Revisions
      - one speculative line read, dropped unless the owner answers ``FWD_CLEAN``
    * - utilization
      - 53.0% (run R12)
-     - 58% at global route (run SL2)
+     - 57.6% (run SL2)
    * - timing model
      - ``mem_cmd_spare`` and ``mem_cmd_tag[7]`` are constant and have no arc
      - both have clock-to-output arcs

@@ -1,4 +1,4 @@
-Run SL2: spec placed and globally routed with R12's flow; its route not finished
+Run SL2: spec placed, routed and closed in the base's floorplan with R12's flow
 ==============================================================================
 
 The spec revision was built from an empty build folder with ``make REVISION=spec 4_2_cts_repair
@@ -6,7 +6,9 @@ NUM_CORES=3 ROUTE_CORES=12`` at commit 83f0f7e, beside run R12, and taken to glo
 ``make REVISION=spec 5_1_grt NUM_CORES=3 ROUTE_CORES=12`` at commit 0908f81, so it carries R12's
 global route stage (constant loads tied, slew margin, 15 ps setup margin) and the 0.544 um M7
 straps. The route stage, whose first pass needs about 35 GB, could not run beside R12's route or
-its sign-off on the machine's 47 GB, and did not finish in this session (below).
+its sign-off on the machine's 47 GB; its fourth start, ``make REVISION=spec gds NUM_CORES=3
+ROUTE_CORES=12`` at commit 314ec86 (route stage of 0908f81, ECO stage of 6cf26d5), ran alone and
+finished.
 
 Placement and global route
 --------------------------
@@ -31,15 +33,72 @@ above the line buffer (``sl2_congestion.png``).
 Route
 -----
 
-Three starts of the route stage on 12 threads:
+The first three starts of the route stage on 12 threads were stopped: by the machine's
+out-of-memory killer at 10:32, when R12's sign-off ran beside it (the router held 32.7 GB); on
+purpose at 10:51, when the route stage was set back to R12's (commit 0b40221); and on purpose at
+11:19, to let R12's sign-off run. The fourth start, from 12:18:
 
-1. Stopped by the machine's out-of-memory killer at 10:32, 15 minutes in, when R12's sign-off ran
-   beside it (the router held 32.7 GB).
-2. Stopped on purpose at 10:51, 13 minutes in, when the route stage was set back to R12's (commit
-   0b40221), so that both revisions route with one stage.
-3. Stopped on purpose at 11:19, 27 minutes in, to let R12's sign-off run: its first pass had left
-   23,561 markers (R12's base: 17,782) and its second pass stood at 19,148 at 70%.
+.. list-table::
+   :header-rows: 1
 
-The spec revision therefore has no routed database, no sign-off, no frozen pin comparison, no
-hand-off and no LEF comparison. Its first pass leaves a third more markers than the base's at 58%
-utilization against 53%, which is review finding S7's area at work.
+   * - Pass
+     - Route, markers after it
+   * - 0
+     - 23,561 (R12's base: 17,782)
+   * - 1
+     - 5,092
+   * - 2
+     - 4,033
+   * - 3
+     - 130
+   * - 4, 5
+     - 1, 0
+
+On the extracted route, before the ECO: SS setup -48.7 ps (TNS -968.4 ps, 118 endpoints, worst
+``directory/result_word[37]``), FF hold +0.3 ps, 24 nets over the slew limit. The ECO repaired
+slew on 24 nets, resized 93 cells for setup (to +5.1 ps on its view, which times new and changed
+nets without wire), inserted 165 hold buffers and rerouted to 0 markers. Read back from a new
+extraction, with the scan enable tree's nets renamed, setup stood at -28.8 ps (TNS -488.9 ps):
+the ECO's view had also lost those nets' parasitics (``STA-1652``). The ECO stage's VT swap then
+moved 42 cells of the worst paths to SLVT (22 in the ingress queue, 17 in the directory lookup,
+3 in the table), none refused for hold:
+
+.. code-block:: text
+
+    Timing SS: setup WNS -28.8 ps, TNS -488.9 ps; hold WNS 29.8 ps, TNS 0.0 ps
+    VT swap: 42 cells swapped, 0 refused for hold
+    Timing SS: setup WNS 3.0 ps, TNS 0.0 ps; hold WNS 29.8 ps, TNS 0.0 ps
+    Timing FF: setup WNS 266.1 ps, TNS 0.0 ps; hold WNS 9.4 ps, TNS 0.0 ps
+    Final: 0 violations left by the router (5_2_eco_drc.rpt)
+    Design area 21307 um^2 58% utilization.
+
+Wire 1,013,721 um (R12's base 859,197 um), 1,219,947 vias.
+
+Checks on the final database
+----------------------------
+
+``signoff run signoff/dir_slice_spec.toml --only frozen,slack,electrical,drc -j 8`` at commit
+07f2590 (the whole sign-off of ``spec`` did not fit in the session):
+
+.. code-block:: text
+
+    PASS  frozen       3 of 3 items passed      (pins, pin order and outline equal to R12's final)
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst lines/_19198_/A1 0.3778 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst lines/_19198_/A1 0.3778 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+
+The drc item had not finished when the session's results were written. The one slew miss was
+already on the ECO's list before its repair (387.7 ps); the VT swap repairs setup only.
+
+- ``make REVISION=spec compare-lef``: ``PASS compare_lef: size and 1938 pins agree`` against R12's
+  abstract; ``compare-lef-bad`` fails on every plant.
+- ``make REVISION=spec handoff``: 11 of 11 views. clk insertion delay SS 228.8 to 301.4 ps, TT
+  173.2 to 233.9 ps, FF 139.7 to 194.6 ps; worst clock to output SS 811.7 ps (``mem_wr_data``).
+- ``make REVISION=spec scan-shift``: passes (0 failures).
+- ``make REVISION=spec design-report``: utilization 57.6% outside 45% to 56% (review finding S7);
+  SLVT share 16.1%; density beside the pending table 65.5%, the command arbiter 64.8%, the fill
+  bypass 72.4% against 60%; clk skew at SS 102.8 ps.
+- Not run on ``spec``: the rest of the sign-off (routing, LVS, DRC to its end, IR, clocks, rtl,
+  gate simulation, equivalence, power), the release run and the planted-fault runs of its own
+  checks; four-state cannot run (Icarus stops on the spec patch's ``line_buffer.sv`` line 166).

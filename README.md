@@ -10,7 +10,7 @@ revisions, `base` and `spec` (speculative memory reads), in one outline with ide
 
 ![Run R12, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r12_final.png)
 
-**Status: base signed off (run R12); spec not signed off.** Run R12 built the base revision from
+**Status: base signed off (run R12); spec routed but not signed off (run SL2).** Run R12 built the base revision from
 an empty build folder with `NUM_CORES=12` (record runs/r12_closure.rst). Its sign-off at commit
 2a63a2b passed every check on the design: routing and DRC with no marker, LVS, the rtl check,
 equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup +6.2 ps
@@ -21,29 +21,31 @@ rebuilt, levels, faults). The own checks pass except the density beside the spec
 revision's logic (62.3% against 60%, listed in signoff/pending). R12 was built in three steps as
 the flow changed (record), each stage keyed by its files' content; a single clean `make signoff-base
 NUM_CORES=12` at one commit has not been run. The `spec` revision passes its
-function checks (12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and places and routes
-globally in the base's floorplan at 58% (run SL2), but its route did not finish in that session,
-so it is not signed off and no commit is release 1.0. Runs are on the thread count that their
+function checks (12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and is placed, routed
+and timed in the base's floorplan (run SL2: routed to 0 markers, setup +3.0 ps at SS after its ECO
+and 42 VT swaps, 57.6% utilized). Of its sign-off only the frozen pin comparison and slack were
+run to the end, and both pass; electrical fails on one pin (377.8 ps of slew against 320 ps), drc
+did not finish in the session, and the rest was not run. It is not signed off, and no commit is release 1.0. Runs are on the thread count that their
 record gives, and results repeat only at a fixed count (`ROUTE_CORES` sets the route stage's count
 apart from `NUM_CORES`).
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
 | CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 30 min 18 s with NUM_CORES=3 on a machine shared with R12's sign-off (rehearsal of 2a63a2b; later commits change documents, records and signoff/pending only); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
-| Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | -4.7 ps at SS after global route repair | R12, sign-off; SL2, flow |
+| Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +266.1 ps at FF (flow); slack check passes | R12, sign-off; SL2, signoff --only |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | not run | R12, sign-off |
-| Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | +9.5 ps at FF after global route | R12, sign-off; SL2 |
+| Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | slack check passes (+9.4 ps at FF in the flow) | R12, sign-off; SL2, signoff --only |
 | Routing congestion | no overflow | 0 overflow; 70.1% of tracks, strip above the line buffer 85.9% | 0 overflow; 73.2%, 87.6% | R12, SL2, global route |
-| Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off | not routed (three starts stopped, SL2 record) | R12, sign-off; SL2 |
+| Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off | 0 router markers after the route and the ECO reroute; sign-off routing not run | R12, sign-off; SL2 |
 | DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | not run | R12, sign-off |
 | LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | not run | R12, sign-off |
 | Antenna | none | not applicable: the kit's LEF has no antenna rules | | R12, sign-off |
 | IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.42% (9.97 mV) at the table's payload macro | not run | R12, sign-off |
 | Power on the workload run | none stated | 83.6 mW at TT | not run | R12, sign-off |
 | Clock slew | 60 ps | 55.9 ps at TT, no pin over | not run | R12, sign-off |
-| Signal slew and capacitance | 320 ps | no pin over at SS, TT or FF (R11: 146 pins at SS, worst 528 ps on two constant nets) | not run | R12, sign-off |
+| Signal slew and capacitance | 320 ps | no pin over at SS, TT or FF (R11: 146 pins at SS, worst 528 ps on two constant nets) | 1 pin over at SS (`lines/_19198_/A1`, 377.8 ps) | R12, sign-off; SL2, signoff --only |
 | Port-register skew | 62.5 ps | 21.0 ps | not run | R12, sign-off |
-| Clock skew of clk | about 80 ps at SS aimed | SS 106.1 ps (246.5 to 352.6), TT 83.1, FF 71.4 | 135.6 ps setup skew at global route (SL1) | R12, make design-report; SL1 |
+| Clock skew of clk | about 80 ps at SS aimed | SS 106.1 ps (246.5 to 352.6), TT 83.1, FF 71.4 | SS 102.8 ps, TT 83.2, FF 72.8 | R12, SL2, make design-report |
 | Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | not run | R12, sign-off |
 | RTL against synthesized netlist | equal | passes | not run | R12, sign-off |
 | Request to memory command, uncontended | 6 cycles | 5 | 6 (a read that finds an owner sends its speculative read at E6) | R12, sign-off; SP4 |
@@ -54,13 +56,13 @@ apart from `NUM_CORES`).
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R12, sign-off; SP4 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R12, sign-off; SP4 |
 | Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 82,047 placed | 84,525 synthesized | R12; SL1 |
-| Utilization | 50% (band 45% to 56%) | 53.0% final | 58% after global route | R12, make design-report; SL2 |
-| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 62.3%, 62.0%, 61.1% (90th percentile of 10 um bins) | | R12, make design-report |
-| SLVT share | at most 32% | 15.1% final | not measured | R12, make design-report |
+| Utilization | 50% (band 45% to 56%) | 53.0% final | 57.6% final, outside the band (review finding S7) | R12, SL2, make design-report |
+| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 62.3%, 62.0%, 61.1% (90th percentile of 10 um bins) | 65.5%, 64.8%, 72.4% | R12, SL2, make design-report |
+| SLVT share | at most 32% | 15.1% final | 16.1% final | R12, SL2, make design-report |
 | Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same, measured on its own quick placement | R12; SP3 |
-| Frozen pins, pin order and outline | equal to base | | not run: the frozen check reads a netlist from the layout, which Yosys cannot read before the final stage | SL1 |
+| Frozen pins, pin order and outline | equal to base | | equal to R12's final (frozen check passes); LEF abstracts agree on size and 1,938 pins (`make compare-lef`) | SL2 |
 | Protocol and pipeline models | no error, no deadlock | message 4.0 M states, pipeline 2.9 M, pass | message model of spec 2.0 M states, 34 of 34 covers, liveness proved | make model; SM1 |
-| Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | not run | R12, make scan-shift |
+| Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | shifts clean | R12, SL2, make scan-shift |
 | Four-state simulation | no control output unknown after reset | passes (649 core and 79 ring samples), with the protocol engine's cmd merge read in a form that Icarus 13 can build | cannot run: Icarus 13 also stops on the spec patch's `line_buffer.sv` line 166 | make four-state (R12's RTL); make REVISION=spec four-state |
 
 "R12, sign-off" is `signoff run signoff/dir_slice.toml -j 11` at commit 2a63a2b on R12's final database
@@ -124,14 +126,12 @@ the Debian packages it can.
 
 ## Open items
 
-- The `spec` revision is not signed off. It has its model, RTL, testbench and design review, its
-  function checks pass in CI, and it places and routes globally in the base's floorplan with the
-  base's flow (run SL2: 58%, -4.7 ps at SS after global route, no overflow), but its route stage did
-  not finish in the session of SL2 (three starts stopped, for memory beside the base's runs), so no
-  sign-off, frozen pin check, hand-off or LEF comparison of the two revisions has run. Its route's
-  first pass left 23,561 markers against the base's 17,782. It places at 57% to 58%, above the
-  base's 56% ceiling (review finding S7), from 84,525 cells against the 4,150 cells added that its
-  note estimated.
+- The `spec` revision is not signed off. Run SL2 routed and closed it in the base's floorplan, but
+  only its frozen, slack, electrical and drc checks were started: frozen and slack pass, electrical
+  fails on one pin's slew (`lines/_19198_/A1`, 377.8 ps, which the ECO did not repair), and drc did
+  not finish in the session. Its utilization, 57.6%, is above the 56% band and its density beside
+  its own logic up to 72.4% (review finding S7: 84,525 cells against the 4,150 added that its note
+  estimated). Its release run and four-state run have not run.
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
   reroute (`EST-0027`), so it repairs setup with margin (5 ps in R12, which gave -0.1 ps after the
   reroute); the VT swap of the ECO stage took the last 0.1 ps. The swap works only on setup, and
