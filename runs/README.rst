@@ -281,11 +281,11 @@ each run is beside this table.
      - 0 router markers after the route and after the ECO reroute; routing, LVS, DRC and IR clean
      - 12,634.4 cells (74,043 synthesized, 82,047 placed, 53.0%); 859,197 um of wire
    * - SL2, `sl2_spec_route_attempt.rst`
-     - spec from an empty build folder at 83f0f7e, global route of 0908f81; 3 threads, route on 12
-     - global route; three starts of the route stopped
-     - -4.7 (global route, after repair)
-     - -4.7
-     - +9.5 at FF (global route)
+     - spec from an empty build folder at 83f0f7e, global route of 0908f81 (3 threads), route of 0908f81 and ECO stage of 6cf26d5 (12 threads)
+     - GDS, hand-off, and the frozen, slack, electrical and drc checks of its sign-off
+     - -4.7 (global route, after repair), -48.7 (route), -28.8 (after the route's ECO), +3.0 (after 42 VT swaps)
+     - 0 (final)
+     - +29.8 at SS, +9.4 at FF (flow); slack check passes
      - 0
-     - route not finished: 23,561 markers after its first pass
-     - 21,289 after global route (58%)
+     - 0 router markers after the route and the ECO reroute; DRC clean; one pin over the slew limit
+     - 21,307 (57.6%); 1,013,721 um of wire

@@ -1,5 +1,5 @@
-Run SL2: spec placed, routed and closed in the base's floorplan with R12's flow
-==============================================================================
+Run SL2: spec placed, routed and timed in the base's floorplan with R12's flow
+=============================================================================
 
 The spec revision was built from an empty build folder with ``make REVISION=spec 4_2_cts_repair
 NUM_CORES=3 ROUTE_CORES=12`` at commit 83f0f7e, beside run R12, and taken to global route with
@@ -87,8 +87,10 @@ Checks on the final database
             fail slew/func/SS: 1 pins over; worst lines/_19198_/A1 0.3778 ns (at most 0.32)
             fail slew/shift/SS: 1 pins over; worst lines/_19198_/A1 0.3778 ns (at most 0.32)
     PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL dir_slice_spec (not signed off): 3 passed; failed: electrical; not run: the rest
 
-The drc item had not finished when the session's results were written. The one slew miss was
+The one slew miss was
 already on the ECO's list before its repair (387.7 ps); the VT swap repairs setup only.
 
 - ``make REVISION=spec compare-lef``: ``PASS compare_lef: size and 1938 pins agree`` against R12's
@@ -99,6 +101,6 @@ already on the ECO's list before its repair (387.7 ps); the VT swap repairs setu
 - ``make REVISION=spec design-report``: utilization 57.6% outside 45% to 56% (review finding S7);
   SLVT share 16.1%; density beside the pending table 65.5%, the command arbiter 64.8%, the fill
   bypass 72.4% against 60%; clk skew at SS 102.8 ps.
-- Not run on ``spec``: the rest of the sign-off (routing, LVS, DRC to its end, IR, clocks, rtl,
+- Not run on ``spec``: the rest of the sign-off (routing, LVS, IR, clocks, rtl,
   gate simulation, equivalence, power), the release run and the planted-fault runs of its own
   checks; four-state cannot run (Icarus stops on the spec patch's ``line_buffer.sv`` line 166).

@@ -23,9 +23,9 @@ the flow changed (record), each stage keyed by its files' content; a single clea
 NUM_CORES=12` at one commit has not been run. The `spec` revision passes its
 function checks (12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and is placed, routed
 and timed in the base's floorplan (run SL2: routed to 0 markers, setup +3.0 ps at SS after its ECO
-and 42 VT swaps, 57.6% utilized). Of its sign-off only the frozen pin comparison and slack were
-run to the end, and both pass; electrical fails on one pin (377.8 ps of slew against 320 ps), drc
-did not finish in the session, and the rest was not run. It is not signed off, and no commit is release 1.0. Runs are on the thread count that their
+and 42 VT swaps, 57.6% utilized). Of its sign-off only the frozen pin comparison, slack, drc and
+electrical were run: the first three pass, and electrical fails on one pin (377.8 ps of slew
+against 320 ps); the rest was not run. It is not signed off, and no commit is release 1.0. Runs are on the thread count that their
 record gives, and results repeat only at a fixed count (`ROUTE_CORES` sets the route stage's count
 apart from `NUM_CORES`).
 
@@ -37,7 +37,7 @@ apart from `NUM_CORES`).
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | slack check passes (+9.4 ps at FF in the flow) | R12, sign-off; SL2, signoff --only |
 | Routing congestion | no overflow | 0 overflow; 70.1% of tracks, strip above the line buffer 85.9% | 0 overflow; 73.2%, 87.6% | R12, SL2, global route |
 | Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off | 0 router markers after the route and the ECO reroute; sign-off routing not run | R12, sign-off; SL2 |
-| DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | not run | R12, sign-off |
+| DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | none | R12, sign-off; SL2, signoff --only |
 | LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | not run | R12, sign-off |
 | Antenna | none | not applicable: the kit's LEF has no antenna rules | | R12, sign-off |
 | IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.42% (9.97 mV) at the table's payload macro | not run | R12, sign-off |
@@ -127,9 +127,8 @@ the Debian packages it can.
 ## Open items
 
 - The `spec` revision is not signed off. Run SL2 routed and closed it in the base's floorplan, but
-  only its frozen, slack, electrical and drc checks were started: frozen and slack pass, electrical
-  fails on one pin's slew (`lines/_19198_/A1`, 377.8 ps, which the ECO did not repair), and drc did
-  not finish in the session. Its utilization, 57.6%, is above the 56% band and its density beside
+  only its frozen, slack, electrical and drc checks were run: frozen, slack and drc pass, and
+  electrical fails on one pin's slew (`lines/_19198_/A1`, 377.8 ps, which the ECO did not repair). Its utilization, 57.6%, is above the 56% band and its density beside
   its own logic up to 72.4% (review finding S7: 84,525 cells against the 4,150 added that its note
   estimated). Its release run and four-state run have not run.
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
