@@ -222,21 +222,32 @@ early: 3_2_scan_stitch
 # From a clean checkout to GDS, then the whole sign-off and the project's own checks, base first.
 # It takes hours, so it runs outside CI. Every part runs even when one before it fails, and the
 # target fails if any did.
+# Results repeat exactly only at a fixed thread count, so each revision is built at the counts of
+# its signed-off run, whatever NUM_CORES says: base at 12 threads (run R12), spec at 3 with its
+# route stage at 12 (run SL2). The spec revision's stages up to global route run on those 3
+# threads beside the base's build, and its route stage, which needs about 35 GB, only after the
+# base's sign-off, since the machine has 47 GB.
+SIGNOFF_BASE_THREADS = NUM_CORES=12 ROUTE_CORES=12
+SIGNOFF_SPEC_THREADS = NUM_CORES=3 ROUTE_CORES=12
 .PHONY: signoff signoff-base signoff-spec signoff-revision
 signoff:
-	@status=0; \
+	@status=0; mkdir -p build/spec/logs; \
+	  echo "spec up to global route beside the base: log in build/spec/logs/signoff_placement.log"; \
+	  $(MAKE) --no-print-directory REVISION=spec 5_1_grt $(SIGNOFF_SPEC_THREADS) \
+	    > build/spec/logs/signoff_placement.log 2>&1 & placement=$$!; \
 	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  wait $$placement || status=1; \
 	  $(MAKE) --no-print-directory signoff-spec || status=1; \
 	  exit $$status
 
 signoff-base:
-	@$(MAKE) --no-print-directory REVISION=base signoff-revision
+	@$(MAKE) --no-print-directory REVISION=base signoff-revision $(SIGNOFF_BASE_THREADS)
 
 # The frozen check of spec compares its layout with the base's final database.
 signoff-spec:
 	@status=0; \
-	  $(MAKE) --no-print-directory REVISION=base 6_final || status=1; \
-	  $(MAKE) --no-print-directory REVISION=spec signoff-revision || status=1; \
+	  $(MAKE) --no-print-directory REVISION=base 6_final $(SIGNOFF_BASE_THREADS) || status=1; \
+	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) || status=1; \
 	  exit $$status
 
 signoff-revision: gds

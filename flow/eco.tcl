@@ -80,6 +80,87 @@ if {[sta::worst_slack -max -scene SS] < 0} {
   report_corners
 }
 
+# A slew miss left after the route's ECO is repaired the same way, at the driver of the pin that
+# misses: the faster flavour drives the same wire harder. The route's repair_design judges a net
+# by its global route, so a net whose detailed route came out longer can stay over the limit; in
+# run SL2 one such net (72 um from the ingress queue to the line buffer, 33.8 fF of wire) stood
+# at 377.8 ps against 320 ps, and 315.1 ps with its OA21x2 driver in SLVT. A swap is undone if
+# hold misses or the pin's slew does not fall.
+
+# Slews in ps, as reported: the pins over the limit, and a pin's worst slew at any corner.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc worst_slew {pin} {
+  sta::redirect_string_begin
+  report_slews [get_pins $pin]
+  set text [sta::redirect_string_end]
+  set worst 0
+  foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+    if {$value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc vt_swap_slew {} {
+  set block [ord::get_db_block]
+  set swaps 0
+  set refused 0
+  set done [dict create]
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[dict exists $done $name]} {
+      continue
+    }
+    dict set done $name 1
+    set inst [$block findInst $name]
+    set slow [[$inst getMaster] getName]
+    set fast [faster_flavour $slow]
+    if {$fast eq ""} {
+      puts "Slew swap: $pin is driven by $name ($slow), which has no faster flavour"
+      continue
+    }
+    set before [worst_slew $pin]
+    set cell [get_cells $name]
+    replace_cell $cell [lindex [get_lib_cells */$fast] 0]
+    set after [worst_slew $pin]
+    if {![hold_met] || $after >= $before} {
+      puts [format "Slew swap: %s %s to %s refused, slew at %s %.1f to %.1f ps, hold %s" $name \
+        $slow $fast $pin $before $after [expr {[hold_met] ? "met" : "missed"}]]
+      replace_cell $cell [lindex [get_lib_cells */$slow] 0]
+      incr refused
+      continue
+    }
+    incr swaps
+    puts [format "Slew swap: %s %s to %s, slew at %s %.1f to %.1f ps" $name $slow $fast \
+      $pin $before $after]
+  }
+  puts "Slew swap: $swaps drivers swapped, $refused refused"
+}
+
+if {[sta::max_slew_violation_count] > 0} {
+  vt_swap_slew
+  report_check_types -max_slew -violators
+  report_corners
+}
+
 # The database is written from this session, which ran no extraction.
 write_db $::env(RESULTS)/5_3_eco.odb
 puts "ECO: after"
