@@ -29,6 +29,45 @@ MERGE_FORM = """  mem_request_t four_state_cmd_first, four_state_cmd_second;
   end
 """
 
+# The spec revision's line buffer writes the revision field of one fill header. Its Icarus form
+# writes the whole element, built from what the element would hold after the allocation's write
+# of the same edge, so a same-line allocation and revision write keep the original's outcome (the
+# allocated header with the new revision), and a write to an unknown line is dropped in both.
+REVISION_BLOCK = """  always_ff @(posedge clk) begin
+    if (fill_alloc_valid) begin
+      fill_header[fill_alloc_line] <= fill_alloc_header;
+    end
+    if (revision_write) begin
+      fill_header[revision_line].revision <= revision_value;
+    end
+  end
+"""
+
+REVISION_FORM = """  egress_msg_t four_state_revised;
+  always_comb begin
+    four_state_revised = (fill_alloc_valid && fill_alloc_line == revision_line) ?
+                         fill_alloc_header : fill_header[revision_line];
+    four_state_revised.revision = revision_value;
+  end
+  always_ff @(posedge clk) begin
+    if (fill_alloc_valid) begin
+      fill_header[fill_alloc_line] <= fill_alloc_header;
+    end
+    if (revision_write) begin
+      fill_header[revision_line] <= four_state_revised;
+    end
+  end
+"""
+
+# Each form: the file, the block, its Icarus form, and the construct whose presence makes the
+# block required (None: required in every revision).
+FORMS = [
+    ("protocol_engine.sv", MERGE_BLOCK, MERGE_FORM, None,
+     "cmd merge through local variables"),
+    ("line_buffer.sv", REVISION_BLOCK, REVISION_FORM, "fill_header[revision_line].revision",
+     "fill header's revision written as a whole element"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -63,25 +102,30 @@ def main():
         return finish(False, f"missing {' '.join(missing)}")
 
     # ICARUS FORM
-    # Icarus 13 aborts (elab_lval.cc:1277) on an assignment to a field of one element of an
-    # unpacked array, which protocol_engine.sv makes where it merges the two memory commands into
-    # its cmd output. The run reads a copy of that file in which the merge is built in two local
-    # variables and then assigned whole, which is the same logic. The check fails when the copy
-    # does not hold the original block exactly once.
-    engine = [path for path in sources if os.path.basename(path) == "protocol_engine.sv"]
-    if len(engine) != 1:
-        return finish(False, "protocol_engine.sv is not among the design's files exactly once")
-    with open(engine[0]) as handle:
-        text = handle.read()
-    if text.count(MERGE_BLOCK) != 1:
-        return finish(False, "the cmd merge block of protocol_engine.sv is not there exactly once, so the Icarus form cannot be applied")
+    # Icarus 13 cannot build an assignment to a field of one element of an unpacked array: it
+    # aborts (elab_lval.cc:1277) on protocol_engine.sv's merge of the two memory commands into its
+    # cmd output, and rejects the spec revision's write of one fill header's revision field in
+    # line_buffer.sv. The run reads copies of those files in which each such block is replaced by
+    # the same logic on whole elements (FORMS). The check fails when a file does not hold its
+    # block exactly once where the block is required.
     copy_dir = os.path.join(out, "icarus_form")
     os.makedirs(copy_dir, exist_ok=True)
-    copy = os.path.join(copy_dir, "protocol_engine.sv")
-    with open(copy, "w") as handle:
-        handle.write(text.replace(MERGE_BLOCK, MERGE_FORM))
-    sources[sources.index(engine[0])] = copy
-    lines.append(f"Icarus form: {engine[0]} read as {copy} (cmd merge through local variables)")
+    for name, block, form, trigger, what in FORMS:
+        found = [path for path in sources if os.path.basename(path) == name]
+        if len(found) != 1:
+            return finish(False, f"{name} is not among the design's files exactly once")
+        source = found[0]
+        with open(source) as handle:
+            text = handle.read()
+        if trigger is not None and trigger not in text:
+            continue
+        if text.count(block) != 1:
+            return finish(False, f"the block of {name} that the Icarus form replaces ({what}) is not there exactly once")
+        copy = os.path.join(copy_dir, name)
+        with open(copy, "w") as handle:
+            handle.write(text.replace(block, form))
+        sources[sources.index(source)] = copy
+        lines.append(f"Icarus form: {source} read as {copy} ({what})")
 
     # BUILD
     image = os.path.join(out, "four_state.vvp")
