@@ -219,25 +219,34 @@ early: 3_2_scan_stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_2_scan_stitch.odb --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# From a clean checkout to GDS, then the whole sign-off and the project's own checks, base first.
-# It takes hours, so it runs outside CI. Every part runs even when one before it fails, and the
-# target fails if any did.
+# From a clean checkout to GDS, then the whole sign-off and the project's own checks of both
+# revisions. It takes hours, so it runs outside CI. Every part runs even when one before it fails,
+# and the target fails if any did.
 # Results repeat exactly only at a fixed thread count, so each revision is built at the counts of
 # its signed-off run, whatever NUM_CORES says: base at 12 threads (run R12), spec at 3 with its
 # route stage at 12 (run SL2). The spec revision's stages up to global route run on those 3
-# threads beside the base's build, and its route stage, which needs about 35 GB, only after the
-# base's sign-off, since the machine has 47 GB.
+# threads beside the base's build. The route stage needs about 35 GB and a sign-off run up to
+# about 15 GB of the machine's 47 GB, so the spec's route waits for the base's GDS, and the two
+# sign-offs then run side by side on half the threads each, with their output in their logs.
 SIGNOFF_BASE_THREADS = NUM_CORES=12 ROUTE_CORES=12
 SIGNOFF_SPEC_THREADS = NUM_CORES=3 ROUTE_CORES=12
-.PHONY: signoff signoff-base signoff-spec signoff-revision
+SIGNOFF_LOGS = build/logs
+.PHONY: signoff signoff-base signoff-spec signoff-revision release
 signoff:
-	@status=0; mkdir -p build/spec/logs; \
+	@status=0; mkdir -p build/spec/logs $(SIGNOFF_LOGS); \
 	  echo "spec up to global route beside the base: log in build/spec/logs/signoff_placement.log"; \
 	  $(MAKE) --no-print-directory REVISION=spec 5_1_grt $(SIGNOFF_SPEC_THREADS) \
 	    > build/spec/logs/signoff_placement.log 2>&1 & placement=$$!; \
-	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory REVISION=base gds $(SIGNOFF_BASE_THREADS) || status=1; \
 	  wait $$placement || status=1; \
-	  $(MAKE) --no-print-directory signoff-spec || status=1; \
+	  $(MAKE) --no-print-directory REVISION=spec gds $(SIGNOFF_SPEC_THREADS) || status=1; \
+	  echo "sign-off of both revisions side by side: logs in $(SIGNOFF_LOGS)/signoff_base.log and signoff_spec.log"; \
+	  $(MAKE) --no-print-directory REVISION=base signoff-revision $(SIGNOFF_BASE_THREADS) SIGNOFF_CORES=7 \
+	    > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & base=$$!; \
+	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) SIGNOFF_CORES=7 \
+	    > $(SIGNOFF_LOGS)/signoff_spec.log 2>&1 || status=1; \
+	  wait $$base || status=1; \
+	  grep -h "^SIGNOFF\|^PASS\|^FAIL" $(SIGNOFF_LOGS)/signoff_base.log $(SIGNOFF_LOGS)/signoff_spec.log; \
 	  exit $$status
 
 signoff-base:
@@ -248,6 +257,13 @@ signoff-spec:
 	@status=0; \
 	  $(MAKE) --no-print-directory REVISION=base 6_final $(SIGNOFF_BASE_THREADS) || status=1; \
 	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) || status=1; \
+	  exit $$status
+
+# The release bars of both configurations, on the databases that make signoff built.
+release:
+	@status=0; \
+	  signoff run signoff/dir_slice.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release || status=1; \
+	  signoff run signoff/dir_slice_spec.toml --release -j $(SIGNOFF_CORES) --out build/spec/signoff/release || status=1; \
 	  exit $$status
 
 signoff-revision: gds
