@@ -273,7 +273,7 @@ each run is beside this table.
      - 12,561.5 cells (74,043 synthesized, 81,554 placed, 52.8%); 858,914 um of wire
    * - R12, `r12_closure.rst`
      - base from an empty build folder at 83f0f7e; global route and route of 0908f81; ECO stage and later of 6cf26d5; 12 threads
-     - GDS, a whole sign-off, a release run and the own checks
+     - GDS, a whole sign-off, release runs at ceee18e and d0709c3 (ECO stage of d0709c3 run again, nothing changed) and the own checks
      - +6.2 (func SS, extracted, after the VT swap), +215.1 (TT), +296.5 (FF); -0.1 at SS before the swap
      - 0
      - +21.4 at SS, +15.6 at TT, +2.2 at FF
@@ -281,11 +281,11 @@ each run is beside this table.
      - 0 router markers after the route and after the ECO reroute; routing, LVS, DRC and IR clean
      - 12,634.4 cells (74,043 synthesized, 82,047 placed, 53.0%); 859,197 um of wire
    * - SL2, `sl2_spec_route_attempt.rst`
-     - spec from an empty build folder at 83f0f7e, global route of 0908f81 (3 threads), route of 0908f81 and ECO stage of 6cf26d5 (12 threads)
-     - GDS, hand-off, and the frozen, slack, electrical and drc checks of its sign-off
-     - -4.7 (global route, after repair), -48.7 (route), -28.8 (after the route's ECO), +3.0 (after 42 VT swaps)
+     - spec from an empty build folder at 83f0f7e, global route of 0908f81 (3 threads), route of 0908f81 (12 threads), ECO stage and later of d0709c3 (3 threads)
+     - GDS, hand-off, a whole sign-off (d0709c3), a release run (d74099f) and the own checks
+     - -4.7 (global route, after repair), -48.7 (route), -28.8 (after the route's ECO), +3.0 (after 42 VT swaps; func SS, sign-off), +187.0 (TT), +266.2 (FF)
      - 0 (final)
-     - +29.8 at SS, +9.4 at FF (flow); slack check passes
+     - +29.8 at SS, +17.2 at TT, +9.4 at FF
      - 0
-     - 0 router markers after the route and the ECO reroute; DRC clean; one pin over the slew limit
+     - 0 router markers after the route and the ECO reroute; routing, LVS, DRC and IR (1.43%) clean; slew 315.1 ps after one driver's swap (377.8 before)
      - 21,307 (57.6%); 1,013,721 um of wire

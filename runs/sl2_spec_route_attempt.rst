@@ -104,3 +104,49 @@ already on the ECO's list before its repair (387.7 ps); the VT swap repairs setu
 - Not run on ``spec``: the rest of the sign-off (routing, LVS, IR, clocks, rtl,
   gate simulation, equivalence, power), the release run and the planted-fault runs of its own
   checks; four-state cannot run (Icarus stops on the spec patch's ``line_buffer.sv`` line 166).
+
+Slew repair and the whole sign-off
+----------------------------------
+
+The slew miss sat on one net, ``ingress_wr_data[188]``: one OA21x2 (RVT) in the ingress queue
+driving a single AO21x2 pin in the line buffer 72 um east, through 33.8 fF of wire. The route's
+ECO had judged the net on its global route and left it at 377.8 ps. Commit d0709c3 gives the ECO
+stage a second swap after the setup swap: the driver of each pin over the slew limit moves to
+SLVT, whose layout differs only in its implant layers, so no wire moves; a swap is undone if hold
+misses or the slew does not fall. Only the ECO stage and those after it ran again
+(``make REVISION=spec gds NUM_CORES=3 ROUTE_CORES=12``; every earlier stage was up to date):
+
+.. code-block:: text
+
+    VT swap: 42 cells swapped, 0 refused for hold
+    Slew swap: ingress/_12009_ OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_SL, slew at lines/_19198_/A1 377.8 to 315.1 ps
+    Slew swap: 1 drivers swapped, 0 refused
+
+The base revision's ECO stage ran again with it and found no slew miss, so nothing changed there.
+
+``make REVISION=spec signoff-revision NUM_CORES=3 ROUTE_CORES=12 SIGNOFF_CORES=10`` at commit
+d0709c3 (whole sign-off with ``--record``, drop map, own checks):
+
+.. code-block:: text
+
+    PASS  routing      6 of 6     0 opens of 95,714 nets, 0 shorts, 0 rule violations
+    PASS  drc          3 of 3     0 markers in judged rules
+    PASS  lvs          7 of 7
+    PASS  slack        36 of 36   setup +3.0 / +187.0 / +266.2 ps, hold +29.8 / +17.2 / +9.4 ps (SS / TT / FF)
+    FAIL  electrical   13 of 14   fail pending/*: nothing fails under the pending row dir_slice_spec:electrical: remove the row
+                                  worst slew 315.1 ps at lines/_19198_/A1 (SS), worst capacitance 19.24 fF (FF)
+    PASS  clocks       16 of 16   clock slew 48.0 ps at TT, port skew 27.4 ps at SS
+    PASS  ir           2 of 2     VDD 1.43% (9.99 mV), VSS 1.36% (9.52 mV) at the table's payload macro
+    PASS  power        4 of 4     86.19 mW on the workload at TT
+    PASS  frozen, rtl, equiv, gatesim, crossings, structure, mutants, coverage, bench, ...
+    SIGNOFF FAIL dir_slice_spec (not signed off): 28 passed; failed: electrical
+
+The one failed item is the stale pending row, removed in commit d74099f. Own checks of that run:
+four-state passes (649 core and 79 ring samples, 0 unknown; commit 53ae208 gives Icarus a form of
+the spec patch's revision write), scan shift passes (17,595 scan flops), the design report misses
+utilization (57.6%) and density beside the spec logic (65.5%, 64.8%, 72.4%), as listed; each
+planted-fault test fails as it must. ``make REVISION=spec handoff``: 11 of 11 views, insertion
+delays unchanged (clk SS 228.8 to 301.4 ps); ``make REVISION=spec compare-lef`` passes on 1,938 pins.
+
+Pictures of the final database: ``sl2_final.png`` (cells in grey, macros in blue, pins in red) and
+``sl2_ir_vdd.png`` (VDD drop of the sign-off at d0709c3).

@@ -1,0 +1,34 @@
+Run R13: one make signoff from a clean checkout
+===============================================
+
+Runs R12 (base) and SL2 (spec) were built in steps as the flow changed, each stage keyed by the
+content of its files, and signed off on those databases. R13 checks that one uninterrupted
+``make signoff`` from a clean clone of commit d74099f, with an empty build folder, builds the same
+databases and signs both revisions off. ``make signoff`` pins the thread counts of the two runs
+(base 12; spec 3, route stage 12), builds the spec revision's placement beside the base's build,
+its route after the base's GDS, and then runs both sign-offs side by side.
+
+Started 15:15 (UTC) in a clean clone, build folder empty, nothing else of the project's running
+beside it apart from the spec revision's release run, the base's release run having finished.
+
+Comparison with R12 and SL2
+---------------------------
+
+Each stage's database of R13 against the one of R12 or SL2 (``md5sum``; where the files differ,
+``write_def`` of both, compared with ``cmp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - base (R13 against R12)
+     - spec (R13 against SL2)
+   * - 1_synth
+     - netlist equal
+     - netlist equal apart from source-path attributes (the build folder's path)
+   * - 2_1_floorplan to 4_2_cts_repair
+     - equal
+     - equal through 3_3_repair (checked so far)
+   * - 5_1_grt
+     - the database files differ; their DEF is equal, and the stage's log is equal line for line
+     - not yet checked

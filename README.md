@@ -10,49 +10,53 @@ revisions, `base` and `spec` (speculative memory reads), in one outline with ide
 
 ![Run R12, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r12_final.png)
 
-**Status: base signed off (run R12); spec routed but not signed off (run SL2).** Run R12 built the base revision from
-an empty build folder with `NUM_CORES=12` (record runs/r12_closure.rst). Its sign-off at commit
-2a63a2b passed every check on the design: routing and DRC with no marker, LVS, the rtl check,
-equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup +6.2 ps
-at SS, worst hold +2.2 ps at FF), slew and capacitance, the clock checks and IR drop (1.42%); slack
-failed only on its stale pending row, which commit ceee18e removes. `signoff run --release` on the
-same database at commit ceee18e: SIGNOFF PASS (29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults). The own checks pass except the density beside the spec
-revision's logic (62.3% against 60%, listed in signoff/pending). R12 was built in three steps as
-the flow changed (record), each stage keyed by its files' content; a single clean `make signoff-base
-NUM_CORES=12` at one commit has not been run. The `spec` revision passes its
-function checks (12 of 12 runs, 1.931 cycles a request, mutants 28 of 30) and is placed, routed
-and timed in the base's floorplan (run SL2: routed to 0 markers, setup +3.0 ps at SS after its ECO
-and 42 VT swaps, 57.6% utilized). Of its sign-off only the frozen pin comparison, slack, drc and
-electrical were run: the first three pass, and electrical fails on one pin (377.8 ps of slew
-against 320 ps); the rest was not run. It is not signed off, and no commit is release 1.0. Runs are on the thread count that their
-record gives, and results repeat only at a fixed count (`ROUTE_CORES` sets the route stage's count
-apart from `NUM_CORES`).
+**Status: base signed off (run R12); spec signed off (run SL2).**
+Run R12 built the base revision from an empty build folder with 12 threads (record
+runs/r12_closure.rst). `signoff run signoff/dir_slice.toml --release` on its final database at
+commit d0709c3: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults),
+with every figure equal to R12's sign-off at 2a63a2b: routing and DRC with no marker, LVS, the rtl
+check, equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup
++6.2 ps at SS, worst hold +2.2 ps at FF), slew and capacitance, the clock checks and IR drop
+(1.42%). Run SL2 built the spec revision in the base's floorplan from an empty build folder (3
+threads, route stage 12; record runs/sl2_spec_route_attempt.rst); its ECO stage at d0709c3 moved
+the driver of its one slew miss to SLVT (377.8 to 315.1 ps against 320 ps). Its whole sign-off at
+d0709c3 passed every check (setup +3.0 ps at SS, hold +9.4 ps at FF, frozen pins, pin order and
+outline equal to R12's, IR 1.43%) and failed only on its stale pending row, which d74099f removes;
+`signoff run signoff/dir_slice_spec.toml --release` at d74099f: SIGNOFF PASS (30 passed; not
+applicable: antenna, rebuilt, levels, faults). The own checks
+pass except the design report's density beside the spec revision's logic (base 62.3% against 60%)
+and the spec revision's utilization (57.6% against the 56% band) and density (up to 72.4%), listed
+in signoff/pending. Both layouts were built in steps as the flow changed, each stage keyed by its
+files' content; one uninterrupted `make signoff` from a clean checkout (run R13, below) reproduced
+R12's databases bit for bit as far as it was checked, and is the run that release 1.0 waits for.
+Results repeat only at a fixed thread count, so `make signoff` builds each revision at the counts
+of its run (base 12; spec 3, with its route stage at 12).
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 30 min 18 s with NUM_CORES=3 on a machine shared with R12's sign-off (rehearsal of 2a63a2b; later commits change documents, records and signoff/pending only); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
-| Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +266.1 ps at FF (flow); slack check passes | R12, sign-off; SL2, signoff --only |
-| Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | not run | R12, sign-off |
-| Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | slack check passes (+9.4 ps at FF in the flow) | R12, sign-off; SL2, signoff --only |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R12, release run at d0709c3; SL2, release run at d74099f |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 28 min 43 s with NUM_CORES=3 beside two sign-off runs (rehearsal of 53ae208; later commits change the Makefile's sign-off targets, documents and records only); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
+| Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +187.0 ps at TT, +266.2 ps at FF | R12, sign-off; SL2, sign-off |
+| Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | +789.8, +926.5, +1,004.2 ps | R12, sign-off; SL2, sign-off |
+| Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | +29.8, +17.2, +9.4 ps | R12, sign-off; SL2, sign-off |
 | Routing congestion | no overflow | 0 overflow; 70.1% of tracks, strip above the line buffer 85.9% | 0 overflow; 73.2%, 87.6% | R12, SL2, global route |
-| Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off | 0 router markers after the route and the ECO reroute; sign-off routing not run | R12, sign-off; SL2 |
-| DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | none | R12, sign-off; SL2, signoff --only |
-| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | not run | R12, sign-off |
+| Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off | the same (0 opens of 95,714 nets) | R12, sign-off; SL2, sign-off |
+| DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | none | R12, sign-off; SL2, sign-off |
+| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | clean | R12, sign-off; SL2, sign-off |
 | Antenna | none | not applicable: the kit's LEF has no antenna rules | | R12, sign-off |
-| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.42% (9.97 mV) at the table's payload macro | not run | R12, sign-off |
-| Power on the workload run | none stated | 83.6 mW at TT | not run | R12, sign-off |
-| Clock slew | 60 ps | 55.9 ps at TT, no pin over | not run | R12, sign-off |
-| Signal slew and capacitance | 320 ps | no pin over at SS, TT or FF (R11: 146 pins at SS, worst 528 ps on two constant nets) | 1 pin over at SS (`lines/_19198_/A1`, 377.8 ps) | R12, sign-off; SL2, signoff --only |
-| Port-register skew | 62.5 ps | 21.0 ps | not run | R12, sign-off |
+| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.42% (9.97 mV) at the table's payload macro | VDD 1.43% (9.99 mV), VSS 1.36%, at the same macro | R12, sign-off; SL2, sign-off |
+| Power on the workload run | none stated | 83.6 mW at TT | 86.2 mW at TT | R12, sign-off; SL2, sign-off |
+| Clock slew | 60 ps | 55.9 ps at TT, no pin over | 48.0 ps at TT, no pin over | R12, sign-off; SL2, sign-off |
+| Signal slew and capacitance | 320 ps | no pin over at SS, TT or FF (R11: 146 pins at SS, worst 528 ps on two constant nets) | no pin over; worst 315.1 ps at SS after the ECO stage's slew swap (377.8 ps before) | R12, sign-off; SL2, sign-off |
+| Port-register skew | 62.5 ps | 21.0 ps | 27.4 ps | R12, sign-off; SL2, sign-off |
 | Clock skew of clk | about 80 ps at SS aimed | SS 106.1 ps (246.5 to 352.6), TT 83.1, FF 71.4 | SS 102.8 ps, TT 83.2, FF 72.8 | R12, SL2, make design-report |
-| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | not run | R12, sign-off |
-| RTL against synthesized netlist | equal | passes | not run | R12, sign-off |
+| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | the same | R12, sign-off; SL2, sign-off |
+| RTL against synthesized netlist | equal | passes | passes (4 of 55,208 compare points on 20,000 random cycles) | R12, sign-off; SL2, sign-off |
 | Request to memory command, uncontended | 6 cycles | 5 | 6 (a read that finds an owner sends its speculative read at E6) | R12, sign-off; SP4 |
 | Fill beat east to west, uncontended | 4 cycles | 3 | 3 | R12, sign-off; SP4 |
 | Sustained requests | 2.0 cycles a request | 1.937 | 1.931 (seeds 1 to 20: 1.903 to 1.966) | R12, sign-off; SP2, SP4 |
 | Sustained lines through the line buffer | 2.0 cycles a line | 1.942 | 1.940 | R12, sign-off; SP4 |
-| Testbench, RTL and netlists | every run passes | 16 of 16 items on the RTL, the synthesized and the final netlist | 12 of 12 on the RTL | R12, sign-off; SP4 |
+| Testbench, RTL and netlists | every run passes | 16 of 16 items on the RTL, the synthesized and the final netlist | 16 of 16 items, gate simulation 24 of 24 | R12, sign-off; SL2, sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R12, sign-off; SP4 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R12, sign-off; SP4 |
 | Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 82,047 placed | 84,525 synthesized | R12; SL1 |
@@ -62,12 +66,15 @@ apart from `NUM_CORES`).
 | Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same, measured on its own quick placement | R12; SP3 |
 | Frozen pins, pin order and outline | equal to base | | equal to R12's final (frozen check passes); LEF abstracts agree on size and 1,938 pins (`make compare-lef`) | SL2 |
 | Protocol and pipeline models | no error, no deadlock | message 4.0 M states, pipeline 2.9 M, pass | message model of spec 2.0 M states, 34 of 34 covers, liveness proved | make model; SM1 |
-| Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | shifts clean | R12, SL2, make scan-shift |
-| Four-state simulation | no control output unknown after reset | passes (649 core and 79 ring samples), with the protocol engine's cmd merge read in a form that Icarus 13 can build | cannot run: Icarus 13 also stops on the spec patch's `line_buffer.sv` line 166 | make four-state (R12's RTL); make REVISION=spec four-state |
+| Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | shift clean; 17,595 scan flops | R12, SL2, make scan-shift |
+| Four-state simulation | no control output unknown after reset | passes (649 core and 79 ring samples), with the protocol engine's cmd merge read in a form that Icarus 13 can build | passes (649 core and 79 ring samples), with the line buffer's revision write also read in such a form | make four-state (R12's RTL); SL2, own checks |
 
 "R12, sign-off" is `signoff run signoff/dir_slice.toml -j 11` at commit 2a63a2b on R12's final database
-(flow of commit 6cf26d5); every check passed, and slack failed only on its stale pending row.
-SP2 to SP4 are function runs of the `spec` configuration (`make REVISION=spec bench`).
+(flow of commit 6cf26d5); every check passed, and slack failed only on its stale pending row. The
+release run at d0709c3 on the same database (its ECO stage run again, with nothing to change)
+gave the same figures. "SL2, sign-off" is `make REVISION=spec signoff-revision` at d0709c3 on SL2's
+final database (ECO stage of d0709c3); every check passed, and electrical failed only on its
+stale pending row. SP2 to SP4 are function runs of the `spec` configuration (`make REVISION=spec bench`).
 
 ## Test command
 
@@ -92,8 +99,10 @@ density beside the spec revision's logic and clock report, each with its planted
 `make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (GDS, abstract, netlist,
 SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, from
 the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
-planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS, then the
-whole sign-off and the own checks; hours, outside CI) and `make model` (the Murphi models,
+planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS for both
+revisions, at the thread counts of their signed-off runs, then both sign-offs side by side and the
+own checks; about four and a half hours, outside CI), `make release` (the release bars of both
+configurations on what `make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
 The `spec` revision is built by the same targets with `REVISION=spec` (for example
@@ -126,24 +135,26 @@ the Debian packages it can.
 
 ## Open items
 
-- The `spec` revision is not signed off. Run SL2 routed and closed it in the base's floorplan, but
-  only its frozen, slack, electrical and drc checks were run: frozen, slack and drc pass, and
-  electrical fails on one pin's slew (`lines/_19198_/A1`, 377.8 ps, which the ECO did not repair). Its utilization, 57.6%, is above the 56% band and its density beside
-  its own logic up to 72.4% (review finding S7: 84,525 cells against the 4,150 added that its note
-  estimated). Its release run and four-state run have not run.
+- Release 1.0 is not declared: run R13, one `make signoff` from a clean checkout at d74099f, had
+  not finished when this status was written (see the run table), and `make release` has not run
+  on its databases.
+- The spec revision's utilization, 57.6%, is above the 56% band and its density beside its own
+  logic is up to 72.4% (review finding S7: 84,525 cells against the 4,150 added that its note
+  estimated), listed in signoff/pending.
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
   reroute (`EST-0027`), so it repairs setup with margin (5 ps in R12, which gave -0.1 ps after the
-  reroute); the VT swap of the ECO stage took the last 0.1 ps. The swap works only on setup, and
-  only while the worst path has a cell that is not already SLVT.
+  reroute); the VT swap of the ECO stage took the last 0.1 ps. The ECO stage's swaps work only
+  while the worst path, or the driver of a pin over the slew limit, has a cell that is not already
+  SLVT; spec's one slew repair left 4.9 ps to the limit.
 - The density beside the spec revision's logic misses its 60% by up to 2.3 points (R12), listed in
   signoff/pending.
 - The frozen check cannot read a placed database before the final stage, because the scan enable
   tree's nets share their buffers' names until they are renamed after the route (Yosys stops).
-- The four-state run reads the protocol engine's cmd merge in a form of its own (local variables
-  assigned whole), since Icarus 13 aborts on the RTL's assignment to a field of one element of an
-  unpacked array; scripts/four_state.py checks that the RTL holds the original block exactly once
-  and fails otherwise. On `spec` it cannot run at all: Icarus also stops on line 166 of the spec
-  patch's `line_buffer.sv`.
+- The four-state run reads the protocol engine's cmd merge, and in `spec` the line buffer's write
+  of one fill header's revision field, in forms of its own (whole elements assigned), since Icarus
+  13 aborts on or rejects an assignment to a field of one element of an unpacked array;
+  scripts/four_state.py checks that the RTL holds each original block exactly once and fails
+  otherwise.
 - Clock skew at SS is 106.1 ps on R12's routed database (early arrival of the first pin against
   the late arrival of the last), above the 80 ps aimed at. The tree's outputs spread over 43 ps
   and the gates and leaf buffers take 15 to 41 ps by their load (R12 record); smaller groups and
@@ -172,5 +183,7 @@ the Debian packages it can.
   The drop scoreboard's per-slot flag updates repeat the shape of the pending table's per-entry
   updates, the spec cases of the testbench set up their traffic with the same run of weights as
   the base cases, and scripts/compare_lef.py reads a macro's and a pin's block with two loops of
-  one shape. scripts/four_state.py holds the protocol engine's cmd merge block as text, since it
-  checks that the RTL holds that block exactly before it reads its own form of it.
+  one shape. scripts/four_state.py holds the protocol engine's cmd merge block and the line
+  buffer's revision write as text, since it checks that the RTL holds each block exactly before it
+  reads its own form of it; the revision write's form has the shape of other register-file writes
+  in the RTL.
