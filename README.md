@@ -27,8 +27,9 @@ applicable: antenna, rebuilt, levels, faults). The own checks
 pass except the design report's density beside the spec revision's logic (base 62.3% against 60%)
 and the spec revision's utilization (57.6% against the 56% band) and density (up to 72.4%), listed
 in signoff/pending. Both layouts were built in steps as the flow changed, each stage keyed by its
-files' content; one uninterrupted `make signoff` from a clean checkout (run R13, below) reproduced
-R12's databases bit for bit as far as it was checked, and is the run that release 1.0 waits for.
+files' content. Run R13, one uninterrupted `make signoff` from a clean clone of d74099f, checks
+that they rebuild; up to global route it built the same databases as R12 and SL2 (equal files, or
+equal DEF where the files differ; record runs/r13_clean_signoff.rst). Release 1.0 waits for it.
 Results repeat only at a fixed thread count, so `make signoff` builds each revision at the counts
 of its run (base 12; spec 3, with its route stage at 12).
 
