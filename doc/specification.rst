@@ -602,9 +602,10 @@ Five RTL changes came after the freeze, each for a report, a review finding or a
      - review finding R16, whose remaining case hangs the slice with writeback data ahead of its headers
 
 With the first three, synthesis gives 83,139 instances and 10,904 um2 of cells, and the stitched
-database fills the same outline at 52.5% (run R3). The writeback change has not yet been through
-a recorded run. It removes flops (the held writeback slots, the writeback queue's data match and
-the payload's data line field) and adds one (``dg_writeback``).
+database fills the same outline at 52.5% (run R3). The writeback change removes flops (the held
+writeback slots, the writeback queue's data match and the payload's data line field) and adds one
+(``dg_writeback``); with it, synthesis gives 74,043 cells and the final database of run R12 fills
+the outline at 53.0%.
 
 Bands
 ~~~~~

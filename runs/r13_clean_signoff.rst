@@ -32,3 +32,15 @@ Each stage's database of R13 against the one of R12 or SL2 (``md5sum``; where th
    * - 5_1_grt
      - the database files differ; their DEF is equal, and the stage's log is equal line for line
      - not yet checked
+   * - 5_2_drt, 5_3_eco, 6_final (database and DEF)
+     - equal; the route's marker counts after each pass are R12's (17,782 after the first)
+     - not yet checked
+   * - 6_final.gds
+     - the files differ in their time stamps only: KLayout's LayoutDiff finds the layouts equal
+     - not yet checked
+   * - 6_final.spef
+     - equal apart from its ``*DATE`` line
+     - not yet checked
+
+The base revision's build ended at 17:00 (5_1_grt 1,189 s, route stage with its ECO 3,521 s,
+ECO stage 145 s, final 212 s).

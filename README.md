@@ -36,7 +36,7 @@ of its run (base 12; spec 3, with its route stage at 12).
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R12, release run at d0709c3; SL2, release run at d74099f |
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 28 min 43 s with NUM_CORES=3 beside two sign-off runs (rehearsal of 53ae208; later commits change the Makefile's sign-off targets, documents and records only); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 28 min 0 s with NUM_CORES=3 beside run R13's route (rehearsal of d74099f; later commits change documents and records only); 28 min 43 s beside two sign-off runs (53ae208); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +187.0 ps at TT, +266.2 ps at FF | R12, sign-off; SL2, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | +789.8, +926.5, +1,004.2 ps | R12, sign-off; SL2, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | +29.8, +17.2, +9.4 ps | R12, sign-off; SL2, sign-off |
