@@ -28,19 +28,22 @@ Each stage's database of R13 against the one of R12 or SL2 (``md5sum``; where th
      - netlist equal apart from source-path attributes (the build folder's path)
    * - 2_1_floorplan to 4_2_cts_repair
      - equal
-     - equal through 3_3_repair (checked so far)
+     - equal
    * - 5_1_grt
      - the database files differ; their DEF is equal, and the stage's log is equal line for line
-     - not yet checked
+     - the same
    * - 5_2_drt, 5_3_eco, 6_final (database and DEF)
      - equal; the route's marker counts after each pass are R12's (17,782 after the first)
-     - not yet checked
+     - equal; the route's passes are SL2's (23,561, 5,092, 4,033, 130, 1, 0), the ECO stage makes the same 42 setup swaps and the one slew swap
    * - 6_final.gds
      - the files differ in their time stamps only: KLayout's LayoutDiff finds the layouts equal
-     - not yet checked
+     - the same
    * - 6_final.spef
      - equal apart from its ``*DATE`` line
-     - not yet checked
+     - the same
 
 The base revision's build ended at 17:00 (5_1_grt 1,189 s, route stage with its ECO 3,521 s,
-ECO stage 145 s, final 212 s).
+ECO stage 145 s, final 212 s). The spec revision's stages up to global route, on 3 threads beside
+it, ended at 17:02 (its global route stage as long as in SL2); its route stage with its ECO then
+took 3,669 s, its ECO stage 215 s and its final stage 230 s, and both sign-offs started side by
+side at 18:12.
