@@ -47,3 +47,25 @@ ECO stage 145 s, final 212 s). The spec revision's stages up to global route, on
 it, ended at 17:02 (its global route stage as long as in SL2); its route stage with its ECO then
 took 3,669 s, its ECO stage 215 s and its final stage 230 s, and both sign-offs started side by
 side at 18:12.
+
+Sign-off
+--------
+
+``make signoff`` ended at 18:47, after 3 h 32 min (``/usr/bin/time``: 877% CPU, 40.1 GB peak
+resident set of one process), with exit status 2, which comes from the own checks' listed misses:
+
+.. code-block:: text
+
+    SIGNOFF PASS dir_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_slice_spec: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in the clone, which has no specification lock beside it to compare
+with (in the project's own checkout it passes); ``record`` is not applicable because the run
+writes runs/signoff.csv, which came out unchanged. The figures are R12's and SL2's: base setup
++6.2 ps and hold +2.2 ps, 83.6 mW, 859,197 um of wire; spec setup +3.0 ps and hold +9.4 ps,
+86.2 mW, 1,013,721 um; IR 1.42% and 1.43%.
+
+Own checks, both revisions: four-state, scan shift and the planted-fault test of every check pass
+(each plant fails as it must). The design report misses what signoff/pending lists: density beside
+the spec revision's logic in base (62.3%, 62.0%, 61.1% against 60%), and in spec utilization 57.6%
+(band 45% to 56%) and density 65.5%, 64.8%, 72.4%. clk skew at SS 106.1 ps in base (aim 80 ps).

@@ -10,31 +10,29 @@ revisions, `base` and `spec` (speculative memory reads), in one outline with ide
 
 ![Run R12, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r12_final.png)
 
-**Status: base signed off (run R12); spec signed off (run SL2).**
-Run R12 built the base revision from an empty build folder with 12 threads (record
-runs/r12_closure.rst). `signoff run signoff/dir_slice.toml --release` on its final database at
-commit d0709c3: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults),
-with every figure equal to R12's sign-off at 2a63a2b: routing and DRC with no marker, LVS, the rtl
-check, equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup
-+6.2 ps at SS, worst hold +2.2 ps at FF), slew and capacitance, the clock checks and IR drop
-(1.42%). Run SL2 built the spec revision in the base's floorplan from an empty build folder (3
-threads, route stage 12; record runs/sl2_spec_route_attempt.rst); its ECO stage at d0709c3 moved
-the driver of its one slew miss to SLVT (377.8 to 315.1 ps against 320 ps). Its whole sign-off at
-d0709c3 passed every check (setup +3.0 ps at SS, hold +9.4 ps at FF, frozen pins, pin order and
-outline equal to R12's, IR 1.43%) and failed only on its stale pending row, which d74099f removes;
-`signoff run signoff/dir_slice_spec.toml --release` at d74099f: SIGNOFF PASS (30 passed; not
-applicable: antenna, rebuilt, levels, faults). The own checks
-pass except the design report's density beside the spec revision's logic (base 62.3% against 60%)
-and the spec revision's utilization (57.6% against the 56% band) and density (up to 72.4%), listed
-in signoff/pending. Both layouts were built in steps as the flow changed, each stage keyed by its
-files' content. Run R13, one uninterrupted `make signoff` from a clean clone of d74099f, checks
-that they rebuild; up to global route it built the same databases as R12 and SL2 (equal files, or
-equal DEF where the files differ; record runs/r13_clean_signoff.rst). Release 1.0 waits for it.
-Results repeat only at a fixed thread count, so `make signoff` builds each revision at the counts
-of its run (base 12; spec 3, with its route stage at 12).
+**Status: release 1.0 is commit d74099f (design, flow and sign-off files; later commits change
+documents and records only). Both revisions are signed off: `make signoff` from a clean clone of
+d74099f with an empty build folder (run R13, record runs/r13_clean_signoff.rst) gave SIGNOFF PASS for
+`dir_slice` and for `dir_slice_spec`, and built databases equal to those of runs R12 (base) and
+SL2 (spec).** The release bars (`signoff run --release`) passed on those databases: base at
+d0709c3 (29 passed) and spec at d74099f (30 passed); release runs on R13's databases were started after it. The own checks pass except the
+design report's density beside the spec revision's logic (base 62.3% against 60%) and the spec
+revision's utilization (57.6% against the 56% band) and density (up to 72.4%), which
+signoff/pending lists; the clock skew of 106.1 ps at SS stays above the 80 ps aimed at.
+
+Base (run R12, 12 threads): routing and DRC with no marker, LVS, the rtl check, equivalence, gate
+simulation, setup and hold in both modes at SS, TT and FF (worst setup +6.2 ps at SS, worst hold
++2.2 ps at FF), slew and capacitance, the clock checks and IR drop (1.42%). Spec (run SL2, 3
+threads, route stage 12, in the base's floorplan): every check as well (setup +3.0 ps at SS, hold
++9.4 ps at FF, frozen pins, pin order and outline equal to the base's, IR 1.43%); its ECO stage
+moves the driver of its one slew miss to SLVT (377.8 to 315.1 ps against 320 ps). R12 and SL2 were
+built in steps as the flow changed, each stage keyed by its files' content; R13 rebuilt them in
+one run. Results repeat only at a fixed thread count, so `make signoff` builds each revision at
+the counts of its run.
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
+| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | R13 (`make signoff` from a clean clone of d74099f) |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R12, release run at d0709c3; SL2, release run at d74099f |
 | CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 28 min 0 s with NUM_CORES=3 beside run R13's route (rehearsal of d74099f; later commits change documents and records only); 28 min 43 s beside two sign-off runs (53ae208); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +187.0 ps at TT, +266.2 ps at FF | R12, sign-off; SL2, sign-off |
@@ -102,7 +100,7 @@ SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SD
 the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
 planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS for both
 revisions, at the thread counts of their signed-off runs, then both sign-offs side by side and the
-own checks; about four and a half hours, outside CI), `make release` (the release bars of both
+own checks; 3 h 32 min in run R13, outside CI), `make release` (the release bars of both
 configurations on what `make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
@@ -136,9 +134,6 @@ the Debian packages it can.
 
 ## Open items
 
-- Release 1.0 is not declared: run R13, one `make signoff` from a clean checkout at d74099f, had
-  not finished when this status was written (see the run table), and `make release` has not run
-  on its databases.
 - The spec revision's utilization, 57.6%, is above the 56% band and its density beside its own
   logic is up to 72.4% (review finding S7: 84,525 cells against the 4,150 added that its note
   estimated), listed in signoff/pending.
