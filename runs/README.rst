@@ -291,7 +291,7 @@ each run is beside this table.
      - 21,307 (57.6%); 1,013,721 um of wire
    * - R13, `r13_clean_signoff.rst`
      - `make signoff` from a clean clone of d74099f, empty build folder (base 12 threads; spec 3, route stage 12)
-     - GDS of both revisions, both whole sign-offs, the own checks
+     - GDS of both revisions, both whole sign-offs, the own checks, both release runs (SIGNOFF PASS)
      - +6.2 (base), +3.0 (spec), func SS; databases equal to R12's and SL2's
      - 0
      - +2.2 (base), +9.4 (spec) at FF

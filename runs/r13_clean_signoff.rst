@@ -69,3 +69,15 @@ Own checks, both revisions: four-state, scan shift and the planted-fault test of
 (each plant fails as it must). The design report misses what signoff/pending lists: density beside
 the spec revision's logic in base (62.3%, 62.0%, 61.1% against 60%), and in spec utilization 57.6%
 (band 45% to 56%) and density 65.5%, 64.8%, 72.4%. clk skew at SS 106.1 ps in base (aim 80 ps).
+
+Release bars
+------------
+
+``signoff run signoff/dir_slice.toml --release`` and ``signoff run signoff/dir_slice_spec.toml
+--release`` (the commands of ``make release``, side by side at 7 threads each) in the clean clone,
+on R13's databases, 18:48 to 19:14:
+
+.. code-block:: text
+
+    SIGNOFF PASS dir_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_slice_spec: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

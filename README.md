@@ -15,7 +15,7 @@ documents and records only). Both revisions are signed off: `make signoff` from 
 d74099f with an empty build folder (run R13, record runs/r13_clean_signoff.rst) gave SIGNOFF PASS for
 `dir_slice` and for `dir_slice_spec`, and built databases equal to those of runs R12 (base) and
 SL2 (spec).** The release bars (`signoff run --release`) passed on those databases: base at
-d0709c3 (29 passed) and spec at d74099f (30 passed); release runs on R13's databases were started after it. The own checks pass except the
+d0709c3 (29 passed) and spec at d74099f (30 passed); and on R13's own databases, in the clean clone, both passed again (base 28 passed, spec 29; the lock check is not applicable there, as the clone has no lock beside it). The own checks pass except the
 design report's density beside the spec revision's logic (base 62.3% against 60%) and the spec
 revision's utilization (57.6% against the 56% band) and density (up to 72.4%), which
 signoff/pending lists; the clock skew of 106.1 ps at SS stays above the 80 ps aimed at.
@@ -33,7 +33,7 @@ the counts of its run.
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
 | Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | R13 (`make signoff` from a clean clone of d74099f) |
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R12, release run at d0709c3; SL2, release run at d74099f |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R12, release run at d0709c3; SL2, release run at d74099f; R13, release runs at d74099f (28 and 29 passed, lock not applicable in the clone) |
 | CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 28 min 0 s with NUM_CORES=3 beside run R13's route (rehearsal of d74099f; later commits change documents and records only); 28 min 43 s beside two sign-off runs (53ae208); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +187.0 ps at TT, +266.2 ps at FF | R12, sign-off; SL2, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | +789.8, +926.5, +1,004.2 ps | R12, sign-off; SL2, sign-off |
