@@ -298,3 +298,48 @@ each run is beside this table.
      - 0
      - 0 router markers; routing, LVS, DRC and IR clean in both; SIGNOFF PASS for both
      - as R12 and SL2
+   * - P1, `p1_placement_density.rst`
+     - flow of 33ab5b7 with global placement at 0.56, both revisions, 6 threads, R12's synthesis and floorplan
+     - clock tree repair (global route stopped)
+     - +4.4 (base, placed), +0.1 (base, after the tree and repair); +1.9 (spec, placed), -16.4 (spec, after the tree and repair)
+     - 0 (base); -315.1 (spec)
+     - +10.0 at FF (both); 2,832 and 3,035 hold buffers
+     - not run
+     - not run
+     - base 52.6%, density beside the table, arbiter, bypass 58.8%, 57.3%, 62.4%; spec 57.1%, 59.3%, 60.7%, 64.4%
+   * - P2, `p1_placement_density.rst`
+     - flow of 33ab5b7 with global placement at 0.52, base, 6 threads
+     - global route
+     - -0.4 (placed), +0.7 (after the tree and repair), +10.3 (global route, after repair)
+     - -0.4 (placed), 0 after
+     - +10.0 at FF; 2,819 hold buffers
+     - 0 (34.7% of tracks)
+     - not run
+     - 53.1% after global route; density 55.8%, 55.5%, 61.7%
+   * - SB1, `sb1_slim_scoreboard.rst`
+     - spec with the area trial patch `sb1_slim_scoreboard.patch` (function not kept), flow of 33ab5b7, 6 threads
+     - clock tree repair
+     - +2.0 (placed), +0.1 (after the tree and repair)
+     - 0
+     - 2,806 hold buffers
+     - not run
+     - not run
+     - 17,853.0 synthesized (82,929 cells); 13,663.5 um2 of cells after the tree's repair, 55.7% (SL2 57.0%)
+   * - P3, `p1_placement_density.rst`
+     - P2's placement; the clock tree stage places again, timing-driven, after the gate copies; base, 6 threads
+     - global route (stopped in its repair)
+     - -239.0 (start of the tree's repair), +0.2 (after it), -307.3 (global route, before repair)
+     - -110,185 (start of the tree's repair)
+     - -90.0 at FF (global route, before repair); 3,029 hold buffers
+     - 0 (36.3% of tracks)
+     - not run
+     - 51.9% after the tree's repair; density 49.6%, 51.6%, 55.4%; the scan enable tree rebuffered
+   * - P3b, `p1_placement_density.rst`
+     - flow of 33ab5b7 with `p3_gate_copy_room.patch` (0.52, placed again without timing weights after the gate copies), both revisions, 6 threads
+     - global route (base); clock tree repair (spec)
+     - base -7.1 (after the tree's repair), +1.4 (global route, after repair); spec +0.6 (after the tree's repair)
+     - base -21.2, then 0
+     - base +9.8 at FF (global route); 3,191 and 3,201 hold buffers
+     - 0 (34.4% of tracks)
+     - not run
+     - base 53.4% after global route, density 52.0%, 51.3%, 57.6%; spec 57.3%, density 57.8%, 57.1%, 64.7% after the tree's repair

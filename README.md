@@ -18,7 +18,9 @@ SL2 (spec).** The release bars (`signoff run --release`) passed on those databas
 d0709c3 (29 passed) and spec at d74099f (30 passed); and on R13's own databases, in the clean clone, both passed again (base 28 passed, spec 29; the lock check is not applicable there, as the clone has no lock beside it). The own checks pass except the
 design report's density beside the spec revision's logic (base 62.3% against 60%) and the spec
 revision's utilization (57.6% against the 56% band) and density (up to 72.4%), which
-signoff/pending lists; the clock skew of 106.1 ps at SS stays above the 80 ps aimed at.
+signoff/pending lists with the attempts made (runs P1 to P3b and SB1; run P3b meets the base's
+density at global route and awaits a closure of both revisions); the clock skew of 106.1 ps at
+SS stays above the 80 ps aimed at.
 
 Base (run R12, 12 threads): routing and DRC with no marker, LVS, the rtl check, equivalence, gate
 simulation, setup and hold in both modes at SS, TT and FF (worst setup +6.2 ps at SS, worst hold
@@ -136,14 +138,25 @@ the Debian packages it can.
 
 - The spec revision's utilization, 57.6%, is above the 56% band and its density beside its own
   logic is up to 72.4% (review finding S7: 84,525 cells against the 4,150 added that its note
-  estimated), listed in signoff/pending.
+  estimated), listed in signoff/pending. Three attempts missed: SL2's placement, a global
+  placement target of 0.56 (run P1: 57.1% and density 59.3%, 60.7%, 64.4% after the clock tree,
+  with -16.4 ps at SS), and the slimmer scoreboard of the design review, built for its area
+  without its function (run SB1, runs/sb1_slim_scoreboard.rst: 55.7% after the clock tree against
+  SL2's 57.0%, about 56.3% final), which alone cannot reach the band and was not designed.
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
   reroute (`EST-0027`), so it repairs setup with margin (5 ps in R12, which gave -0.1 ps after the
   reroute); the VT swap of the ECO stage took the last 0.1 ps. The ECO stage's swaps work only
   while the worst path, or the driver of a pin over the slew limit, has a cell that is not already
   SLVT; spec's one slew repair left 4.9 ps to the limit.
 - The density beside the spec revision's logic misses its 60% by up to 2.3 points (R12), listed in
-  signoff/pending.
+  signoff/pending. A partial blockage cannot thin placement (the placement check counts a cell
+  inside one as outside every row), and lower global placement targets (runs P1 at 0.56, P2 at
+  0.52, runs/p1_placement_density.rst) pass the table and the arbiter but leave the fill bypass at
+  62.4% and 61.7%: the clock tree stage makes a gate copy for each group of 16 registers after
+  global placement, and those copies fill the line buffer's densest bins. Run P3b places again,
+  without timing weights, after the gate copies are made (runs/p3_gate_copy_room.patch): 51.1%,
+  51.3% and 56.8% after the clock tree's repair, with -7.1 ps at SS left to later repair. It has
+  not been routed or signed off, and it changes both revisions' layouts; the release keeps R12.
 - The frozen check cannot read a placed database before the final stage, because the scan enable
   tree's nets share their buffers' names until they are renamed after the route (Yosys stops).
 - The four-state run reads the protocol engine's cmd merge, and in `spec` the line buffer's write
@@ -156,9 +169,6 @@ the Debian packages it can.
   and the gates and leaf buffers take 15 to 41 ps by their load (R12 record); smaller groups and
   larger gates raised it in trials at the tree stage, and balancing the tree's last level has not
   been tried.
-- A partial placement blockage cannot thin placement here, since the placement check counts a
-  cell inside one as outside every row; the density beside the spec revision's logic needs
-  another means.
 - The base's ingress data queue keeps its rule of holding `mem_rd_ready` only while a beat is
   refused. No base run has overflowed it, but that is not proved.
 - The testbench's checks for WB_ACK before the writeback data, a forward between WB_GO and WB_ACK,
