@@ -336,10 +336,10 @@ each run is beside this table.
      - 51.9% after the tree's repair; density 49.6%, 51.6%, 55.4%; the scan enable tree rebuffered
    * - P3b, `p1_placement_density.rst`
      - flow of 33ab5b7 with `p3_gate_copy_room.patch` (0.52, placed again without timing weights after the gate copies), both revisions, 6 threads
-     - global route (base); clock tree repair (spec)
-     - base -7.1 (after the tree's repair), +1.4 (global route, after repair); spec +0.6 (after the tree's repair)
+     - base: final database and a whole sign-off (not recorded), SIGNOFF FAIL on clocks and record; spec: clock tree repair
+     - base -7.1 (after the tree's repair), +1.4 (global route, after repair), +4.4 (ECO stage, extracted); spec +0.6 (after the tree's repair)
      - base -21.2, then 0
-     - base +9.8 at FF (global route); 3,191 and 3,201 hold buffers
+     - base +9.7 at FF (ECO stage); 3,191 and 3,201 hold buffers
      - 0 (34.4% of tracks)
-     - not run
-     - base 53.4% after global route, density 52.0%, 51.3%, 57.6%; spec 57.3%, density 57.8%, 57.1%, 64.7% after the tree's repair
+     - base: 0 router markers; DRC, LVS, routing, slack, electrical, IR pass; clock slew 186.3 ps at TT and port skew 94.2 ps fail
+     - base 53.5% final, density 52.0%, 51.6%, 57.7%, clk skew 172.9 ps at SS; spec 57.3%, density 57.8%, 57.1%, 64.7% after the tree's repair

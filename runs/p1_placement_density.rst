@@ -198,18 +198,42 @@ where it was (735,309 um after legalization, against 772,240 um in P3).
 
 P3b meets the 60% beside all three groups of the base at global route, with no overflow, setup met
 at SS by 1.4 ps after the stage's repair (R12: 6.5 ps) and 549 hold buffers more than R12. It is the
-first means found that works; it has not been routed or signed off. In the spec revision the
+first means found that meets the density; the routed base below fails the clock checks. In the spec revision the
 bypass stays at 64.7%, its densest bins being at the west edge (x 1 um, y 21 um), and the
 utilization is unchanged.
+
+P3b routed (base)
+-----------------
+
+The base's P3b went on through the route stage (12 threads: 25,397 markers after the first pass,
+0 after the seventh, 0 after the ECO's reroute), the ECO stage (15 VT swaps; SS setup +4.4 ps, hold
++22.7 ps at SS and +9.7 ps at FF on the extracted database) and the final stage. The design report
+on its final database passes every target: utilization 53.5%, density 52.0%, 51.6% and 57.7%
+beside the table, the arbiter and the bypass (R12: 62.3%, 62.0%, 61.1%), SLVT 16.6%.
+
+A whole sign-off of that database (``signoff run signoff/dir_slice.toml -j 12``, not recorded) gave
+**SIGNOFF FAIL**: 27 checks passed, among them routing, DRC, LVS, slack, electrical, IR and
+equivalence; clocks failed on the clock slew (186.3 ps at TT against 60 ps at
+``memory/pending_line[3]``, 82 of 15,857 clock pins over) and on the port-register skew (94.2 ps
+at SS against 62.5 ps at ``memory/pending_line[1]``), and record failed on the wire length
+(901,960 um against R12's recorded 859,200 um). The design report's clk skew at SS is 172.9 ps
+(234.6 to 407.5 ps) against R12's 106.1 ps.
+
+Cause: the clock tree stage sizes each gate copy and leaf buffer by its group's span and sets it
+at the group's centre, and P3b's incremental placement then moves the registers and the drivers
+apart. The gates drive wires that they were not sized for. The next step is to make the groups,
+size the drivers and set them at their centres after the incremental placement, from the
+registers' new places, before the tree is built.
 
 Decision
 --------
 
 P3b changes the placement of both revisions, since they share the flow, so taking it means a new
 closure and sign-off of each, with the release runs and a CI rehearsal: about five hours of the
-machine, more than was left for this work. The flow of the main branch stays as it is and the
-release keeps R12 and SL2; the density item stays in signoff/pending with R12's figures, and
-P3b is the change for the next closure.
+machine, and its base already fails the clock checks. The flow of the main branch stays as it is
+and the release keeps R12 and SL2; the density item stays in signoff/pending with R12's figures.
+The next closure takes P3b with the gate copies sized and placed again after the incremental
+placement.
 
 Reproduce: in a checkout of 33ab5b7, set ``-density`` in ``flow/global_place.tcl`` to 0.56 or
 0.52 and run ``make REVISION=base 5_1_grt NUM_CORES=6`` (``REVISION=spec 4_2_cts_repair`` for

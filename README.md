@@ -19,7 +19,7 @@ d0709c3 (29 passed) and spec at d74099f (30 passed); and on R13's own databases,
 design report's density beside the spec revision's logic (base 62.3% against 60%) and the spec
 revision's utilization (57.6% against the 56% band) and density (up to 72.4%), which
 signoff/pending lists with the attempts made (runs P1 to P3b and SB1; run P3b meets the base's
-density at global route and awaits a closure of both revisions); the clock skew of 106.1 ps at
+density but fails the clock checks); the clock skew of 106.1 ps at
 SS stays above the 80 ps aimed at.
 
 Base (run R12, 12 threads): routing and DRC with no marker, LVS, the rtl check, equivalence, gate
@@ -36,7 +36,7 @@ the counts of its run.
 |---|---|---|---|---|
 | Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | R13 (`make signoff` from a clean clone of d74099f) |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R12, release run at d0709c3; SL2, release run at d74099f; R13, release runs at d74099f (28 and 29 passed, lock not applicable in the clone) |
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 28 min 0 s with NUM_CORES=3 beside run R13's route (rehearsal of d74099f; later commits change documents and records only); 28 min 43 s beside two sign-off runs (53ae208); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 19 min 44 s with NUM_CORES=3 beside run P3b's placement (rehearsal of 20183a3, whose code is d74099f's); 28 min 0 s beside run R13's route (rehearsal of d74099f); 28 min 43 s beside two sign-off runs (53ae208); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +187.0 ps at TT, +266.2 ps at FF | R12, sign-off; SL2, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | +789.8, +926.5, +1,004.2 ps | R12, sign-off; SL2, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | +29.8, +17.2, +9.4 ps | R12, sign-off; SL2, sign-off |
@@ -154,9 +154,11 @@ the Debian packages it can.
   0.52, runs/p1_placement_density.rst) pass the table and the arbiter but leave the fill bypass at
   62.4% and 61.7%: the clock tree stage makes a gate copy for each group of 16 registers after
   global placement, and those copies fill the line buffer's densest bins. Run P3b places again,
-  without timing weights, after the gate copies are made (runs/p3_gate_copy_room.patch): 51.1%,
-  51.3% and 56.8% after the clock tree's repair, with -7.1 ps at SS left to later repair. It has
-  not been routed or signed off, and it changes both revisions' layouts; the release keeps R12.
+  without timing weights, after the gate copies are made (runs/p3_gate_copy_room.patch). Routed
+  for the base, it passes the design report (52.0%, 51.6%, 57.7%) and every sign-off check but
+  clocks: the gate copies, sized and set for their groups before the registers moved, give a clock
+  slew of 186.3 ps at TT against 60 ps and a port skew of 94.2 ps against 62.5 ps (SIGNOFF FAIL,
+  not recorded). It changes both revisions' layouts; the release keeps R12 and SL2.
 - The frozen check cannot read a placed database before the final stage, because the scan enable
   tree's nets share their buffers' names until they are renamed after the route (Yosys stops).
 - The four-state run reads the protocol engine's cmd merge, and in `spec` the line buffer's write
