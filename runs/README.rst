@@ -343,3 +343,12 @@ each run is beside this table.
      - 0 (34.4% of tracks)
      - base: 0 router markers; DRC, LVS, routing, slack, electrical, IR pass; clock slew 186.3 ps at TT and port skew 94.2 ps fail
      - base 53.5% final, density 52.0%, 51.6%, 57.7%, clk skew 172.9 ps at SS; spec 57.3%, density 57.8%, 57.1%, 64.7% after the tree's repair
+   * - P3c, `p1_placement_density.rst`
+     - P3b's detailed placement (base); clock tree stage of `p3c_gate_copy_room.patch` (gates and leaf buffers sized and set again after the incremental placement), 6 threads
+     - clock tree stage
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - not run
+     - density 49.8%, 51.9%, 55.4%; worst clock pin slew 62.5 ps at SS with placement parasitics (P3b 204.6, R12 51.5)

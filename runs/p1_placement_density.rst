@@ -225,6 +225,40 @@ apart. The gates drive wires that they were not sized for. The next step is to m
 size the drivers and set them at their centres after the incremental placement, from the
 registers' new places, before the tree is built.
 
+P3c: the drivers sized and set again (clock tree stage only)
+-------------------------------------------------------------
+
+P3c is P3b with one more step after the incremental placement: every clock gate, gate copy and
+leaf buffer is sized again for its group's new span and set again at its group's centre, with the
+clock tree stage's own procedures (``runs/p3c_gate_copy_room.patch``, against commit 33ab5b7). It
+was run for the base's clock tree stage alone, from P3b's detailed placement, 6 threads, and read
+with placement parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock tree stage, SS, placement parasitics
+     - R12
+     - P3b
+     - P3c
+   * - worst slew at a register clock pin
+     - 51.5 ps
+     - 204.6 ps (``memory/pending_line[0]``)
+     - 62.5 ps (``lines/f1_data[22]``)
+   * - worst path setup skew of clk
+     - not read
+     - 148.1 ps
+     - 131.0 ps
+   * - density beside the table, the arbiter, the bypass
+     - 62.0%, 61.8%, 60.4% (after the repair)
+     - 49.9%, 49.1%, 55.4%
+     - 49.8%, 51.9%, 55.4%
+
+P3c takes back most of P3b's clock slew while it keeps the room. Its worst clock pin is still 11 ps
+above R12's at this stage, where R12 ended at 55.9 ps at TT against the 60 ps limit, so the
+sizing may need one step more for the largest spans. It has not been repaired, routed or signed
+off.
+
 Decision
 --------
 
@@ -232,8 +266,8 @@ P3b changes the placement of both revisions, since they share the flow, so takin
 closure and sign-off of each, with the release runs and a CI rehearsal: about five hours of the
 machine, and its base already fails the clock checks. The flow of the main branch stays as it is
 and the release keeps R12 and SL2; the density item stays in signoff/pending with R12's figures.
-The next closure takes P3b with the gate copies sized and placed again after the incremental
-placement.
+The next closure starts from P3c, which sizes and places the gate copies again after the
+incremental placement.
 
 Reproduce: in a checkout of 33ab5b7, set ``-density`` in ``flow/global_place.tcl`` to 0.56 or
 0.52 and run ``make REVISION=base 5_1_grt NUM_CORES=6`` (``REVISION=spec 4_2_cts_repair`` for

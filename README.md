@@ -158,7 +158,10 @@ the Debian packages it can.
   for the base, it passes the design report (52.0%, 51.6%, 57.7%) and every sign-off check but
   clocks: the gate copies, sized and set for their groups before the registers moved, give a clock
   slew of 186.3 ps at TT against 60 ps and a port skew of 94.2 ps against 62.5 ps (SIGNOFF FAIL,
-  not recorded). It changes both revisions' layouts; the release keeps R12 and SL2.
+  not recorded). P3c sizes and sets the gates again after the placement (runs/p3c_gate_copy_room.patch):
+  at the tree stage its worst clock pin slew is 62.5 ps against P3b's 204.6 and R12's 51.5 ps (SS,
+  placement parasitics), not yet routed. Either changes both revisions' layouts; the release keeps
+  R12 and SL2.
 - The frozen check cannot read a placed database before the final stage, because the scan enable
   tree's nets share their buffers' names until they are renamed after the route (Yosys stops).
 - The four-state run reads the protocol engine's cmd merge, and in `spec` the line buffer's write
