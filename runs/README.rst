@@ -352,3 +352,12 @@ each run is beside this table.
      - not run
      - not run
      - density 49.8%, 51.9%, 55.4%; worst clock pin slew 62.5 ps at SS with placement parasitics (P3b 204.6, R12 51.5)
+   * - R14, `r14_closure.rst`
+     - flow of `r14_flow.patch` on de0e92f (0.52 placement, room for the gate copies, gates grouped again, no cloning in the route's ECO, VT swap with the launching register, capture-clock step), both revisions at 6 threads, route 12
+     - GDS, both revisions
+     - base -38.0 (global route), -48.9 (ECO stage readback), +1.1 (after 63 VT swaps and 3 capture-clock moves); spec -5.6 (global route)
+     - base 0 (final)
+     - base +3.3 at FF (final, flow)
+     - 0 (base 34.3%, spec 38.1% of resources)
+     - base 0 router markers after the route and the ECO reroute
+     - base 52% after the tree's repair, density 50.6%, 54.3%, 57.2%; clk setup skew 73.5 ps (R12 76.0)

@@ -19,7 +19,7 @@ d0709c3 (29 passed) and spec at d74099f (30 passed); and on R13's own databases,
 design report's density beside the spec revision's logic (base 62.3% against 60%) and the spec
 revision's utilization (57.6% against the 56% band) and density (up to 72.4%), which
 signoff/pending lists with the attempts made (runs P1 to P3b and SB1; run P3b meets the base's
-density but fails the clock checks); the clock skew of 106.1 ps at
+density but fails the clock checks; run R14's base meets it and signs off, see the open items); the clock skew of 106.1 ps at
 SS stays above the 80 ps aimed at.
 
 Base (run R12, 12 threads): routing and DRC with no marker, LVS, the rtl check, equivalence, gate
@@ -162,6 +162,13 @@ the Debian packages it can.
   at the tree stage its worst clock pin slew is 62.5 ps against P3b's 204.6 and R12's 51.5 ps (SS,
   placement parasitics), not yet routed. Either changes both revisions' layouts; the release keeps
   R12 and SL2.
+- Run R14 (runs/r14_closure.rst, flow in runs/r14_flow.patch, not on
+  main) builds both revisions with room for the gate copies and the registers grouped again where
+  they stand, no gate cloning in the route's ECO, and two new ECO-stage steps (VT swap of the
+  launching register, capture-clock moves). Its base gave SIGNOFF PASS (28 passed; setup +1.1 ps
+  at SS, hold +3.3 ps at FF, clock slew 44.3 ps, port skew 22.1 ps) and passes the design report
+  (density 51.3%, 54.3%, 59.6%); its spec sign-off did not finish within the session (one run was
+  killed by the kernel for memory), so main keeps release 1.0's flow until both revisions sign off.
 - The frozen check cannot read a placed database before the final stage, because the scan enable
   tree's nets share their buffers' names until they are renamed after the route (Yosys stops).
 - The four-state run reads the protocol engine's cmd merge, and in `spec` the line buffer's write
