@@ -223,30 +223,26 @@ early: 3_2_scan_stitch
 # revisions. It takes hours, so it runs outside CI. Every part runs even when one before it fails,
 # and the target fails if any did.
 # Results repeat exactly only at a fixed thread count, so each revision is built at the counts of
-# its signed-off run, whatever NUM_CORES says: base at 12 threads (run R12), spec at 3 with its
-# route stage at 12 (run SL2). The spec revision's stages up to global route run on those 3
-# threads beside the base's build. The route stage needs about 35 GB and a sign-off run up to
-# about 15 GB of the machine's 47 GB, so the spec's route waits for the base's GDS, and the two
-# sign-offs then run side by side on half the threads each, with their output in their logs.
-SIGNOFF_BASE_THREADS = NUM_CORES=12 ROUTE_CORES=12
-SIGNOFF_SPEC_THREADS = NUM_CORES=3 ROUTE_CORES=12
-SIGNOFF_LOGS = build/logs
+# its signed-off run, whatever NUM_CORES says: both at 6 threads with the route stage at 12 (run
+# R14). The spec revision's stages up to global route run beside the base's build. The route stage
+# needs about 35 GB and a sign-off run up to about 15 GB of the machine's 47 GB, so the spec's
+# route waits for the base's GDS. The two sign-offs then run one after the other on 12 threads,
+# each followed by its revision's own checks: both write runs/signoff.csv with --record, and in run
+# R14 a sign-off run beside the other and beside the scan shift check's Verilator build was killed
+# by the kernel for memory.
+SIGNOFF_BASE_THREADS = NUM_CORES=6 ROUTE_CORES=12
+SIGNOFF_SPEC_THREADS = NUM_CORES=6 ROUTE_CORES=12
 .PHONY: signoff signoff-base signoff-spec signoff-revision release
 signoff:
-	@status=0; mkdir -p build/spec/logs $(SIGNOFF_LOGS); \
+	@status=0; mkdir -p build/spec/logs; \
 	  echo "spec up to global route beside the base: log in build/spec/logs/signoff_placement.log"; \
 	  $(MAKE) --no-print-directory REVISION=spec 5_1_grt $(SIGNOFF_SPEC_THREADS) \
 	    > build/spec/logs/signoff_placement.log 2>&1 & placement=$$!; \
 	  $(MAKE) --no-print-directory REVISION=base gds $(SIGNOFF_BASE_THREADS) || status=1; \
 	  wait $$placement || status=1; \
 	  $(MAKE) --no-print-directory REVISION=spec gds $(SIGNOFF_SPEC_THREADS) || status=1; \
-	  echo "sign-off of both revisions side by side: logs in $(SIGNOFF_LOGS)/signoff_base.log and signoff_spec.log"; \
-	  $(MAKE) --no-print-directory REVISION=base signoff-revision $(SIGNOFF_BASE_THREADS) SIGNOFF_CORES=7 \
-	    > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & base=$$!; \
-	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) SIGNOFF_CORES=7 \
-	    > $(SIGNOFF_LOGS)/signoff_spec.log 2>&1 || status=1; \
-	  wait $$base || status=1; \
-	  grep -h "^SIGNOFF\|^PASS\|^FAIL" $(SIGNOFF_LOGS)/signoff_base.log $(SIGNOFF_LOGS)/signoff_spec.log; \
+	  $(MAKE) --no-print-directory REVISION=base signoff-revision $(SIGNOFF_BASE_THREADS) SIGNOFF_CORES=12 || status=1; \
+	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) SIGNOFF_CORES=12 || status=1; \
 	  exit $$status
 
 signoff-base:

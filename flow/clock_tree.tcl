@@ -144,6 +144,140 @@ foreach clock {clk ring_clk} {
   }
 }
 puts "Clock tree: $buffers leaf buffers for ungated registers"
+
+# ROOM FOR THE GATE COPIES
+# Global placement did not see the gate copies and leaf buffers, which stand among the densest
+# registers. An incremental global placement at the flow's target density makes room for them:
+# it places the cells that are not placed, here the new ones, and then spreads the whole. It is
+# not timing-driven, since that mode would rebuffer every net and take out the scan enable tree
+# and the repair buffers of the placement stages (run P3).
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {_split[0-9]+$} $name] || [string match clkbuf_group_* $name]} {
+    $inst setPlacementStatus NONE
+  }
+}
+global_placement -incremental -density 0.52
+
+# GROUPS AGAIN
+# The registers have moved, and a group of 16 may now spread over more than 40 um (run P3b: a
+# clock pin slew of 204.6 ps at SS; sizing the old groups again still left 62.5 ps, run P3c).
+# The registers behind each gate and its copies, and the ungated registers of each clock, are
+# therefore grouped again where they now stand, by the same rule. The drivers are reused in order,
+# new copies take the next free suffix, drivers left without a group are removed, and each driver
+# is sized for its new group and set at its centre.
+proc regroup {members sinks make remove} {
+  global group_size group_span
+  set made 0
+  set removed 0
+  set index 0
+  foreach group [sink_groups $sinks $group_size $group_span] {
+    if {$index < [llength $members]} {
+      lassign [lindex $members $index] inst net kind
+    } else {
+      lassign [{*}$make] inst net kind
+      incr made
+    }
+    $inst swapMaster [driver_master $kind $group]
+    drive_group $inst $net $group
+    incr index
+  }
+  foreach member [lrange $members $index end] {
+    {*}$remove {*}$member
+    incr removed
+  }
+  return [list $made $removed]
+}
+
+proc remove_driver {inst net kind} {
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+proc make_gate_copy {gate suffix} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$suffix"]
+  set net [odb::dbNet_create $block "[$output getName]_split$suffix"]
+  $net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$inst findITerm GCLK] connect $net
+  return [list $inst $net gate]
+}
+
+proc make_leaf_buffer {clock suffix} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clkbuf_group_${clock}_$suffix]
+  set net [odb::dbNet_create $block clknet_group_${clock}_$suffix]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$block findBTerm $clock] getNet]
+  [$inst findITerm Y] connect $net
+  return [list $inst $net buffer]
+}
+
+set families [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    set suffix 0
+    regexp {^(.*)_split([0-9]+)$} $name -> name suffix
+    dict lappend families $name [list $suffix $inst]
+  }
+}
+set made 0
+set removed 0
+dict for {name family} $families {
+  set members {}
+  set sinks {}
+  foreach member [lsort -integer -index 0 $family] {
+    set inst [lindex $member 1]
+    set net [[$inst findITerm GCLK] getNet]
+    lappend members [list $inst $net gate]
+    lappend sinks {*}[clock_sinks $net]
+  }
+  if {![llength $sinks]} continue
+  set gate [lindex $members 0 0]
+  set next [expr {[lindex [lsort -integer -index 0 $family] end 0] + 1}]
+  set ::copy_suffix $next
+  lassign [regroup $members $sinks [list apply {{gate} {
+    set suffix $::copy_suffix
+    incr ::copy_suffix
+    return [make_gate_copy $gate $suffix]
+  }} $gate] remove_driver] more fewer
+  incr made $more
+  incr removed $fewer
+}
+puts "Clock tree: gates grouped again, $made copies added, $removed removed"
+
+set made 0
+set removed 0
+set ::buffer_suffix $buffers
+foreach clock {clk ring_clk} {
+  set members {}
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clkbuf_group_${clock}_(\\d+)\$" [$inst getName] -> suffix]} {
+      set net [[$inst findITerm Y] getNet]
+      lappend members [list $suffix $inst $net buffer]
+      lappend sinks {*}[clock_sinks $net]
+    }
+  }
+  set members [lmap member [lsort -integer -index 0 $members] {lrange $member 1 end}]
+  if {![llength $sinks]} continue
+  lassign [regroup $members $sinks [list apply {{clock} {
+    set suffix $::buffer_suffix
+    incr ::buffer_suffix
+    return [make_leaf_buffer $clock $suffix]
+  }} $clock] remove_driver] more fewer
+  incr made $more
+  incr removed $fewer
+}
+puts "Clock tree: leaf buffers grouped again, $made added, $removed removed"
 detailed_placement -max_displacement {200 100}
 
 # TREE

@@ -21,7 +21,10 @@ eco_timing readback $::env(RESULTS)/5_3_eco.odb $::env(RESULTS)/5_3_eco_routed.s
 # obstructions and differ only in their implant layers, so every wire stays where it is and no
 # reroute is needed. Each swap takes the cell on the worst path with the largest delay that has a
 # faster flavour, and is undone if hold then misses at either corner. In run R12 the route's ECO
-# ended at -0.1 ps at SS on one endpoint.
+# ended at -0.1 ps at SS on one endpoint. The register that launches the path counts too, with its
+# clock-to-output delay: the path's points begin at its output, whose delay is taken from the
+# arrival at its clock pin. Run R14's spec revision stopped at -1.3 ps with only that register left
+# on its worst path (clock to QN 67.0 ps in LVT).
 proc faster_flavour {master} {
   if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> cell]} {
     return ${cell}_ASAP7_75t_SL
@@ -38,15 +41,28 @@ proc vt_swap_setup {target max_swaps} {
   set refused [dict create]
   set swaps 0
   while {$swaps < $max_swaps && [sta::worst_slack -max -scene SS] < $target} {
+    # The path's pins and arrivals are copied out before any other timing query, since a query
+    # that updates the timing frees the path (a crash in run R14).
     set path_end [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0]
+    set points {}
+    foreach point [get_property $path_end points] {
+      lappend points [list [get_property $point pin] [get_property $point arrival]]
+    }
     set best ""
     set best_delay -1
     set previous ""
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
+    set first [lindex $points 0 0]
+    if {![get_property $first is_port]} {
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $first]] {
+        if {[get_property $clock_pin is_register_clock]} {
+          set previous [get_property $clock_pin arrival_max_rise]
+        }
+      }
+    }
+    foreach point $points {
+      lassign $point pin arrival
       if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set faster [faster_flavour [[$inst getMaster] getName]]
         if {$faster ne "" && ![dict exists $refused [$inst getName]] && $arrival - $previous > $best_delay} {
           set best $inst
@@ -158,6 +174,85 @@ proc vt_swap_slew {} {
 if {[sta::max_slew_violation_count] > 0} {
   vt_swap_slew
   report_check_types -max_slew -violators
+  report_corners
+}
+
+# CAPTURE CLOCK
+# A setup miss left once every cell of the worst path is SLVT is taken by clocking the register
+# that captures it a little later: the driver of its clock pin, a leaf buffer or a clock gate in
+# SLVT, moves to its RVT flavour, which has the same footprint, so no wire changes. The move also
+# delays every other register of that group, so it is undone if hold then misses at either
+# corner, if the worst setup slack does not improve, or if the group's clock pins go over 55 ps
+# of slew at SS (the clock slew limit is 60 ps at every corner). In run R14 the base's ECO stage
+# ended at -0.8 ps at SS with no cell left to swap on its worst path.
+proc slower_flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> cell]} {
+    return ${cell}_ASAP7_75t_R
+  }
+  return ""
+}
+
+proc clock_pin_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc skew_capture {max_moves} {
+  set moves 0
+  set tried [dict create]
+  while {$moves < $max_moves && [sta::worst_slack -max -scene SS] < 0} {
+    set path_end [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0]
+    set endpoint [get_property $path_end endpoint]
+    set net ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+      if {[get_property $pin is_register_clock]} {
+        set net [get_nets -of_objects $pin]
+      }
+    }
+    if {$net eq ""} {
+      puts "Capture clock: [get_full_name $endpoint] has no register clock pin"
+      break
+    }
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      puts "Capture clock: [get_full_name $endpoint] has no clock driver to move"
+      break
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set name [$inst getName]
+    set fast [[$inst getMaster] getName]
+    set slow [slower_flavour $fast]
+    if {$slow eq "" || ![llength [get_lib_cells -quiet */$slow]] || [dict exists $tried $name]} {
+      puts "Capture clock: $name ($fast) cannot move again"
+      break
+    }
+    dict set tried $name 1
+    set before [sta::worst_slack -max -scene SS]
+    set cell [get_cells $name]
+    replace_cell $cell [lindex [get_lib_cells */$slow] 0]
+    set after [sta::worst_slack -max -scene SS]
+    set slew [clock_pin_slew $net]
+    if {![hold_met] || $after <= $before || $slew > 55} {
+      puts [format "Capture clock: %s %s to %s refused, SS setup WNS %.1f to %.1f ps, clock pin slew %.1f ps, hold %s" \
+        $name $fast $slow $before $after $slew [expr {[hold_met] ? "met" : "missed"}]]
+      replace_cell $cell [lindex [get_lib_cells */$fast] 0]
+      break
+    }
+    incr moves
+    puts [format "Capture clock: %s %s to %s for %s, SS setup WNS %.1f to %.1f ps, clock pin slew %.1f ps" \
+      $name $fast $slow [get_full_name $endpoint] $before $after $slew]
+  }
+  puts "Capture clock: $moves clock drivers moved"
+}
+
+if {[sta::worst_slack -max -scene SS] < 0} {
+  skew_capture 10
   report_corners
 }
 

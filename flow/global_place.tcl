@@ -25,7 +25,13 @@ if {[llength $buffers]} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density 0.60 -timing_driven
+# The target density is 0.52. The spec revision adds its logic beside the pending table, the
+# memory command arbiter and the fill bypass in the same outline, and the design report holds the
+# base's density there to 60% (90th percentile of 10 um bins). The densest bins gain 6 to 7 points
+# over the target from the timing repair, the clock tree and hold repair: at 0.60 the table came
+# to 62.3% (run R12), and at 0.56 the fill bypass, in the south band beside the line buffer, to
+# 62.4% after the clock tree's repair (run P1).
+global_placement -density 0.52 -timing_driven
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

@@ -54,8 +54,12 @@ proc route_eco {route_args marker_limit} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+  # No gate is cloned here. A clone is a new cell, and the legalization below puts it wherever
+  # there is room among the locked cells, which the repair's estimate does not see: in run R14
+  # the base's worst path ran through two clones in the directory lookup, one of them 134 um
+  # from its driver, and read -114.5 ps after the reroute against +5.2 ps at the repair.
   if {$setup} {
-    repair_timing -setup -setup_margin 5 -max_utilization 70
+    repair_timing -setup -setup_margin 5 -max_utilization 70 -skip_gate_cloning
   }
   repair_hold
   set resized 0

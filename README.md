@@ -101,8 +101,8 @@ density beside the spec revision's logic and clock report, each with its planted
 SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, from
 the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
 planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS for both
-revisions, at the thread counts of their signed-off runs, then both sign-offs side by side and the
-own checks; 3 h 32 min in run R13, outside CI), `make release` (the release bars of both
+revisions, at the thread counts of their signed-off runs, then each revision's sign-off followed by
+its own checks, one revision at a time; 3 h 32 min in run R13, outside CI), `make release` (the release bars of both
 configurations on what `make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
