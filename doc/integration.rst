@@ -118,11 +118,12 @@ registers of the mesh stop and the memory controller by the block's insertion de
 model gives it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
 which the chip's tree synthesis can read.
 
-The figures below are the rising edge at the pin, from the hand-off views of run R12's final
-database (``make handoff``), the base revision. The spec revision's views (run SL2, ECO stage of
-commit d0709c3, signed off) give clk 228.8 to 301.4 ps at SS, 173.2 to 233.9 ps at TT and 139.7
-to 194.6 ps at FF, and a worst clock to output of 811.7 ps at SS; its abstract agrees with the
-base's on size and all 1,938 pins.
+The figures below are the rising edge at the pin, from the hand-off views of run R14's final
+database (``make handoff``), the base revision. The spec revision's views (run R14, signed off)
+give clk 214.0 to 292.5 ps at SS, 164.0 to 223.2 ps at TT and 135.5 to 184.0 ps at FF, and a
+worst clock to output of 828.6 ps at SS; its abstract agrees with the base's on size and all
+1,938 pins (``make compare-lef``). Release 1.0's views (runs R12 and SL2) gave clk 227.3 to
+303.2 ps at SS and a worst clock to output of 788.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -133,20 +134,20 @@ base's on size and all 1,938 pins.
      - Worst clock to output (ps)
      - Worst hold at an input (ps)
    * - SS, 0.63 V, 100 C
-     - 227.3 to 303.2
-     - 66.2 to 85.0
-     - 788.0
-     - 213.1
+     - 217.2 to 302.0
+     - 75.2 to 96.0
+     - 845.4
+     - 208.7
    * - TT, 0.70 V, 25 C
-     - 172.4 to 233.1
-     - 50.3 to 64.5
-     - 579.1
-     - 157.8
+     - 166.1 to 232.4
+     - 57.2 to 73.8
+     - 645.8
+     - 158.8
    * - FF, 0.77 V, 0 C
-     - 140.7 to 194.2
-     - 41.4 to 53.0
-     - 459.8
-     - 129.5
+     - 136.5 to 193.6
+     - 46.8 to 61.1
+     - 531.7
+     - 128.6
 
 The worst clock to output is that of ``mem_wr_data``, at 10 fF, which is selected from the write
 data buffer after its registers. Every arc of the model counts from the clock pin, so it holds the
@@ -211,10 +212,10 @@ The static IR limit is 2.5% on each rail. The chip's grid adds its own drop in s
 block's, so we share the limit between the levels: the block is held to 1.5% from its M9 pins, and
 1% is left to the chip's grid down to those pins. The analysis takes 2.0 mW for each way macro, 1.5 mW
 for each line-buffer macro and 0.5 mW for the table macro, with the standard cells' power from the
-sustained workload's activity. Run R12's sign-off measured 1.42% (9.97 mV) on VDD at the table
-macro, which is within the block's share, with the macro grids' M7 straps at 0.544 um (run R11,
+sustained workload's activity. Run R14's sign-off measured 1.42% (9.93 mV) on VDD at the table
+macro (run R12: 1.42%, 9.97 mV), which is within the block's share, with the macro grids' M7 straps at 0.544 um (run R11,
 with 1.0 um straps that the deck does not allow, measured 1.34% on VDD and 1.26% on VSS). The spec
-revision's sign-off (run SL2) measured 1.43% (9.99 mV) on VDD and 1.36% on VSS at the same macro.
+revision's sign-off (run R14) measured 1.42% (9.95 mV) on VDD at the same macro (run SL2: 1.43%).
 
 Memory controller
 -----------------
@@ -286,8 +287,8 @@ Revisions
      - none
      - one speculative line read, dropped unless the owner answers ``FWD_CLEAN``
    * - utilization
-     - 53.0% (run R12)
-     - 57.6% (run SL2)
+     - 53.0% (runs R12 and R14)
+     - 57.6% (runs SL2 and R14)
    * - timing model
      - ``mem_cmd_spare`` and ``mem_cmd_tag[7]`` are constant and have no arc
      - both have clock-to-output arcs

@@ -353,11 +353,20 @@ each run is beside this table.
      - not run
      - density 49.8%, 51.9%, 55.4%; worst clock pin slew 62.5 ps at SS with placement parasitics (P3b 204.6, R12 51.5)
    * - R14, `r14_closure.rst`
-     - flow of `r14_flow.patch` on de0e92f (0.52 placement, room for the gate copies, gates grouped again, no cloning in the route's ECO, VT swap with the launching register, capture-clock step), both revisions at 6 threads, route 12
-     - GDS, both revisions
-     - base -38.0 (global route), -48.9 (ECO stage readback), +1.1 (after 63 VT swaps and 3 capture-clock moves); spec -5.6 (global route)
-     - base 0 (final)
-     - base +3.3 at FF (final, flow)
+     - flow of `r14_flow.patch` on de0e92f (0.52 placement, room for the gate copies, gates grouped again, no cloning in the route's ECO, VT swap with the launching register, capture-clock step), both revisions at 6 threads, route 12; on main from 4c4c945
+     - GDS and a whole sign-off of both revisions (SIGNOFF PASS: base 28 passed, spec 29), the own checks
+     - base -38.0 (global route), -48.9 (ECO stage readback), +1.1 (after 63 VT swaps and 3 capture-clock moves; func SS, sign-off), +136.9 (TT), +213.6 (FF); spec -5.6 (global route), -10.0 (readback), +3.4 (sign-off), +150.1 (TT), +221.8 (FF)
+     - 0 (final, both)
+     - base +11.4 at SS, +7.0 at TT, +3.3 at FF; spec +26.4, +16.6, +8.7 (sign-off)
      - 0 (base 34.3%, spec 38.1% of resources)
-     - base 0 router markers after the route and the ECO reroute
-     - base 52% after the tree's repair, density 50.6%, 54.3%, 57.2%; clk setup skew 73.5 ps (R12 76.0)
+     - 0 router markers after the route and the ECO reroute; routing, LVS, DRC and IR (1.42% both) clean; clock slew 44.3 and 36.8 ps
+     - base 53.0% final, density 51.3%, 54.3%, 59.6% (design report passes), 899,174 um of wire; spec 57.6%, density 59.0%, 56.1%, 66.0%, 999,813 um
+   * - L1, `l1_leaf_delays.rst`
+     - study on R14's base after the clock tree's repair (`l1_measure.tcl`, `l1_trial.tcl`), 2 threads; not in the flow
+     - clock tree stage
+     - -36.8 (R14), -29.8 with the 169 BUFx4 leaf buffers as BUFx5
+     - -10,388.7, -7,337.2
+     - +20.5 at SS, unchanged
+     - not run
+     - not run
+     - leaf driver delay 15.6 to 44.3 ps (median 35.2) against the tree's spread of 278.1 to 311.0 ps at their inputs

@@ -4,8 +4,8 @@ Run R14: both revisions with room for the gate copies, the gates grouped again, 
 R14 builds both revisions on the flow of runs P3b and P3c with one more clock tree step and three
 ECO changes, at the thread counts that ``make signoff`` then pins for both: 6, with the route
 stage at 12. ``runs/r14_flow.patch`` is the whole change against commit de0e92f (``git diff`` of ``flow/``
-and the Makefile); it is not on the main branch, whose flow stays release 1.0's until both
-revisions sign off on it. The base
+and the Makefile); commit 4c4c945 put it on the main branch once both revisions had signed off on
+it. The base
 took its stages up to detailed placement from run P3b (same files and thread count, so the same
 keys), the spec revision ran them again. The times below are those of a shared machine.
 
@@ -84,9 +84,9 @@ out (62.5 ps of clock pin slew at SS at this stage).
      - -36.8 ps
      - -5.7 ps
    * - setup skew of clk (report_clock_skew)
-     - 76.0 ps
-     - 73.5 ps
-     - 79.0 ps
+     - 131.7 ps
+     - 123.6 ps
+     - 147.4 ps
    * - utilization
      - 53%
      - 52%
@@ -95,6 +95,9 @@ out (62.5 ps of clock pin slew at SS at this stage).
      - 62.0%, 61.8%, 60.4%
      - 50.6%, 54.3%, 57.2%
      - 58.0%, 56.1%, 64.7%
+
+The first version of this record gave 76.0, 73.5 and 79.0 ps in the setup skew row; those are
+ring_clk's figures from the same reports, not clk's.
 
 Global route
 ------------
@@ -252,28 +255,64 @@ Spec sign-off
 ``signoff run signoff/dir_slice_spec.toml -j 6 --record`` beside the base's sign-off and the spec
 revision's own checks was killed by the kernel for memory after its equivalence check (the
 signoff process held 10 GB; a Verilator build of the scan shift check ran beside it). Run again
-alone at ``-j 12``, it had passed lock, design, bench, size, structure, placement, crossings,
-coverage, equiv, mutants, parasitics, electrical, slack (36 of 36), corners, macros, power and lvs
-when this record was written; its remaining checks (clocks, drc, routing, ir, gate simulation, rtl,
-frozen, the SDC checks and goals) had not finished, so the spec revision is not signed off on
-R14's flow. Its own checks on the final database: scan shift and four-state pass (each with its
+alone, ``signoff run signoff/dir_slice_spec.toml -j 12 --record`` on the same final database
+(the flow of ``runs/r14_flow.patch``) ended at 06:49:
+
+.. code-block:: text
+
+    SIGNOFF PASS dir_slice_spec: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The records of the first landing were written while it ran and said that it had not finished.
+``make signoff`` now runs the two sign-offs one after the other, each followed by its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - SL2
+     - R14 spec
+   * - setup func SS, TT, FF
+     - +3.0 ps, +187.0 ps, +266.2 ps
+     - +3.4 ps, +150.1 ps, +221.8 ps
+   * - hold func SS, TT, FF
+     - +29.8 ps, +17.2 ps, +9.4 ps
+     - +26.4 ps, +16.6 ps, +8.7 ps
+   * - clock slew (TT), port skew
+     - 48.0 ps, 27.4 ps
+     - 36.8 ps, 39.8 ps
+   * - worst signal slew at SS
+     - 315.1 ps (after the ECO stage's slew swap)
+     - 294.7 ps, no pin over
+   * - frozen pins, pin order, outline against the base's final
+     - 0 changes
+     - 0 changes
+   * - IR drop VDD
+     - 1.43%
+     - 1.42%
+   * - cell area, utilization
+     - 14,356.2 um2, 57.6%
+     - 14,339.4 um2 (94,147 cells), 57.6%
+   * - wire length
+     - 1,013,721 um
+     - 999,813 um
+   * - power on the workload run (TT)
+     - 86.2 mW
+     - 85.9 mW
+
+Its own checks on the final database: scan shift and four-state pass (each with its
 planted-fault run failing as it must); the design report passes the SLVT share (16.5%) and the
 density beside the table (59.0%) and the arbiter (56.1%), and misses the utilization band (57.6%)
 and the density beside the fill bypass (66.0%), as listed for review finding S7. Clock skew of clk
 in its design report: 107.5 ps at SS, 80.7 at TT, 65.8 at FF.
 
-The base's ``--record`` wrote its figures to runs/signoff.csv in the working copy; with the flow
-not landed, that file keeps release 1.0's figures.
+runs/signoff.csv holds the figures that ``make signoff`` recorded from a clean clone of the flow
+on main (runs/r15_clean_signoff.rst).
 
 Open after R14
 --------------
 
-- The flow is not on the main branch: it lands once the spec revision's sign-off on it passes
-  (R14's databases stay in the build folder of this machine; the spec run needs about 25 minutes).
-
-- ``make signoff`` from a clean clone of this flow, the release bars (``signoff run --release``)
-  and the hand-off views (``make handoff``, ``make compare-lef``) have not been run on R14; the
-  integration notes' insertion delays and the hand-off are release 1.0's (R12, SL2).
+- ``make signoff`` from a clean clone of this flow, the release bars and the hand-off views:
+  runs/r15_clean_signoff.rst.
 - Setup closes by a few picoseconds, and only through the ECO stage: the base's global route
   ends at -38.0 ps on the ingress loop, its extracted route at -48.9 ps. The leaf drivers' delays
   differ by drive strength (BUFx4 about 43 to 48 ps, BUFx5 about 32 ps at the same load), which

@@ -34,41 +34,41 @@ the counts of its run.
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
-| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | R13 (`make signoff` from a clean clone of d74099f) |
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R12, release run at d0709c3; SL2, release run at d74099f; R13, release runs at d74099f (28 and 29 passed, lock not applicable in the clone) |
+| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | R14, `signoff run` on the final databases; R15_WHOLE |
+| Sign-off, release bars | SIGNOFF PASS | R15_RELEASE_BASE | R15_RELEASE_SPEC | R15, `make release` in the clean clone (release 1.0: R12, SL2, R13) |
 | CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 19 min 44 s with NUM_CORES=3 beside run P3b's placement (rehearsal of 20183a3, whose code is d74099f's); 28 min 0 s beside run R13's route (rehearsal of d74099f); 28 min 43 s beside two sign-off runs (53ae208); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
-| Setup, func | WNS >= 0 at SS, TT, FF | +6.2 ps at SS, +215.1 ps at TT, +296.5 ps at FF (R11 before the fixes: -19.3 ps at SS) | +3.0 ps at SS after 42 VT swaps (-28.8 ps before), +187.0 ps at TT, +266.2 ps at FF | R12, sign-off; SL2, sign-off |
-| Setup, shift | WNS >= 0 at SS, TT, FF | +784.1, +928.1, +1,008.4 ps | +789.8, +926.5, +1,004.2 ps | R12, sign-off; SL2, sign-off |
-| Hold, func and shift | WNS >= 0 at SS, TT, FF | +21.4, +15.6, +2.2 ps | +29.8, +17.2, +9.4 ps | R12, sign-off; SL2, sign-off |
-| Routing congestion | no overflow | 0 overflow; 70.1% of tracks, strip above the line buffer 85.9% | 0 overflow; 73.2%, 87.6% | R12, SL2, global route |
-| Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off | the same (0 opens of 95,714 nets) | R12, sign-off; SL2, sign-off |
-| DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | none | R12, sign-off; SL2, sign-off |
-| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | clean | R12, sign-off; SL2, sign-off |
-| Antenna | none | not applicable: the kit's LEF has no antenna rules | | R12, sign-off |
-| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.42% (9.97 mV) at the table's payload macro | VDD 1.43% (9.99 mV), VSS 1.36%, at the same macro | R12, sign-off; SL2, sign-off |
-| Power on the workload run | none stated | 83.6 mW at TT | 86.2 mW at TT | R12, sign-off; SL2, sign-off |
-| Clock slew | 60 ps | 55.9 ps at TT, no pin over | 48.0 ps at TT, no pin over | R12, sign-off; SL2, sign-off |
-| Signal slew and capacitance | 320 ps | no pin over at SS, TT or FF (R11: 146 pins at SS, worst 528 ps on two constant nets) | no pin over; worst 315.1 ps at SS after the ECO stage's slew swap (377.8 ps before) | R12, sign-off; SL2, sign-off |
-| Port-register skew | 62.5 ps | 21.0 ps | 27.4 ps | R12, sign-off; SL2, sign-off |
-| Clock skew of clk | about 80 ps at SS aimed | SS 106.1 ps (246.5 to 352.6), TT 83.1, FF 71.4 | SS 102.8 ps, TT 83.2, FF 72.8 | R12, SL2, make design-report |
-| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | the same | R12, sign-off; SL2, sign-off |
-| RTL against synthesized netlist | equal | passes | passes (4 of 55,208 compare points on 20,000 random cycles) | R12, sign-off; SL2, sign-off |
-| Request to memory command, uncontended | 6 cycles | 5 | 6 (a read that finds an owner sends its speculative read at E6) | R12, sign-off; SP4 |
-| Fill beat east to west, uncontended | 4 cycles | 3 | 3 | R12, sign-off; SP4 |
-| Sustained requests | 2.0 cycles a request | 1.937 | 1.931 (seeds 1 to 20: 1.903 to 1.966) | R12, sign-off; SP2, SP4 |
-| Sustained lines through the line buffer | 2.0 cycles a line | 1.942 | 1.940 | R12, sign-off; SP4 |
-| Testbench, RTL and netlists | every run passes | 16 of 16 items on the RTL, the synthesized and the final netlist | 16 of 16 items, gate simulation 24 of 24 | R12, sign-off; SL2, sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R12, sign-off; SP4 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R12, sign-off; SP4 |
-| Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 82,047 placed | 84,525 synthesized | R12; SL1 |
-| Utilization | 50% (band 45% to 56%) | 53.0% final | 57.6% final, outside the band (review finding S7) | R12, SL2, make design-report |
-| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 62.3%, 62.0%, 61.1% (90th percentile of 10 um bins) | 65.5%, 64.8%, 72.4% | R12, SL2, make design-report |
-| SLVT share | at most 32% | 15.1% final | 16.1% final | R12, SL2, make design-report |
-| Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same, measured on its own quick placement | R12; SP3 |
-| Frozen pins, pin order and outline | equal to base | | equal to R12's final (frozen check passes); LEF abstracts agree on size and 1,938 pins (`make compare-lef`) | SL2 |
+| Setup, func | WNS >= 0 at SS, TT, FF | +1.1 ps at SS after 63 VT swaps and 3 capture-clock moves (-48.9 ps before; R11 before the fixes: -19.3 ps), +136.9 ps at TT, +213.6 ps at FF | +3.4 ps at SS after VT swaps of the ingress registers (-10.0 ps before), +150.1 ps at TT, +221.8 ps at FF | R14, sign-off |
+| Setup, shift | WNS >= 0 at SS, TT, FF | +860.9, +967.6, +1026.1 ps | +746.4, +898.5, +984.4 ps | R14, sign-off |
+| Hold, func and shift | WNS >= 0 at SS, TT, FF | +11.4, +7.0, +3.3 ps | +26.4, +16.6, +8.7 ps | R14, sign-off |
+| Routing congestion | no overflow | 0 overflow; 34.3% of the global router's resources used | 0 overflow; 38.1% | R14, global route |
+| Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off (0 opens of 83,738 nets) | the same (0 opens of 95,790 nets) | R14, sign-off |
+| DRC | no class beyond a stock block's | none (the macro grids' M7 straps at 0.544 um since 8b42bfc) | none | R14, sign-off |
+| LVS | clean | clean (ports, wiring, wells; the kit has no device deck) | clean | R14, sign-off |
+| Antenna | none | not applicable: the kit's LEF has no antenna rules |  | R14, sign-off |
+| IR drop | 2.5% (plan 1.5%, review finding R10) | VDD 1.42% (9.93 mV) at the table's payload macro | VDD 1.42% (9.95 mV) at the same macro | R14, sign-off |
+| Power on the workload run | none stated | 83.7 mW at TT | 85.9 mW at TT | R14, sign-off |
+| Clock slew | 60 ps | 44.3 ps at TT, no pin over | 36.8 ps at TT, no pin over | R14, sign-off |
+| Signal slew and capacitance | 320 ps | no pin over at SS, TT or FF; worst 303.5 ps at SS (R11: 146 pins at SS, worst 528 ps) | no pin over; worst 294.7 ps at SS (SL2: 315.1 ps after a slew swap) | R14, sign-off |
+| Port-register skew | 62.5 ps | 22.1 ps at SS | 39.8 ps at SS | R14, sign-off |
+| Clock skew of clk | about 80 ps at SS aimed | SS 114.4 ps (235.3 to 349.7), TT 88.3, FF 74.9 (R12: 106.1 at SS) | SS 107.5 ps, TT 80.7, FF 65.8 | R14, make design-report |
+| Equivalence, final against synthesized netlist | equal | every output, register and macro input proved equal | the same | R14, sign-off |
+| RTL against synthesized netlist | equal | passes (16,084 of 16,087 registers' next states proved, no difference in 64 random runs of 20,000 cycles) | passes (17,819 of 17,823 proved, no difference in the random runs) | R14, sign-off |
+| Request to memory command, uncontended | 6 cycles | 5 | 6 (a read that finds an owner sends its speculative read at E6) | R14, sign-off; SP4 |
+| Fill beat east to west, uncontended | 4 cycles | 3 | 3 | R14, sign-off; SP4 |
+| Sustained requests | 2.0 cycles a request | 1.937 | 1.931 (seeds 1 to 20: 1.903 to 1.966) | R14, sign-off; SP2, SP4 |
+| Sustained lines through the line buffer | 2.0 cycles a line | 1.942 | 1.940 | R14, sign-off; SP4 |
+| Testbench, RTL and netlists | every run passes | 16 of 16 items on the RTL, the synthesized and the final netlist, gate simulation 24 of 24 | 16 of 16 items, gate simulation 24 of 24 | R14, sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R14, sign-off; SP4 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R14, sign-off; SP4 |
+| Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 82,082 placed | 84,512 synthesized, 94,147 placed | R14, sign-off |
+| Utilization | 50% (band 45% to 56%) | 53.0% final | 57.6% final, outside the band (review finding S7) | R14, make design-report |
+| Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 51.3%, 54.3%, 59.6% (90th percentile of 10 um bins; R12: 62.3%, 62.0%, 61.1%) | 59.0%, 56.1%, 66.0%, the bypass outside (SL2: 65.5%, 64.8%, 72.4%) | R14, make design-report |
+| SLVT share | at most 32% | 16.7% final | 16.5% final | R14, make design-report |
+| Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same | R14, sign-off |
+| Frozen pins, pin order and outline | equal to base |  | equal to R14's base final (frozen check: 0 changes); LEF abstracts agree on size and all pins (`make compare-lef`) | R14, sign-off; HANDOFF_RUN |
 | Protocol and pipeline models | no error, no deadlock | message 4.0 M states, pipeline 2.9 M, pass | message model of spec 2.0 M states, 34 of 34 covers, liveness proved | make model; SM1 |
-| Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | shift clean; 17,595 scan flops | R12, SL2, make scan-shift |
-| Four-state simulation | no control output unknown after reset | passes (649 core and 79 ring samples), with the protocol engine's cmd merge read in a form that Icarus 13 can build | passes (649 core and 79 ring samples), with the line buffer's revision write also read in such a form | make four-state (R12's RTL); SL2, own checks |
+| Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | shift clean; 17,595 scan flops | R14, make scan-shift |
+| Four-state simulation | no control output unknown after reset | passes (649 core and 79 ring samples), with the protocol engine's cmd merge read in a form that Icarus 13 can build | passes (649 core and 79 ring samples), with the line buffer's revision write also read in such a form | R14, make four-state |
 
 "R12, sign-off" is `signoff run signoff/dir_slice.toml -j 11` at commit 2a63a2b on R12's final database
 (flow of commit 6cf26d5); every check passed, and slack failed only on its stale pending row. The
@@ -136,39 +136,26 @@ the Debian packages it can.
 
 ## Open items
 
-- The spec revision's utilization, 57.6%, is above the 56% band and its density beside its own
-  logic is up to 72.4% (review finding S7: 84,525 cells against the 4,150 added that its note
+- The spec revision's utilization, 57.6%, is above the 56% band and its density beside the fill
+  bypass is 66.0% (R14; SL2: up to 72.4%; review finding S7: 84,525 cells against the 4,150 added that its note
   estimated), listed in signoff/pending. Three attempts missed: SL2's placement, a global
   placement target of 0.56 (run P1: 57.1% and density 59.3%, 60.7%, 64.4% after the clock tree,
   with -16.4 ps at SS), and the slimmer scoreboard of the design review, built for its area
   without its function (run SB1, runs/sb1_slim_scoreboard.rst: 55.7% after the clock tree against
-  SL2's 57.0%, about 56.3% final), which alone cannot reach the band and was not designed.
+  SL2's 57.0%, about 56.3% final), which alone cannot reach the band and was not designed. Run
+  R14's room for the gate copies brought the table and the arbiter within 60% (59.0%, 56.1%).
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
-  reroute (`EST-0027`), so it repairs setup with margin (5 ps in R12, which gave -0.1 ps after the
-  reroute); the VT swap of the ECO stage took the last 0.1 ps. The ECO stage's swaps work only
-  while the worst path, or the driver of a pin over the slew limit, has a cell that is not already
-  SLVT; spec's one slew repair left 4.9 ps to the limit.
-- The density beside the spec revision's logic misses its 60% by up to 2.3 points (R12), listed in
-  signoff/pending. A partial blockage cannot thin placement (the placement check counts a cell
-  inside one as outside every row), and lower global placement targets (runs P1 at 0.56, P2 at
-  0.52, runs/p1_placement_density.rst) pass the table and the arbiter but leave the fill bypass at
-  62.4% and 61.7%: the clock tree stage makes a gate copy for each group of 16 registers after
-  global placement, and those copies fill the line buffer's densest bins. Run P3b places again,
-  without timing weights, after the gate copies are made (runs/p3_gate_copy_room.patch). Routed
-  for the base, it passes the design report (52.0%, 51.6%, 57.7%) and every sign-off check but
-  clocks: the gate copies, sized and set for their groups before the registers moved, give a clock
-  slew of 186.3 ps at TT against 60 ps and a port skew of 94.2 ps against 62.5 ps (SIGNOFF FAIL,
-  not recorded). P3c sizes and sets the gates again after the placement (runs/p3c_gate_copy_room.patch):
-  at the tree stage its worst clock pin slew is 62.5 ps against P3b's 204.6 and R12's 51.5 ps (SS,
-  placement parasitics), not yet routed. Either changes both revisions' layouts; the release keeps
-  R12 and SL2.
-- Run R14 (runs/r14_closure.rst, flow in runs/r14_flow.patch, not on
-  main) builds both revisions with room for the gate copies and the registers grouped again where
-  they stand, no gate cloning in the route's ECO, and two new ECO-stage steps (VT swap of the
-  launching register, capture-clock moves). Its base gave SIGNOFF PASS (28 passed; setup +1.1 ps
-  at SS, hold +3.3 ps at FF, clock slew 44.3 ps, port skew 22.1 ps) and passes the design report
-  (density 51.3%, 54.3%, 59.6%); its spec sign-off did not finish within the session (one run was
-  killed by the kernel for memory), so main keeps release 1.0's flow until both revisions sign off.
+  reroute (`EST-0027`), so it repairs setup with a margin of 5 ps. The ECO stage's VT swaps work
+  only while the worst path, or the driver of a pin over the slew limit, has a cell that is not
+  already SLVT, and its capture-clock moves only while hold and the clock slew allow.
+- Setup closes by a few picoseconds, and only on the routed database: the base's global route
+  ends at -38.0 ps on the ingress loop and its extracted route at -48.9 ps; the ECO stage's VT
+  swaps and capture-clock moves take it to +1.1 ps at SS (R14). The leaf clock drivers, sized by
+  load, differ in delay by drive strength (BUFx4 about 45 ps against BUFx5 about 32 ps at the same
+  load), which launches the ingress loop late. Study L1 (runs/l1_leaf_delays.rst) set R14's 169
+  BUFx4 leaf buffers to BUFx5 at the tree stage: -36.8 to -29.8 ps at SS, not yet in the flow.
+  The route's ECO estimates its repair on global-route parasitics (+5.1 ps became -48.9 ps after
+  the reroute).
 - The frozen check cannot read a placed database before the final stage, because the scan enable
   tree's nets share their buffers' names until they are renamed after the route (Yosys stops).
 - The four-state run reads the protocol engine's cmd merge, and in `spec` the line buffer's write
@@ -176,8 +163,8 @@ the Debian packages it can.
   13 aborts on or rejects an assignment to a field of one element of an unpacked array;
   scripts/four_state.py checks that the RTL holds each original block exactly once and fails
   otherwise.
-- Clock skew at SS is 106.1 ps on R12's routed database (early arrival of the first pin against
-  the late arrival of the last), above the 80 ps aimed at. The tree's outputs spread over 43 ps
+- Clock skew at SS is 114.4 ps on R14's base (R12: 106.1 ps; early arrival of the first pin
+  against the late arrival of the last), above the 80 ps aimed at. The tree's outputs spread over 43 ps
   and the gates and leaf buffers take 15 to 41 ps by their load (R12 record); smaller groups and
   larger gates raised it in trials at the tree stage, and balancing the tree's last level has not
   been tried.
@@ -192,6 +179,9 @@ the Debian packages it can.
   signoff did not prove them equivalent.
 - The ir check adds the configuration's `macro_mw` to the macros' own Liberty power (4.94 mW at
   the payload macro), which may count a macro twice; this is not settled.
+- flow/clock_tree.tcl groups the gates and the leaf buffers again in two loops of one shape, each
+  handing the regrouping a maker of new drivers; a shared procedure would change the tree stage's
+  key and so both revisions' layouts, and waits for the next closure.
 - The three handshake crossings of ring_registers repeat one pattern and could share a module;
   in scripts/, the per-corner library loading (design report, hand-off) is repeated; the message
   models pop their forward queues and FIFOs with two procedures of one shape, and two of the
