@@ -370,3 +370,12 @@ each run is beside this table.
      - not run
      - not run
      - leaf driver delay 15.6 to 44.3 ps (median 35.2) against the tree's spread of 278.1 to 311.0 ps at their inputs
+   * - L2, `l1_leaf_delays.rst`
+     - R14's base from its detailed placement with leaf buffers sized BUFx5 where the flow gives BUFx4 (one rule in `driver_master`), 3 threads; not in the flow
+     - global route
+     - -17.5 (after the tree's repair; R14 -36.8), -68.8 (global route, before repair; R14 -91.4), -25.1 (after repair; R14 -38.0), on two `mem_wr_data` port paths; the ingress loop -7.4
+     - -348.5 (after the tree's repair; R14 -10,379.5), -57.0 (global route; R14 -2,566.6)
+     - +5.3 at FF after the tree's repair (R14 +9.9), +10.0 at global route (R14 +7.7)
+     - 0 (34.3% of resources)
+     - not run
+     - 19,431 um2 after the tree's repair (R14 19,412)

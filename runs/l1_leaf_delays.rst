@@ -1,5 +1,5 @@
-Study L1: where the leaf clock drivers' delays spread, on R14's base after the clock tree
-=========================================================================================
+Study L1 and trial L2: where the leaf clock drivers' delays spread, on R14's base
+==================================================================================
 
 R14's base closes setup at SS by 1.1 ps, and only in the ECO stage; its global route stops at
 -38.0 ps on the ingress loop (``ingress/req_head`` through the table's match to
@@ -91,5 +91,58 @@ Findings for the next closure of the tree:
 - Small groups (1 to 4 registers) clock earliest; merging the span's remainders into their
   neighbours, or a slower gate for them, would narrow the early end of the skew.
 
-Not run: legalization and repair after the swap, the route, sign-off. The gain is at the tree
-stage only, where R14's base lost 38.0 ps at global route.
+Trial L2: the rule in the flow, through repair and global route
+----------------------------------------------------------------
+
+L2 runs R14's base from its detailed placement with one change in ``flow/clock_tree.tcl``
+(``driver_master``): a leaf buffer whose load calls for BUFx4 gets BUFx5. The gates are sized as
+before. Both sides ran the tree stage and its repair on 3 threads; the unchanged side gave a
+database equal, byte for byte, to R14's (6 threads).
+
+.. code-block:: text
+
+      if {$kind eq "gate"} {
+        return [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
+      }
+    + if {$size == 4} {
+    +   set size 5
+    + }
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS unless named
+     - R14 base (unchanged flow)
+     - L2
+   * - tree stage: gate copies added and removed in the regrouping
+     - 24, 259
+     - 23, 257
+   * - after the tree's repair: setup WNS, TNS
+     - -36.8 ps, -10,379.5 ps
+     - -17.5 ps, -348.5 ps
+   * - after the tree's repair: hold WNS at SS, at FF
+     - +20.1 ps, +9.9 ps
+     - +17.0 ps, +5.3 ps
+   * - after the tree's repair: setup skew of clk, design area
+     - 123.6 ps, 19,412 um2
+     - 120.8 ps, 19,431 um2
+   * - global route, before its repair: setup WNS, TNS
+     - -91.4 ps, -77,320.1 ps
+     - -68.8 ps, -65,597.8 ps
+   * - global route, after its repair: setup WNS, TNS
+     - -38.0 ps, -2,566.6 ps
+     - -25.1 ps, -57.0 ps
+   * - global route, after its repair: hold WNS at FF; overflow
+     - +7.7 ps; 0 (34.3%)
+     - +10.0 ps; 0 (34.3%)
+
+R14's global route ran on 6 threads and L2's on 3; R14's side, routed again on 3 threads, gave the
+same figures to the tenth of a picosecond. After L2's repair the ingress
+loop is at -7.4 ps (``ingress/req_head[0]`` to ``ingress/wb_count[3]``) and -1.1 ps (the R14
+path), and the worst paths are two port paths, ``memory/write_shown`` to ``mem_wr_data[120]``
+(-25.1 ps) and ``mem_wr_data[102]`` (-23.3 ps), whose budget counts from the registers' mean
+clock arrival.
+
+Not run for L2: the route, the ECO stage, sign-off and the spec revision. The change moves both
+revisions' trees, so it waits for the next closure, which would also look at the small groups
+and the tree's leaf level above.

@@ -152,8 +152,10 @@ the Debian packages it can.
   ends at -38.0 ps on the ingress loop and its extracted route at -48.9 ps; the ECO stage's VT
   swaps and capture-clock moves take it to +1.1 ps at SS (R14). The leaf clock drivers, sized by
   load, differ in delay by drive strength (BUFx4 about 45 ps against BUFx5 about 32 ps at the same
-  load), which launches the ingress loop late. Study L1 (runs/l1_leaf_delays.rst) set R14's 169
-  BUFx4 leaf buffers to BUFx5 at the tree stage: -36.8 to -29.8 ps at SS, not yet in the flow.
+  load), which launches the ingress loop late. Trial L2 (runs/l1_leaf_delays.rst) sized those
+  leaf buffers BUFx5 in the tree stage: global route after repair -25.1 ps and TNS -57.0 ps
+  against R14's -38.0 and -2,566.6 ps, with the ingress loop at -7.4 ps and two `mem_wr_data`
+  port paths worst; not yet routed or signed off, and not in the flow.
   The route's ECO estimates its repair on global-route parasitics (+5.1 ps became -48.9 ps after
   the reroute).
 - The frozen check cannot read a placed database before the final stage, because the scan enable
