@@ -362,7 +362,7 @@ each run is beside this table.
      - 0 router markers after the route and the ECO reroute; routing, LVS, DRC and IR (1.42% both) clean; clock slew 44.3 and 36.8 ps
      - base 53.0% final, density 51.3%, 54.3%, 59.6% (design report passes), 899,174 um of wire; spec 57.6%, density 59.0%, 56.1%, 66.0%, 999,813 um
    * - L1, `l1_leaf_delays.rst`
-     - study on R14's base after the clock tree's repair (`l1_measure.tcl`, `l1_trial.tcl`), 2 threads; not in the flow
+     - study on R14's base after the clock tree's repair (`l1_leaf.tcl`), 2 threads; not in the flow
      - clock tree stage
      - -36.8 (R14), -29.8 with the 169 BUFx4 leaf buffers as BUFx5
      - -10,388.7, -7,337.2

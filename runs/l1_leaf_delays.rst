@@ -11,11 +11,13 @@ Commands, from the project's root with R14's base build as ``RESULTS``, 2 thread
 
 .. code-block:: text
 
-    STUDY_INPUT=4_2_cts_repair STUDY_OUT=leaf.txt openroad -exit -no_init -threads 2 runs/l1_measure.tcl
-    STUDY_INPUT=4_2_cts_repair openroad -exit -no_init -threads 2 runs/l1_trial.tcl
+    STUDY_MODE=measure STUDY_INPUT=4_2_cts_repair STUDY_OUT=leaf.txt openroad -exit -no_init -threads 2 runs/l1_leaf.tcl
+    python3 runs/l1_summary.py leaf.txt
+    STUDY_MODE=trial STUDY_INPUT=4_2_cts_repair openroad -exit -no_init -threads 2 runs/l1_leaf.tcl
 
-``runs/l1_measure.tcl`` prints, for each of the 1,285 gates and leaf buffers, its clock input's
-arrival, and the mean arrival at its registers' clock pins (max, rising). For the 1,273 on clk:
+``runs/l1_leaf.tcl`` in its measure mode prints, for each of the 1,285 gates and leaf buffers, its clock input's
+arrival, and the mean arrival at its registers' clock pins (max, rising); ``runs/l1_summary.py``
+sums them up. For the 1,273 on clk:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,7 @@ arrival, and the mean arrival at its registers' clock pins (max, rising). For th
      - 352.6
 
 The last level spreads the arrival about as much as the whole tree above it (standard deviation
-5.5 ps against 7.3 ps), and the two are not correlated (0.08). By master, the mean delay is 41.4 ps
+5.5 ps against 7.3 ps), and the two are not correlated (0.01). By master, the mean delay is 41.4 ps
 for the 169 BUFx4 leaf buffers, 36.9 ps for the 68 BUFx5, 36.5 ps for the 483 ICGx5 gates,
 33.1 ps for the 313 ICGx4, and 17.6 to 28.9 ps for the 233 ICGx1 to ICGx3. The sizing by load
 steps from BUFx4 to BUFx5 at 20 load units, so a BUFx4 near its limit is slower than a BUFx5
@@ -54,7 +56,7 @@ just above it. 137 of the 1,285 groups hold 1 to 4 registers (gates with few reg
 pieces that the 40 um span leaves); their ICGx1 and ICGx2 gates clock those registers earliest
 (297 to 303 ps at the registers).
 
-``runs/l1_trial.tcl`` moves every BUFx4 leaf buffer of clk to BUFx5 on the same database (no
+In its trial mode it moves every BUFx4 leaf buffer of clk to BUFx5 on the same database (no
 legalization, no repair):
 
 .. list-table::
@@ -96,8 +98,10 @@ Trial L2: the rule in the flow, through repair and global route
 
 L2 runs R14's base from its detailed placement with one change in ``flow/clock_tree.tcl``
 (``driver_master``): a leaf buffer whose load calls for BUFx4 gets BUFx5. The gates are sized as
-before. Both sides ran the tree stage and its repair on 3 threads; the unchanged side gave a
-database equal, byte for byte, to R14's (6 threads).
+before. Both sides ran the flow's own stage scripts directly (``openroad -exit -no_init -threads
+3 flow/clock_tree.tcl``, then ``flow/clock_repair.tcl`` and ``flow/global_route.tcl``, with
+``RESULTS`` holding a copy of R14's ``3_4_dpl.odb``); the unchanged side gave a database equal,
+byte for byte, to R14's (6 threads) after the tree's repair.
 
 .. code-block:: text
 
