@@ -298,6 +298,15 @@ each run is beside this table.
      - 0
      - 0 router markers; routing, LVS, DRC and IR clean in both; SIGNOFF PASS for both
      - as R12 and SL2
+   * - R15, `r15_clean_signoff.rst`
+     - `make signoff` from a clean clone of 187f481 (the R14 flow), empty build folder, both revisions at 6 threads, route stage 12
+     - GDS of both revisions, both whole sign-offs, the own checks, both release runs (SIGNOFF PASS)
+     - +1.1 (base), +3.4 (spec), func SS; final DEF and GDS equal to R14's
+     - 0
+     - +3.3 (base), +8.7 (spec) at FF
+     - 0
+     - 0 router markers; routing, LVS, DRC and IR clean in both; SIGNOFF PASS for both
+     - as R14
    * - P1, `p1_placement_density.rst`
      - flow of 33ab5b7 with global placement at 0.56, both revisions, 6 threads, R12's synthesis and floorplan
      - clock tree repair (global route stopped)

@@ -4,34 +4,34 @@ dir_slice,bench_cycles_per_line,1.942
 dir_slice,bench_cycles_per_request,1.937
 dir_slice,bench_fill_latency_cycles,3
 dir_slice,bench_request_latency_cycles,5
-dir_slice,cell_area_um2,12634.4
+dir_slice,cell_area_um2,12631.3
 dir_slice,core_area_um2,36980.1
 dir_slice,die_area_um2,37832.5
 dir_slice,excepted_endpoints,180
 dir_slice,exceptions,14
-dir_slice,hold_slack_ns,0.002248
+dir_slice,hold_slack_ns,0.003299
 dir_slice,max_delays_ns,1.25
 dir_slice,period_ns,1.25
-dir_slice,power_mw,83.6451
-dir_slice,setup_slack_ns,0.006161
+dir_slice,power_mw,83.6609
+dir_slice,setup_slack_ns,0.001086
 dir_slice,synth_cells,74043
-dir_slice,timed_endpoints,69108
-dir_slice,wire_length_um,859197
+dir_slice,timed_endpoints,68858
+dir_slice,wire_length_um,899174
 dir_slice_spec,bench_cycles,5790
 dir_slice_spec,bench_cycles_per_line,1.94
 dir_slice_spec,bench_cycles_per_request,1.931
 dir_slice_spec,bench_fill_latency_cycles,3
 dir_slice_spec,bench_request_latency_cycles,6
-dir_slice_spec,cell_area_um2,14356.2
+dir_slice_spec,cell_area_um2,14339.4
 dir_slice_spec,core_area_um2,36980.1
 dir_slice_spec,die_area_um2,37832.5
 dir_slice_spec,excepted_endpoints,180
 dir_slice_spec,exceptions,14
-dir_slice_spec,hold_slack_ns,0.009429
+dir_slice_spec,hold_slack_ns,0.008733
 dir_slice_spec,max_delays_ns,1.25
 dir_slice_spec,period_ns,1.25
-dir_slice_spec,power_mw,86.1854
-dir_slice_spec,setup_slack_ns,0.003005
+dir_slice_spec,power_mw,85.9142
+dir_slice_spec,setup_slack_ns,0.003375
 dir_slice_spec,synth_cells,84512
-dir_slice_spec,timed_endpoints,76430
-dir_slice_spec,wire_length_um,1.01372e+06
+dir_slice_spec,timed_endpoints,75894
+dir_slice_spec,wire_length_um,999813

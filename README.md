@@ -8,37 +8,38 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R12, final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r12_final.png)
+![Run R14, base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r14_final.png)
 
-**Status: release 1.0 is commit d74099f (design, flow and sign-off files; later commits change
-documents and records only). Both revisions are signed off: `make signoff` from a clean clone of
-d74099f with an empty build folder (run R13, record runs/r13_clean_signoff.rst) gave SIGNOFF PASS for
-`dir_slice` and for `dir_slice_spec`, and built databases equal to those of runs R12 (base) and
-SL2 (spec).** The release bars (`signoff run --release`) passed on those databases: base at
-d0709c3 (29 passed) and spec at d74099f (30 passed); and on R13's own databases, in the clean clone, both passed again (base 28 passed, spec 29; the lock check is not applicable there, as the clone has no lock beside it). The own checks pass except the
-design report's density beside the spec revision's logic (base 62.3% against 60%) and the spec
-revision's utilization (57.6% against the 56% band) and density (up to 72.4%), which
-signoff/pending lists with the attempts made (runs P1 to P3b and SB1; run P3b meets the base's
-density but fails the clock checks; run R14's base meets it and signs off, see the open items); the clock skew of 106.1 ps at
-SS stays above the 80 ps aimed at.
+**Status: release 1.1 is commit 187f481 (design, flow and sign-off files; later commits change
+documents and records only), the flow of run R14. Both revisions are signed off on it: `signoff
+run` on R14's final databases gave SIGNOFF PASS for `dir_slice` (28 passed) and for
+`dir_slice_spec` (29 passed), and `make signoff` from a clean clone of 187f481 with an empty build folder (run R15, record runs/r15_clean_signoff.rst) built databases equal to R14's, gave SIGNOFF PASS for both revisions (27 and 28 passed; the lock check is not applicable in a clone, which has no lock beside it) and passed the release bars (`signoff run --release`: 28 and 29 passed).** The own checks pass except the spec revision's
+utilization (57.6% against the 56% band) and its density beside the fill bypass (66.0% against
+60%), which signoff/pending lists with the attempts made (review finding S7); the clock skew of
+clk at SS (114.4 ps) stays above the 80 ps aimed at. Release 1.0 (commit d74099f, runs R12, SL2
+and R13) was the previous release.
 
-Base (run R12, 12 threads): routing and DRC with no marker, LVS, the rtl check, equivalence, gate
-simulation, setup and hold in both modes at SS, TT and FF (worst setup +6.2 ps at SS, worst hold
-+2.2 ps at FF), slew and capacitance, the clock checks and IR drop (1.42%). Spec (run SL2, 3
-threads, route stage 12, in the base's floorplan): every check as well (setup +3.0 ps at SS, hold
-+9.4 ps at FF, frozen pins, pin order and outline equal to the base's, IR 1.43%); its ECO stage
-moves the driver of its one slew miss to SLVT (377.8 to 315.1 ps against 320 ps). R12 and SL2 were
-built in steps as the flow changed, each stage keyed by its files' content; R13 rebuilt them in
-one run. Results repeat only at a fixed thread count, so `make signoff` builds each revision at
-the counts of its run.
+Base (run R14, 6 threads, route stage 12): routing and DRC with no marker, LVS, the rtl check,
+equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup +1.1 ps
+at SS, worst hold +3.3 ps at FF), slew and capacitance, the clock checks, IR drop (1.42%), and the
+density beside the spec revision's logic (51.3%, 54.3%, 59.6% against 60%). Spec (run R14, the
+same threads, in the base's floorplan): every check as well (setup +3.4 ps at SS, hold +8.7 ps at
+FF, frozen pins, pin order and outline equal to the base's, IR 1.42%). R14's flow places at a
+target density of 0.52, makes room for the clock tree's gate copies by an incremental placement,
+groups the gated and ungated registers again where they then stand, repairs the route's ECO
+without cloning gates, and takes the last setup picoseconds on the routed database by VT swaps
+(the launching register counted) and by moving a capturing register's leaf clock driver to RVT.
+R14 was built in steps as the flow changed, each stage keyed by its files' content; R15 rebuilt
+both revisions in one run. Results repeat only at a fixed thread count, so `make signoff` builds
+each revision at the counts of its run.
 
 | Target | Limit | base | spec | Run |
 |---|---|---|---|---|
-| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | R14, `signoff run` on the final databases; R15_WHOLE |
-| Sign-off, release bars | SIGNOFF PASS | R15_RELEASE_BASE | R15_RELEASE_SPEC | R15, `make release` in the clean clone (release 1.0: R12, SL2, R13) |
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 19 min 44 s with NUM_CORES=3 beside run P3b's placement (rehearsal of 20183a3, whose code is d74099f's); 28 min 0 s beside run R13's route (rehearsal of d74099f); 28 min 43 s beside two sign-off runs (53ae208); 21 min 31 s at the default 8 threads in the rehearsal of 8b42bfc | in the same run | clean clone, empty HOME |
+| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | R14, `signoff run` on the final databases; R15, `make signoff` from a clean clone of 187f481: SIGNOFF PASS for both (27 and 28 passed, lock not applicable in the clone), databases equal to R14's |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock not applicable in the clone) | SIGNOFF PASS, 29 passed (the same) | R15, the commands of `make release` in the clean clone (release 1.0: R12, SL2, R13) |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 22 min 50 s with NUM_CORES=3 beside R15's build (rehearsal of 187f481, whose CI inputs are those of every later commit); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +1.1 ps at SS after 63 VT swaps and 3 capture-clock moves (-48.9 ps before; R11 before the fixes: -19.3 ps), +136.9 ps at TT, +213.6 ps at FF | +3.4 ps at SS after VT swaps of the ingress registers (-10.0 ps before), +150.1 ps at TT, +221.8 ps at FF | R14, sign-off |
-| Setup, shift | WNS >= 0 at SS, TT, FF | +860.9, +967.6, +1026.1 ps | +746.4, +898.5, +984.4 ps | R14, sign-off |
+| Setup, shift | WNS >= 0 at SS, TT, FF | +860.9, +967.6, +1,026.1 ps | +746.4, +898.5, +984.4 ps | R14, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +11.4, +7.0, +3.3 ps | +26.4, +16.6, +8.7 ps | R14, sign-off |
 | Routing congestion | no overflow | 0 overflow; 34.3% of the global router's resources used | 0 overflow; 38.1% | R14, global route |
 | Routing | no marker, short or open | 0 router markers after the route and after the ECO reroute; no short, open or rule marker at sign-off (0 opens of 83,738 nets) | the same (0 opens of 95,790 nets) | R14, sign-off |
@@ -65,17 +66,14 @@ the counts of its run.
 | Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 51.3%, 54.3%, 59.6% (90th percentile of 10 um bins; R12: 62.3%, 62.0%, 61.1%) | 59.0%, 56.1%, 66.0%, the bypass outside (SL2: 65.5%, 64.8%, 72.4%) | R14, make design-report |
 | SLVT share | at most 32% | 16.7% final | 16.5% final | R14, make design-report |
 | Outline | at most 37,833 um2 of die (goal) | core 235.332 x 157.140 um, die 237.492 x 159.300 um (37,832 um2), fixed at RTL freeze | the same | R14, sign-off |
-| Frozen pins, pin order and outline | equal to base |  | equal to R14's base final (frozen check: 0 changes); LEF abstracts agree on size and all pins (`make compare-lef`) | R14, sign-off; HANDOFF_RUN |
+| Frozen pins, pin order and outline | equal to base |  | equal to R14's base final (frozen check: 0 changes); LEF abstracts agree on size and all pins (`make compare-lef`) | R14, sign-off; `make compare-lef` on R14's hand-off views |
 | Protocol and pipeline models | no error, no deadlock | message 4.0 M states, pipeline 2.9 M, pass | message model of spec 2.0 M states, 34 of 34 covers, liveness proved | make model; SM1 |
 | Scan chains | 16 chains, every flop shifts | 15 core chains and a ring chain shift clean; 15,857 scan flops | shift clean; 17,595 scan flops | R14, make scan-shift |
 | Four-state simulation | no control output unknown after reset | passes (649 core and 79 ring samples), with the protocol engine's cmd merge read in a form that Icarus 13 can build | passes (649 core and 79 ring samples), with the line buffer's revision write also read in such a form | R14, make four-state |
 
-"R12, sign-off" is `signoff run signoff/dir_slice.toml -j 11` at commit 2a63a2b on R12's final database
-(flow of commit 6cf26d5); every check passed, and slack failed only on its stale pending row. The
-release run at d0709c3 on the same database (its ECO stage run again, with nothing to change)
-gave the same figures. "SL2, sign-off" is `make REVISION=spec signoff-revision` at d0709c3 on SL2's
-final database (ECO stage of d0709c3); every check passed, and electrical failed only on its
-stale pending row. SP2 to SP4 are function runs of the `spec` configuration (`make REVISION=spec bench`).
+"R14, sign-off" is `signoff run signoff/dir_slice.toml -j 6 --record` on R14's base final
+database and `signoff run signoff/dir_slice_spec.toml -j 12 --record` on its spec final database
+(the flow of runs/r14_flow.patch, on main from 4c4c945); every check passed. SP2 to SP4 are function runs of the `spec` configuration (`make REVISION=spec bench`).
 
 ## Test command
 
