@@ -100,7 +100,7 @@ SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SD
 the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
 planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS for both
 revisions, at the thread counts of their signed-off runs, then each revision's sign-off followed by
-its own checks, one revision at a time; 3 h 32 min in run R13, outside CI), `make release` (the release bars of both
+its own checks, one revision at a time; 4 h 34 min in run R15, outside CI), `make release` (the release bars of both
 configurations on what `make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
