@@ -262,7 +262,7 @@ alone, ``signoff run signoff/dir_slice_spec.toml -j 12 --record`` on the same fi
 
     SIGNOFF PASS dir_slice_spec: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The records of the first landing were written while it ran and said that it had not finished.
+The first version of this record was written while it ran and said that it had not finished.
 ``make signoff`` now runs the two sign-offs one after the other, each followed by its own checks.
 
 .. list-table::
