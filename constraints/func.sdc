@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+# The 850 MHz grade and the base revision's flow set CLK_PERIOD_PS to 1176. Crossings and
+# asynchronous inputs are bounded by the same time.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 1250
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -72,8 +79,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing is a two-flop synchronizer or data held stable
 # while a toggle crosses, so the path is only bounded in length and has no hold relation.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]   ;# asynchronous crossing
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]   ;# asynchronous crossing
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]   ;# asynchronous crossing
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]   ;# asynchronous crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]   ;# no hold relation across the crossing
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]   ;# no hold relation across the crossing
 
@@ -82,5 +89,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]   ;# no ho
 # so they are bounded like a crossing and carry no hold relation.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]   ;# asynchronous assertion
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]   ;# asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]   ;# release is synchronized inside

@@ -1,5 +1,12 @@
 # CLOCKS
-# The tester shifts both domains at 100 MHz, each chain on its own functional clock.
+# The tester shifts both domains at 100 MHz, each chain on its own functional clock. Crossings and
+# asynchronous inputs keep the functional clock's bound, which the 850 MHz grade sets through
+# CLK_PERIOD_PS.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set crossing_bound $::env(CLK_PERIOD_PS)
+} else {
+  set crossing_bound 1250
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -68,8 +75,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # CLOCK CROSSINGS
 # Chains never mix domains, so the only paths between clk and ring_clk are the functional
 # synchronizers and held data, bounded as in functional mode and without a hold relation.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]   ;# asynchronous crossing
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]   ;# asynchronous crossing
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]   ;# asynchronous crossing
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]   ;# asynchronous crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]   ;# no hold relation across the crossing
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]   ;# no hold relation across the crossing
 
@@ -77,5 +84,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]   ;# no ho
 # rst_n and ring_rst_n assert asynchronously and are released through their own reset synchronizers.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]   ;# asynchronous assertion
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]   ;# asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]   ;# release is synchronized inside

@@ -35,10 +35,12 @@ model = ["tb/macros/fakeregfile_32x46.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1250" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1250" }
 
 # SCAN
 [[inserted]]
