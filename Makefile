@@ -7,14 +7,18 @@ NUM_CORES ?= 8
 # REVISIONS
 # base is the frozen design. spec adds the speculative memory reads as a patch and new files in
 # eco/, applied to a copy of the RTL, and builds through the same stages into build/spec.
+# The base layout is signed off at 800 MHz and at the 850 MHz grade, so its flow works to the
+# grade's 1,176 ps clk period. spec is signed off at 800 MHz only.
 REVISION ?= base
 ifeq ($(REVISION),base)
 REVISION_BUILD := $(PROJECT_DIR)/build
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/dir_slice.toml
+CLK_PERIOD_PS := 1176
 else ifeq ($(REVISION),spec)
 REVISION_BUILD := $(PROJECT_DIR)/build/spec
 DESIGN_JSON := design_spec.json
+CLK_PERIOD_PS := 1250
 RTL_DIR := build/spec/rtl
 SIGNOFF_CONFIG := signoff/dir_slice_spec.toml
 RTL_COPY := spec-rtl
@@ -32,8 +36,8 @@ RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py $(PROJECT_DIR) $(DESIGN_JSON
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 STAGE = $(PYTHON) scripts/stage.py --stamps $(STAMPS)
-FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
-export PROJECT_DIR RESULTS LOGS REPORTS NUM_CORES
+FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+export PROJECT_DIR RESULTS LOGS REPORTS NUM_CORES CLK_PERIOD_PS
 
 # SYNTHESIS
 # DONT_USE_CELLS goes on the command line, because the platform file overwrites it.
@@ -85,7 +89,7 @@ define stage
 $(1): $(3)
 	@$$(STAGE) --name $(1) --after $(4) --log $$(LOGS)/$(1).log \
 	  --inputs $$(STAGE_COMMON) flow/$(2).tcl $(5) \
-	  --settings 'NUM_CORES=$$(call stage_cores,$(1)) DONT_USE_CELLS="$$(DONT_USE_CELLS)"' \
+	  --settings 'NUM_CORES=$$(call stage_cores,$(1)) DONT_USE_CELLS="$$(DONT_USE_CELLS)" CLK_PERIOD_PS=$$(CLK_PERIOD_PS)' \
 	  --outputs $$(RESULTS)/$(1).odb \
 	  -- env NUM_CORES=$$(call stage_cores,$(1)) \
 	    $$(OPENROAD) -exit -no_init -threads $$(call stage_cores,$(1)) flow/$(2).tcl
@@ -97,7 +101,7 @@ $(eval $(call stage,2_3_pins,pins,2_2_macros,2_2_macros))
 $(eval $(call stage,2_4_pdn,pdn,2_3_pins,2_3_pins))
 $(eval $(call stage,2_5_tap,taps,2_4_pdn,2_4_pdn))
 $(eval $(call stage,2_6_scan_swap,scan_swap,2_5_tap,2_5_tap,scripts/scan.tcl))
-$(eval $(call stage,3_1_gpl,global_place,2_6_scan_swap,2_6_scan_swap))
+$(eval $(call stage,3_1_gpl,global_place,2_6_scan_swap,2_6_scan_swap,flow/spares.tcl))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,3_1_gpl,3_1_gpl,scripts/scan.tcl))
 $(eval $(call stage,3_3_repair,repair,3_2_scan_stitch,3_2_scan_stitch))
 $(eval $(call stage,3_4_dpl,detail_place,3_3_repair,3_3_repair,scripts/path_summary.tcl))

@@ -37,5 +37,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# SPARE GATES
+# A metal-only change after tapeout needs gates in reach. A cluster stands at each point of an
+# 8 by 5 grid over the core that falls on a row, clear of macros and blockages. Each holds common
+# gates and a flop, named spare_<cluster>_<gate>, with every input on the cluster's tie-low cell.
+# The gates are dont_touch, so that repair and the ECO stages leave them alone. The flop is left
+# free, because the tree builder stops on a dont_touch clock sink. It hangs on clk, so that no
+# register is unclocked, and takes its place in a leaf group of the tree. It is not a scan flop and
+# joins no chain. Detailed placement legalizes the clusters.
+source [file join [file dirname [info script]] spares.tcl]
+
 global_connect
 write_db $::env(RESULTS)/3_1_gpl.odb

@@ -29,6 +29,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
+
+# The spare gates are dont_touch, and every stage's global_connect would name each one.
+suppress_message ODB 383
 set tech [[ord::get_db] getTech]
 
 # PIN ACCESS PADDING

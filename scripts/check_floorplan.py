@@ -21,6 +21,10 @@ SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 ASYNC_PORTS = ("rst_n", "ring_rst_n")
 
+# SPARE GATES: the kinds of each cluster, and at least this many clusters in each quarter of the core
+SPARE_KINDS = {"tie", "nand2", "nand2b", "nor2", "nor2b", "inv", "invb", "buf", "ao22", "oa22", "aoi22", "xor2", "flop"}
+SPARES_PER_QUARTER = 4
+
 # PIN GROUPS: (port pattern, edge, half of the edge or None, layers)
 PIN_GROUPS = [
     (r"mesh_(in_req|in_rsp|out_fwd|out_rsp)_.*", "west", "north", ("M4", "M6")),
@@ -292,7 +296,8 @@ class Checker:
     def chains(self):
         scan_flops = {inst.getName(): inst for inst in self.block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
         plain = [inst.getName() for inst in self.block.getInsts()
-                 if self.is_flop(inst) and not inst.getMaster().getName().startswith("SDFH")]
+                 if self.is_flop(inst) and not inst.getMaster().getName().startswith("SDFH")
+                 and not inst.getName().startswith("spare_")]
         self.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
         in_chain = set()
         lengths = []
@@ -328,6 +333,43 @@ class Checker:
         missing = len(set(scan_flops) - in_chain)
         self.expect(missing == 0, f"{missing} scan flops are in no chain")
         print(f"chains: {len(lengths)} with {', '.join(map(str, lengths))} flops")
+
+    # SPARE GATES
+    def spares(self):
+        clusters = {}
+        for inst in self.block.getInsts():
+            match = re.fullmatch(r"spare_(\d+)_(\w+)", inst.getName())
+            if match:
+                clusters.setdefault(match.group(1), {})[match.group(2)] = inst
+        centre_x = (self.core[0] + self.core[2]) / 2
+        centre_y = (self.core[1] + self.core[3]) / 2
+        quarters = [0, 0, 0, 0]
+        for cluster, members in sorted(clusters.items()):
+            self.expect(set(members) == SPARE_KINDS, f"spare cluster {cluster} holds {sorted(members)}")
+            tie = members.get("tie")
+            low = tie.findITerm("L").getNet() if tie else None
+            for kind, inst in members.items():
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    if iterm.isOutputSignal() and kind != "tie":
+                        self.expect(net is None, f"spare {inst.getName()} drives {net.getName() if net else ''}")
+                    elif iterm.isInputSignal():
+                        wanted = "clk" if iterm.getMTerm().getName() == "CLK" else (low.getName() if low else None)
+                        source = None
+                        if net is not None:
+                            source = net.getName() if iterm.getMTerm().getName() != "CLK" else self.clock_port(inst)
+                        self.expect(source is not None and source == wanted,
+                                    f"spare input {inst.getName()}/{iterm.getMTerm().getName()} is on {source}, not {wanted}")
+                if kind != "flop" and kind != "tie":
+                    self.expect(inst.isDoNotTouch(), f"spare {inst.getName()} is not dont_touch")
+            if "flop" in members:
+                self.expect(not members["flop"].getMaster().getName().startswith("SDF"), f"spare flop of cluster {cluster} is a scan flop")
+            if tie:
+                x, y = (self.um(value) for value in tie.getLocation())
+                quarters[(x >= centre_x) + 2 * (y >= centre_y)] += 1
+        self.expect(min(quarters) >= SPARES_PER_QUARTER,
+                    f"spare clusters by quarter (south-west, south-east, north-west, north-east) {quarters}, fewer than {SPARES_PER_QUARTER} in one")
+        print(f"spares: {len(clusters)} clusters, by quarter {quarters}")
 
     # LAYERS
     def layers(self):
@@ -377,6 +419,7 @@ class Checker:
         self.keep_outs()
         self.pins()
         self.chains()
+        self.spares()
         self.layers()
         for failure in self.failures:
             print(f"FAIL {failure}")

@@ -39,4 +39,11 @@ set port [$block findBTerm {scan_out[3]}]
 $port disconnect
 $port connect [odb::dbNet_create $block scan_out_3_open]
 
+# A spare gate's input leaves its tie cell.
+set spare [$block findInst spare_00_nand2]
+$spare setDoNotTouch 0
+[$block findNet spare_00_low] setDoNotTouch 0
+[$spare findITerm B] disconnect
+[$spare findITerm B] connect [odb::dbNet_create $block spare_00_open]
+
 write_db $::env(BAD_ODB)
