@@ -96,6 +96,11 @@ proc driver_master {kind group} {
   if {$kind eq "gate"} {
     return [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
   }
+
+  # A BUFx4 near its load limit was 4.5 ps slower than the mean BUFx5 (study L1).
+  if {$size == 4} {
+    set size 5
+  }
   return [[ord::get_db] findMaster BUFx[expr {max(2, $size)}]_ASAP7_75t_SL]
 }
 
