@@ -15,6 +15,7 @@ REVISION_BUILD := $(PROJECT_DIR)/build
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/dir_slice.toml
 CLK_PERIOD_PS := 1176
+HANDOFF_GRADES := 800 850
 else ifeq ($(REVISION),spec)
 REVISION_BUILD := $(PROJECT_DIR)/build/spec
 DESIGN_JSON := design_spec.json

@@ -62,13 +62,15 @@ design-report-bad:
 	  $(call expect_failure,design-report-bad,$(OWN)/design_report_bad.txt,tests/cases/design_report_bad.expect)
 
 # HAND-OFF VIEWS
-# Abstract, netlist, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the GDS, all from
-# the final database. The OpenROAD runs go one after another and take about 10 minutes.
+# Abstract, netlist, Liberty and SPEF at SS, TT and FF, the SDC of each mode at each grade that the
+# revision is signed off at, and the GDS, all from the final database. The OpenROAD runs go one
+# after another and take about 10 minutes.
 HANDOFF := $(REVISION_BUILD)/handoff
+HANDOFF_GRADES ?= 800
 
 .PHONY: handoff
 handoff:
-	$(PYTHON) scripts/handoff.py --odb $(FINAL_ODB) --gds $(FINAL_GDS) --out $(HANDOFF)
+	$(PYTHON) scripts/handoff.py --odb $(FINAL_ODB) --gds $(FINAL_GDS) --out $(HANDOFF) --grades $(HANDOFF_GRADES)
 
 # PIN COMPARISON
 # The spec abstract must match the base abstract pin for pin, whichever revision make was given.

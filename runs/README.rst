@@ -388,3 +388,12 @@ each run is beside this table.
      - 0 (34.3% of resources)
      - not run
      - 19,431 um2 after the tree's repair (R14 19,412)
+   * - G0, `g0_850_baseline.rst`
+     - release 1.1's base final database (R14) signed off at 850 MHz with `signoff/dir_slice_850.toml`, 10 threads
+     - sign-off at 1,176 ps
+     - -72.9 (func SS), +62.9 (TT), +139.6 (FF); shift +786.9
+     - -74,510 over 1,848 register endpoints and 174 output ports
+     - +11.4 at SS, +7.0 at TT, +3.3 at FF (as at 800 MHz)
+     - 0 (R14)
+     - routing, LVS, DRC and IR pass, as at 800 MHz
+     - as R14; 27 checks pass, slack and record fail

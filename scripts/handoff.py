@@ -32,6 +32,10 @@ VIEWS = {
     "dir_slice.gds": None,
 }
 
+# Grades with the clk period of their constraints (ps), and the prefix of their SDC files. The
+# first grade's constraints also give the timing models.
+GRADES = {"800": (1250, "dir_slice_"), "850": (1176, "dir_slice_850_")}
+
 
 class Report:
     def __init__(self):
@@ -250,7 +254,11 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grades", nargs="+", default=["800"], choices=sorted(GRADES))
     args = parser.parse_args()
+    views = dict(VIEWS)
+    for grade in args.grades[1:]:
+        views.update({f"{GRADES[grade][1]}{mode}.sdc": "create_clock" for mode in MODES})
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     out = os.path.abspath(args.out)
@@ -277,12 +285,16 @@ def main():
     # OPENROAD RUNS
     # One at a time on one thread each. A corner takes about 2 GB and two and a half minutes.
     base = dict(os.environ, HANDOFF_ODB=os.path.abspath(args.odb), HANDOFF_OUT=out, HANDOFF_SDC=model_sdc,
-                HANDOFF_SPEF=os.path.join(out, "dir_slice_SS.spef"), PROJECT_DIR=root)
+                HANDOFF_SPEF=os.path.join(out, "dir_slice_SS.spef"), PROJECT_DIR=root,
+                CLK_PERIOD_PS=str(GRADES[args.grades[0]][0]))
     run_openroad(report, root, logs, "layout", "handoff_layout.tcl", base)
     for corner in CORNERS:
         run_openroad(report, root, logs, f"corner_{corner}", "handoff_corner.tcl", dict(base, HANDOFF_CORNER=corner))
-    for mode in MODES:
-        run_openroad(report, root, logs, f"sdc_{mode}", "handoff_sdc.tcl", dict(base, HANDOFF_MODE=mode))
+    for grade in args.grades:
+        period, prefix = GRADES[grade]
+        for mode in MODES:
+            run_openroad(report, root, logs, f"sdc_{grade}_{mode}", "handoff_sdc.tcl",
+                         dict(base, HANDOFF_MODE=mode, CLK_PERIOD_PS=str(period), HANDOFF_SDC_FILE=f"{prefix}{mode}.sdc"))
     shutil.copyfile(args.gds, os.path.join(out, "dir_slice.gds"))
 
     # SUPPLY PINS
@@ -293,7 +305,7 @@ def main():
 
     # VIEWS
     written = 0
-    for view, marker in VIEWS.items():
+    for view, marker in views.items():
         path = os.path.join(out, view)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             report.fail(f"{view} was not written")
@@ -305,12 +317,12 @@ def main():
                     continue
         written += 1
         report.say(f"handoff: {view} {os.path.getsize(path)} bytes")
-    if written == len(VIEWS):
+    if written == len(views):
         run_openroad(report, root, logs, "read", "handoff_read.tcl", base)
     check_abstract(report, out, logs)
     check_models(report, out)
 
-    report.say(f"{'FAIL' if report.failures else 'PASS'} handoff: {written} of {len(VIEWS)} views in {out}, "
+    report.say(f"{'FAIL' if report.failures else 'PASS'} handoff: {written} of {len(views)} views in {out}, "
                f"{report.failures} failures")
     with open(os.path.join(out, "handoff.txt"), "w") as handle:
         handle.write("\n".join(report.lines) + "\n")

@@ -19,5 +19,5 @@ read_db $::env(HANDOFF_ODB)
 read_spef -corner SS $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/$::env(HANDOFF_MODE).sdc
-write_sdc -no_timestamp $::env(HANDOFF_OUT)/dir_slice_$::env(HANDOFF_MODE).sdc
-puts "Handoff: $::env(HANDOFF_MODE) constraints written"
+write_sdc -no_timestamp $::env(HANDOFF_OUT)/$::env(HANDOFF_SDC_FILE)
+puts "Handoff: $::env(HANDOFF_MODE) constraints at $::env(CLK_PERIOD_PS) ps written"
