@@ -467,9 +467,10 @@ The requirements plan about 50,000 standard cells. Synthesis of the full RTL giv
 ``PENDING_ENTRIES`` = 32 (run S2), and about 79,000 is the planned size of the block. No function was
 added to reach it, and none is left out to lower it. The pending table is the largest unit, with
 29,040 cells (4,432 of them flops), and the slice holds 16,741 flops in all. The check on size
-counts cells without buffers and ties against the specification's limit of 100,000, and fails
-above 150,000. The placed count is larger by the buffers of timing repair and the clock tree
-(run R8: 87,816 cells placed at global route).
+counts cells without buffers and ties against the specification's planned figure of 66,667 (72,000
+for ``spec``), and fails above 1.5 times that, at 100,000 (108,000), twice the requirements' 50,000
+(54,000). The base counts 67,184 such cells (run G0). The placed count is larger by the buffers of
+timing repair and the clock tree (run R8: 87,816 cells placed at global route).
 
 We keep 32 entries. A request stays about 41 cycles from arrival to answer in the workload run,
 so one request every two cycles keeps about 20 requests in flight. A 24-entry table leaves 16

@@ -61,7 +61,7 @@ each revision at the counts of its run.
 | Testbench, RTL and netlists | every run passes | 16 of 16 items on the RTL, the synthesized and the final netlist, gate simulation 24 of 24 | 16 of 16 items, gate simulation 24 of 24 | R14, sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | R14, sign-off; SP4 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | R14, sign-off; SP4 |
-| Cells | the requirements plan about 50,000; the specification's limit is 100,000 (spec 108,000), which the size check takes as its planned figure and fails above 150,000 | 74,043 synthesized, 82,082 placed | 84,512 synthesized, 94,147 placed | R14, sign-off |
+| Cells | the requirements plan about 50,000; the specification's planned figure is 66,667 (spec 72,000), and the size check fails above 1.5 times that, at 100,000 (spec 108,000) | 74,043 synthesized, 82,082 placed | 84,512 synthesized, 94,147 placed | R14, sign-off |
 | Utilization | 50% (band 45% to 56%) | 53.0% final | 57.6% final, outside the band (review finding S7) | R14, make design-report |
 | Density beside the table, the arbiter and the fill bypass | 60% (room for the spec revision) | 51.3%, 54.3%, 59.6% (90th percentile of 10 um bins; R12: 62.3%, 62.0%, 61.1%) | 59.0%, 56.1%, 66.0%, the bypass outside (SL2: 65.5%, 64.8%, 72.4%) | R14, make design-report |
 | SLVT share | at most 32% | 16.7% final | 16.5% final | R14, make design-report |
