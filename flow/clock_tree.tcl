@@ -23,7 +23,7 @@ puts "Clock tree: [llength $macro_clock_pins] macro clock pins taken off clk"
 # enable. The original instance keeps the first group, and the others take its name with a
 # suffix. Ungated registers are grouped the same way, each group behind a buffer at its centre.
 # Gates and leaf buffers then stand at one level of the tree, and their registers are clocked
-# one cell after it, gated or not. Gates and leaf buffers are SLVT, so that their delays match.
+# one cell after it, gated or not.
 set group_size 16
 set group_span [expr {40 * [$block getDbUnitsPerMicron]}]
 
@@ -77,8 +77,74 @@ proc drive_group {inst net group} {
   $inst setPlacementStatus PLACED
 }
 
-# Sizes by load, where 3 um of wire across the group counts as one register clock pin, so that
-# every gate and buffer is loaded alike. The smallest buffer is BUFx2.
+# DRIVER SIZING
+# Gates and leaf buffers are sized for one delay, not for a load, so that every group of registers
+# is clocked alike one cell after the tree. The models are the library's SS delay and output slew
+# for a 40 ps input slew, fitted over 2 to 20 fF: {intrinsic delay, ps/fF, intrinsic slew, ps/fF}.
+# ICGx1 and BUFx2 also come in LVT and RVT, as the slower drivers that groups of one to four
+# registers need to reach the delay. The x4 buffer is slower than the x3 below 12 fF.
+set driver_delay 37.0   ;# ps at SS, ICGx5 at a full group of 16
+set driver_slew_limit 75.0   ;# ps at SS, about 54 ps at TT
+set driver_models {
+  gate {
+    ICGx1_ASAP7_75t_R {23.7 6.41 5.7 14.02}
+    ICGx2_ASAP7_75t_R {27.3 3.25 6.0 6.98}
+    ICGx1_ASAP7_75t_L {16.6 5.09 4.9 11.41}
+    ICGx2_ASAP7_75t_L {19.5 2.59 5.4 5.68}
+    ICGx1_ASAP7_75t_SL {12.6 4.31 4.6 9.84}
+    ICGx2_ASAP7_75t_SL {14.9 2.19 5.2 4.89}
+    ICGx3_ASAP7_75t_SL {17.6 1.49 6.8 3.21}
+    ICGx4_ASAP7_75t_SL {19.7 1.15 7.8 2.36}
+    ICGx5_ASAP7_75t_SL {21.9 0.95 9.3 1.88}
+  }
+  buffer {
+    BUFx2_ASAP7_75t_R {32.8 3.24 6.5 6.99}
+    BUFx2_ASAP7_75t_L {24.8 2.58 6.0 5.66}
+    BUFx2_ASAP7_75t_SL {19.6 2.17 5.9 4.86}
+    BUFx3_ASAP7_75t_SL {18.8 1.47 6.6 3.21}
+    BUFx4_ASAP7_75t_SL {27.4 1.13 10.7 2.31}
+    BUFx5_ASAP7_75t_SL {24.3 0.91 9.9 1.85}
+    BUFx6f_ASAP7_75t_SL {17.7 0.76 7.4 1.55}
+  }
+}
+
+# The master whose delay at load (fF) comes nearest to the delay wanted, among those whose slew
+# stays within the limit. Offsets carry a measured driver's difference from its model.
+proc pick_master {kind load wanted {delay_offset 0} {slew_offset 0}} {
+  set best ""
+  set best_error 0
+  set fastest ""
+  set fastest_slew 0
+  dict for {master model} [dict get $::driver_models $kind] {
+    lassign $model delay_base delay_slope slew_base slew_slope
+    set delay [expr {$delay_base + $delay_slope * $load + $delay_offset}]
+    set slew [expr {$slew_base + $slew_slope * $load + $slew_offset}]
+    if {$fastest eq "" || $slew < $fastest_slew} {
+      set fastest $master
+      set fastest_slew $slew
+    }
+    if {$slew > $::driver_slew_limit} continue
+    set error [expr {abs($delay - $wanted)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  return [expr {$best eq "" ? $fastest : $best}]
+}
+
+proc model_delay {kind master load} {
+  lassign [dict get $::driver_models $kind $master] delay_base delay_slope
+  return [expr {$delay_base + $delay_slope * $load}]
+}
+
+proc model_slew {kind master load} {
+  lassign [dict get $::driver_models $kind $master] delay_base delay_slope slew_base slew_slope
+  return [expr {$slew_base + $slew_slope * $load}]
+}
+
+# Before the tree the load is estimated: 0.45 fF for each register clock pin and 0.3 fF for each
+# um of the group's half-perimeter, since its clock wire on M5 runs about 1.7 times that.
 proc driver_master {kind group} {
   set xs {}
   set ys {}
@@ -87,21 +153,8 @@ proc driver_master {kind group} {
     lappend ys [lindex $sink 2]
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set load [expr {[llength $group] + $span / (3.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  foreach {limit size} {4 1 9 2 15 3 20 4 1000 5} {
-    if {$load <= $limit} {
-      break
-    }
-  }
-  if {$kind eq "gate"} {
-    return [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
-  }
-
-  # A BUFx4 near its load limit was 4.5 ps slower than the mean BUFx5 (study L1).
-  if {$size == 4} {
-    set size 5
-  }
-  return [[ord::get_db] findMaster BUFx[expr {max(2, $size)}]_ASAP7_75t_SL]
+  set load [expr {0.45 * [llength $group] + 0.3 * $span / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [[ord::get_db] findMaster [pick_master $kind $load $::driver_delay]]
 }
 
 set gates {}
@@ -133,7 +186,7 @@ foreach gate $gates {
     incr index
   }
 }
-puts "Clock tree: [llength $gates] clock gates in SLVT, $clones more split off them"
+puts "Clock tree: [llength $gates] clock gates, $clones more split off them"
 
 set buffers 0
 foreach clock {clk ring_clk} {
@@ -378,6 +431,84 @@ check_placement -verbose
 # propagated, and the port budgets are then read against the clock wires too.
 estimate_parasitics -placement
 read_clocked_sdc
+estimate_parasitics -placement
+read_clocked_sdc
+
+# LAST LEVEL BALANCE
+# The tree balances the inputs of the gates and leaf buffers, not their registers. Each round
+# measures the mean arrival at every driver's registers, takes the median of each clock as its
+# target, and resizes each driver for the delay that brings its registers to it. A driver's
+# measured delay and slew, less its model's at the net's load, offset the model. A resize must
+# gain at least 1 ps, and three rounds settle it.
+proc group_arrival {pins} {
+  set sum 0.0
+  set slew 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $slew]
+}
+
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign {gate CLK GCLK} kind input output
+  } elseif {[string match clkbuf_group_* [$inst getName]]} {
+    lassign {buffer A Y} kind input output
+  } else {
+    continue
+  }
+  set pins {}
+  foreach sink [clock_sinks [[$inst findITerm $output] getNet]] {
+    set iterm [lindex $sink 0]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {![llength $pins]} continue
+  set clock [get_property [lindex [get_property [lindex $pins 0] clocks] 0] name]
+  lappend drivers [list $inst $kind $input $output $clock $pins]
+}
+
+set scene [sta::cmd_scene]
+foreach round {1 2 3} {
+  set timings {}
+  set means [dict create]
+  foreach driver $drivers {
+    lassign $driver inst kind input output clock pins
+    set name [$inst getName]
+    lassign [group_arrival $pins] mean slew
+    set start [get_property [get_pins $name/$input] arrival_max_rise]
+    set load [expr {[[get_nets -of_objects [get_pins $name/$output]] capacitance $scene max] * 1e15}]
+    lappend timings [list $inst $kind $clock $start $mean $slew $load]
+    dict lappend means $clock $mean
+  }
+  set targets [dict map {clock values} $means {
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+  }]
+  set resized 0
+  foreach timing $timings {
+    lassign $timing inst kind clock start mean slew load
+    set master [[$inst getMaster] getName]
+    set delay [expr {$mean - $start}]
+    set wanted [expr {[dict get $targets $clock] - $start}]
+    set delay_offset [expr {$delay - [model_delay $kind $master $load]}]
+    set slew_offset [expr {$slew - [model_slew $kind $master $load]}]
+    set choice [pick_master $kind $load $wanted $delay_offset $slew_offset]
+    set gain [expr {abs($delay - $wanted) - abs([model_delay $kind $choice $load] + $delay_offset - $wanted)}]
+    if {$choice ne $master && ($gain >= 1.0 || $slew > $::driver_slew_limit)} {
+      $inst swapMaster [[ord::get_db] findMaster $choice]
+      incr resized
+    }
+  }
+  set spread [lsort -real [dict get $means clk]]
+  puts [format "Clock tree: balance round %d, clk target %.1f ps, group means %.1f to %.1f ps, %d drivers resized" \
+    $round [dict get $targets clk] [lindex $spread 0] [lindex $spread end] $resized]
+}
+
+# The resized drivers may overlap their neighbours.
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
 estimate_parasitics -placement
 read_clocked_sdc
 
