@@ -642,6 +642,38 @@ cells. The ``base`` revision keeps its placement density under 60% beside the ta
 fill bypass, where ``spec`` adds its scoreboard, arbiter term and squash. Spare gates are spread after
 global placement.
 
+Spare gates
+~~~~~~~~~~~
+
+Spare gates let a metal-only change be made after tapeout. After global placement the flow puts a
+cluster at each point of an 8 by 5 grid over the core (the centres of 29.4 x 31.4 um tiles) that
+falls on a cell row at least 5 um from its ends. The others fall on macros, blockages or row ends.
+Both revisions get the same clusters, since the grid and the rows come from the floorplan alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 31, at least 6 in each quarter of the core
+   * - cells in a cluster
+     - ``NAND2x1`` and ``NOR2x1`` twice each, ``INVx2`` twice, ``BUFx4``, ``AO22x1``, ``OA22x2``, ``AOI22x1``, ``XOR2x1``, a ``DFFHQNx1`` flop and a ``TIELOx1``, all LVT
+   * - cells in all
+     - 403 (372 gates and flops, 31 ties)
+   * - area
+     - 46.6 um2, 0.13% of the core, counted in the utilization
+   * - names
+     - ``spare_<cluster>_<gate>``, for example ``spare_07_aoi22`` (``get_cells spare_*``)
+
+Every input of a cluster is tied to its own tie-low cell, and every output is left open. The gates
+and the tie nets are ``dont_touch``, so repair and the ECO stages leave them alone. The flop is not
+``dont_touch``, because the tree builder stops on a clock sink that is, and its clock pin hangs on
+``clk`` like any register, so that no register is unclocked. It is a plain flop, outside every scan
+chain. The floorplan check holds each cluster to this list: every kind present, every input on its
+tie cell or on ``clk``, no output connected, the gates ``dont_touch``, and at least four clusters in
+each quarter of the core.
+
 Pins
 ~~~~
 
