@@ -51,13 +51,13 @@ four-state-bad:
 
 # DESIGN REPORT
 design-report:
-	$(DESIGN_REPORT) --odb $(FINAL_ODB) --out $(OWN)/design_report --report $(OWN)/design_report.txt \
+	$(DESIGN_REPORT) --odb $(FINAL_ODB) --revision $(REVISION) --out $(OWN)/design_report --report $(OWN)/design_report.txt \
 	  2>&1 | grep -v "^OpenROAD\|^Features\|^This\|^Compo"; exit $${PIPESTATUS[0]}
 
 design-report-bad:
 	mkdir -p $(OWN)/design_report_bad
 	GOOD_ODB=$(FINAL_ODB) BAD_ODB=$(OWN)/design_report_bad/bad.odb $(PLANT) tests/cases/design_report_bad.tcl > $(OWN)/design_report_bad/plant.log 2>&1
-	@$(DESIGN_REPORT) --odb $(OWN)/design_report_bad/bad.odb --out $(OWN)/design_report_bad \
+	@$(DESIGN_REPORT) --odb $(OWN)/design_report_bad/bad.odb --revision $(REVISION) --out $(OWN)/design_report_bad \
 	  --report $(OWN)/design_report_bad.txt > $(OWN)/design_report_bad.log 2>&1; \
 	  $(call expect_failure,design-report-bad,$(OWN)/design_report_bad.txt,tests/cases/design_report_bad.expect)
 

@@ -12,7 +12,11 @@ from check_floorplan import UTILIZATION_BAND  # noqa: E402
 
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "ring_clk")
-UTILIZATION_TARGET = 50.0  # percent, base revision
+# UTILIZATION: each revision's requirement, at the floorplan's measure, and its final ceiling. The
+# flow adds taps, port buffers, repair, the clock tree, hold cells and spare gates to the netlist
+# that the floorplan measures, 3.9 points in base and 4.4 in spec (run R14), and the ceiling leaves
+# 6 points for that growth.
+UTILIZATION = {"base": (50.0, 56.0), "spec": (54.0, 60.0)}
 SLVT_LIMIT = 32.0          # percent of standard cells
 DENSITY_LIMIT = 60.0       # percent beside the logic that the spec revision extends
 DENSITY_BIN = 10.0         # um
@@ -39,7 +43,7 @@ def is_physical(master):
     return all(mterm.getSigType() in ("POWER", "GROUND") for mterm in master.getMTerms())
 
 
-def area_and_vt(report, block):
+def area_and_vt(report, block, revision):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = (core.xMax() - core.xMin()) * (core.yMax() - core.yMin()) / dbu / dbu
@@ -69,8 +73,9 @@ def area_and_vt(report, block):
     used = sum(areas.values())
     percent = 100.0 * used / core_area
     report.say(f"core {core_area:.1f} um2: " + ", ".join(f"{key} {value:.1f} um2" for key, value in areas.items()))
-    report.say(f"utilization {percent:.1f}% against the {UTILIZATION_TARGET:.0f}% target")
-    low, high = UTILIZATION_BAND
+    target, high = UTILIZATION[revision]
+    low = UTILIZATION_BAND[0]
+    report.say(f"utilization {percent:.1f}% of the {revision} revision, planned at {target:.0f}% before the flow's growth")
     report.check(low <= percent <= high, f"utilization {percent:.1f}% within {low:.0f}% to {high:.0f}%",
                  f"utilization {percent:.1f}% outside {low:.0f}% to {high:.0f}%")
 
@@ -225,6 +230,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--revision", required=True, choices=sorted(UTILIZATION))
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -249,7 +255,7 @@ def main():
         database = odb.dbDatabase.create()
         odb.read_db(database, args.odb)
         block = database.getChip().getBlock()
-        area_and_vt(report, block)
+        area_and_vt(report, block, args.revision)
         local_density(report, block)
 
         for corner in CORNERS:
