@@ -69,11 +69,46 @@ module directory_cache
     end
   end
 
+  logic [1:0] buffer_tail;
+
+  assign buffer_tail = buffer_head + buffer_count[1:0];
+
   always_ff @(posedge clk) begin
     if (update_valid) begin
-      buffer_set[buffer_head + buffer_count[1:0]] <= update_set;
-      buffer_way[buffer_head + buffer_count[1:0]] <= update_way;
-      buffer_word[buffer_head + buffer_count[1:0]] <= update_word;
+      buffer_set[buffer_tail] <= update_set;
+      buffer_way[buffer_tail] <= update_way;
+      buffer_word[buffer_tail] <= update_word;
+    end
+  end
+
+  // SLOT AGE
+  // Each slot keeps its own valid flag and a row of newer-than flags, so that the bypass finds the
+  // youngest buffered word per slot without adding the head pointer to a position.
+  logic [BUFFER_DEPTH-1:0] slot_valid;
+  logic [BUFFER_DEPTH-1:0] slot_newer [BUFFER_DEPTH];   // slot_newer[slot][other]: slot written after other
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      if (drain) begin
+        slot_valid[buffer_head] <= 1'b0;
+      end
+      if (update_valid) begin
+        slot_valid[buffer_tail] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+        if (2'(slot) == buffer_tail) begin
+          slot_newer[slot] <= ~(BUFFER_DEPTH'(1) << slot);
+        end else begin
+          slot_newer[slot][buffer_tail] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -121,19 +156,36 @@ module directory_cache
   // BUFFER BYPASS
   // The youngest buffered word of a way replaces the macro word. The lookup's set is
   // registered, so the select is ready before the macro data.
-  logic [WAYS-1:0] bypass_hit;
-  dir_entry_t      bypass_word [WAYS];
+  logic [BUFFER_DEPTH-1:0] set_match;
+  logic [WAYS-1:0]         bypass_hit;
+  dir_entry_t              bypass_word [WAYS];
+
+  always_comb begin
+    for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+      set_match[slot] = slot_valid[slot] && (buffer_set[slot] == line_set(lookup_line));
+    end
+  end
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      bypass_hit[way] = 1'b0;
-      bypass_word[way] = buffer_word[buffer_head];
-      for (int position = 0; position < BUFFER_DEPTH; position++) begin
-        logic [1:0] slot;
-        slot = buffer_head + 2'(position);
-        if ((3'(position) < buffer_count) && (buffer_set[slot] == line_set(lookup_line)) && (buffer_way[slot] == 3'(way))) begin
-          bypass_hit[way] = 1'b1;
-          bypass_word[way] = buffer_word[slot];
+      logic [BUFFER_DEPTH-1:0] way_match;
+      logic [BUFFER_DEPTH-1:0] youngest;
+      for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+        way_match[slot] = set_match[slot] && (buffer_way[slot] == 3'(way));
+      end
+      for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+        youngest[slot] = way_match[slot];
+        for (int other = 0; other < BUFFER_DEPTH; other++) begin
+          if ((other != slot) && way_match[other] && slot_newer[other][slot]) begin
+            youngest[slot] = 1'b0;
+          end
+        end
+      end
+      bypass_hit[way] = (way_match != '0);
+      bypass_word[way] = '0;
+      for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+        if (youngest[slot]) begin
+          bypass_word[way] = bypass_word[way] | buffer_word[slot];
         end
       end
     end
