@@ -330,10 +330,6 @@ module memory_port
   assign write_head_now = write_taken ? write_next(write_head) : write_head;
   assign write_count_now = write_count - 2'(write_taken);
 
-  assign mem_wr_valid = (write_count_now != 0);
-  assign mem_wr_data = write_data[write_head_now];
-  assign mem_wr_last = write_last[write_head_now];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_head <= '0;
@@ -360,6 +356,48 @@ module memory_port
     if (write_push) begin
       write_data[write_tail] <= write_push_data;
     end
+  end
+
+  // WRITE OUTPUT REGISTER
+  // The next cycle's entry is worked out before the edge for both outcomes of the transfer now
+  // on the port, and mem_wr_ready picks one at the last mux, so that the east data, last and
+  // valid ports come straight from flops. An entry pushed at the same edge is taken from the push.
+  logic                       write_advance;
+  logic [1:0]                 kept_head;
+  logic [1:0]                 moved_head;
+  logic [BEAT_BITS-1:0]       kept_data;
+  logic [BEAT_BITS-1:0]       moved_data;
+  logic                       kept_last;
+  logic                       moved_last;
+  logic [1:0]                 kept_count;
+
+  assign write_advance = rst_n && mem_wr_valid && mem_wr_ready;
+  assign kept_head = rst_n ? write_head_now : 2'd0;
+  assign moved_head = write_next(write_head_now);
+  assign kept_count = rst_n ? (write_count_now + 2'(write_push)) : 2'd0;
+
+  always_comb begin
+    kept_data = write_data[kept_head];
+    kept_last = write_last[kept_head];
+    if (write_push && (write_tail == kept_head)) begin
+      kept_data = write_push_data;
+      kept_last = write_push_last;
+    end
+    if (!rst_n) begin
+      kept_last = 1'b0;
+    end
+    moved_data = write_data[moved_head];
+    moved_last = write_last[moved_head];
+    if (write_push && (write_tail == moved_head)) begin
+      moved_data = write_push_data;
+      moved_last = write_push_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_wr_valid <= write_advance ? (kept_count != 2'd1) : (kept_count != 2'd0);
+    mem_wr_data <= write_advance ? moved_data : kept_data;
+    mem_wr_last <= write_advance ? moved_last : kept_last;
   end
 
   // READ DATA (F0)
