@@ -114,6 +114,22 @@ module protocol_engine
   assign accept_room = room_accept;
 
   // PASS SELECT
+  // The request and entry fields are steered by copies of result_valid, loaded from lookup_valid
+  // as result_valid is, so that the directory's flop and its wire do not carry the select fanout
+  // at the head of the protocol table.
+  logic                       fresh_request_select;  // result_valid again, for the request fields
+  logic                       fresh_info_select;     // result_valid again, for the entry fields
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_request_select <= 1'b0;
+      fresh_info_select <= 1'b0;
+    end else begin
+      fresh_request_select <= lookup_valid;
+      fresh_info_select <= lookup_valid;
+    end
+  end
+
   logic                       pass_go;
   logic                       fresh;
   logic                       miss;
@@ -131,11 +147,11 @@ module protocol_engine
   assign complete = !fresh && sched_complete;
   assign evaluate = fresh ? result_hit : !sched_complete;
   assign entry = fresh ? result_entry : sched_entry;
-  assign request = fresh ? fresh_request : sched_request;
+  assign request = fresh_request_select ? fresh_request : sched_request;
   assign way = fresh ? result_way : sched_way;
 
   always_comb begin
-    info = fresh ? dir_info_t'(result_word[ENTRY_BITS-1:TAG_BITS]) : sched_info;
+    info = fresh_info_select ? dir_info_t'(result_word[ENTRY_BITS-1:TAG_BITS]) : sched_info;
     if (info.state == STATE_F) begin
       info.state = STATE_I;
     end
