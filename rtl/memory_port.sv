@@ -359,45 +359,34 @@ module memory_port
   end
 
   // WRITE OUTPUT REGISTER
-  // The next cycle's entry is worked out before the edge for both outcomes of the transfer now
-  // on the port, and mem_wr_ready picks one at the last mux, so that the east data, last and
-  // valid ports come straight from flops. An entry pushed at the same edge is taken from the push.
+  // The entry shown in the next cycle is chosen before the edge from mem_wr_ready, so that the
+  // east data, last and valid ports come straight from flops. An entry pushed at the same edge is
+  // taken from the push.
   logic                       write_advance;
-  logic [1:0]                 kept_head;
-  logic [1:0]                 moved_head;
-  logic [BEAT_BITS-1:0]       kept_data;
-  logic [BEAT_BITS-1:0]       moved_data;
-  logic                       kept_last;
-  logic                       moved_last;
-  logic [1:0]                 kept_count;
+  logic [1:0]                 shown_head;
+  logic [1:0]                 shown_count;
+  logic                       shown_from_push;
 
   assign write_advance = rst_n && mem_wr_valid && mem_wr_ready;
-  assign kept_head = rst_n ? write_head_now : 2'd0;
-  assign moved_head = write_next(write_head_now);
-  assign kept_count = rst_n ? (write_count_now + 2'(write_push)) : 2'd0;
 
   always_comb begin
-    kept_data = write_data[kept_head];
-    kept_last = write_last[kept_head];
-    if (write_push && (write_tail == kept_head)) begin
-      kept_data = write_push_data;
-      kept_last = write_push_last;
-    end
+    shown_head = write_head_now;
+    shown_count = write_count_now + 2'(write_push);
     if (!rst_n) begin
-      kept_last = 1'b0;
+      shown_head = '0;
+      shown_count = '0;
     end
-    moved_data = write_data[moved_head];
-    moved_last = write_last[moved_head];
-    if (write_push && (write_tail == moved_head)) begin
-      moved_data = write_push_data;
-      moved_last = write_push_last;
+    if (write_advance) begin
+      shown_head = write_next(write_head_now);
+      shown_count = shown_count - 2'd1;
     end
+    shown_from_push = write_push && (write_tail == shown_head);
   end
 
   always_ff @(posedge clk) begin
-    mem_wr_valid <= write_advance ? (kept_count != 2'd1) : (kept_count != 2'd0);
-    mem_wr_data <= write_advance ? moved_data : kept_data;
-    mem_wr_last <= write_advance ? moved_last : kept_last;
+    mem_wr_valid <= (shown_count != 0);
+    mem_wr_data <= shown_from_push ? write_push_data : write_data[shown_head];
+    mem_wr_last <= rst_n && (shown_from_push ? write_push_last : write_last[shown_head]);
   end
 
   // READ DATA (F0)
