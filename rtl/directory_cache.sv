@@ -157,12 +157,20 @@ module directory_cache
   // The youngest buffered word of a way replaces the macro word. The lookup's set is
   // registered, so the select is ready before the macro data.
   logic [BUFFER_DEPTH-1:0] set_match;
+  logic [BUFFER_DEPTH-1:0] slot_live_equal;
+  logic [BUFFER_DEPTH-1:0] slot_free;
   logic [WAYS-1:0]         bypass_hit;
+  logic [WAYS-1:0]         bypass_live_equal;
+  logic [WAYS-1:0]         bypass_free;
   dir_entry_t              bypass_word [WAYS];
 
   always_comb begin
     for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+      dir_entry_t word;
+      word = buffer_word[slot];
       set_match[slot] = slot_valid[slot] && (buffer_set[slot] == line_set(lookup_line));
+      slot_free[slot] = (word.state == STATE_F);
+      slot_live_equal[slot] = !slot_free[slot] && (word.tag == line_tag(lookup_line));
     end
   end
 
@@ -182,6 +190,8 @@ module directory_cache
         end
       end
       bypass_hit[way] = (way_match != '0);
+      bypass_live_equal[way] = ((youngest & slot_live_equal) != '0);
+      bypass_free[way] = ((youngest & slot_free) != '0);
       bypass_word[way] = '0;
       for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
         if (youngest[slot]) begin
@@ -203,13 +213,23 @@ module directory_cache
   logic [2:0]      replace_pointer;
   logic            hit;
 
+  // The buffered words are compared before the macro data arrive, and only the outcome is
+  // switched per way, so that the macro words reach the compare without the bypass mux.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      dir_entry_t word;
-      word = bypass_hit[way] ? bypass_word[way] : dir_entry_t'(macro_read_data[way]);
-      way_word[way] = word;
-      tag_hit[way] = (word.state != STATE_F) && (word.tag == line_tag(lookup_line)) && !lookup_reserved[way];
-      free_way[way] = (word.state == STATE_F) && !lookup_reserved[way];
+      dir_entry_t macro_word;
+      logic       live_equal;
+      logic       free;
+      macro_word = dir_entry_t'(macro_read_data[way]);
+      way_word[way] = bypass_hit[way] ? bypass_word[way] : macro_word;
+      live_equal = (macro_word.state != STATE_F) && (macro_word.tag == line_tag(lookup_line));
+      free = (macro_word.state == STATE_F);
+      if (bypass_hit[way]) begin
+        live_equal = bypass_live_equal[way];
+        free = bypass_free[way];
+      end
+      tag_hit[way] = live_equal && !lookup_reserved[way];
+      free_way[way] = free && !lookup_reserved[way];
     end
   end
 
@@ -218,15 +238,32 @@ module directory_cache
   assign hit_onehot = tag_hit & (~tag_hit + 1'b1);
 
   // A free way is taken first, otherwise the first open way from the round-robin pointer.
+  // The ways that lie between the pointer and each way come from the pointer alone, so the
+  // reserved mask, which arrives late, meets them in one AND-OR level.
+  logic [WAYS-1:0] ahead [WAYS];   // ahead[way]: ways from the pointer up to, not including, way
+  logic [WAYS-1:0] rotation_pick;
+
   always_comb begin
-    logic [2*WAYS-1:0] doubled;
-    logic [WAYS-1:0] rotated;
-    logic [WAYS-1:0] rotated_pick;
-    doubled = {open_way, open_way} >> replace_pointer;
-    rotated = doubled[WAYS-1:0];
-    rotated_pick = rotated & (~rotated + 1'b1);
-    doubled = {rotated_pick, rotated_pick} << replace_pointer;
-    victim_onehot = doubled[2*WAYS-1:WAYS];
+    for (int way = 0; way < WAYS; way++) begin
+      logic reached;
+      reached = 1'b0;
+      ahead[way] = '0;
+      for (int distance = 0; distance < WAYS; distance++) begin
+        logic [2:0] other;
+        other = replace_pointer + 3'(distance);
+        if (other == 3'(way)) begin
+          reached = 1'b1;
+        end
+        if (!reached) begin
+          ahead[way][other] = 1'b1;
+        end
+      end
+      rotation_pick[way] = open_way[way] && ((open_way & ahead[way]) == '0);
+    end
+  end
+
+  always_comb begin
+    victim_onehot = rotation_pick;
     if (free_way != '0) begin
       victim_onehot = free_way & (~free_way + 1'b1);
     end
