@@ -114,9 +114,8 @@ module protocol_engine
   assign accept_room = room_accept;
 
   // PASS SELECT
-  // The request and entry fields are steered by copies of result_valid, loaded from lookup_valid
-  // as result_valid is, so that the directory's flop and its wire do not carry the select fanout
-  // at the head of the protocol table.
+  // Copies of result_valid, loaded from lookup_valid as result_valid is, steer the wide field
+  // selects, so that the directory's flop and its wire do not carry their fanout.
   logic                       fresh_request_select;  // result_valid again, for the request fields
   logic                       fresh_info_select;     // result_valid again, for the entry fields
 
