@@ -330,10 +330,6 @@ module memory_port
   assign write_head_now = write_taken ? write_next(write_head) : write_head;
   assign write_count_now = write_count - 2'(write_taken);
 
-  assign mem_wr_valid = (write_count_now != 0);
-  assign mem_wr_data = write_data[write_head_now];
-  assign mem_wr_last = write_last[write_head_now];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_head <= '0;
@@ -360,6 +356,37 @@ module memory_port
     if (write_push) begin
       write_data[write_tail] <= write_push_data;
     end
+  end
+
+  // WRITE OUTPUT REGISTER
+  // The entry shown in the next cycle is chosen before the edge from mem_wr_ready, so that the
+  // east data, last and valid ports come straight from flops. An entry pushed at the same edge is
+  // taken from the push.
+  logic                       write_advance;
+  logic [1:0]                 shown_head;
+  logic [1:0]                 shown_count;
+  logic                       shown_from_push;
+
+  assign write_advance = rst_n && mem_wr_valid && mem_wr_ready;
+
+  always_comb begin
+    shown_head = write_head_now;
+    shown_count = write_count_now + 2'(write_push);
+    if (!rst_n) begin
+      shown_head = '0;
+      shown_count = '0;
+    end
+    if (write_advance) begin
+      shown_head = write_next(write_head_now);
+      shown_count = shown_count - 2'd1;
+    end
+    shown_from_push = write_push && (write_tail == shown_head);
+  end
+
+  always_ff @(posedge clk) begin
+    mem_wr_valid <= (shown_count != 0);
+    mem_wr_data <= shown_from_push ? write_push_data : write_data[shown_head];
+    mem_wr_last <= rst_n && (shown_from_push ? write_push_last : write_last[shown_head]);
   end
 
   // READ DATA (F0)
