@@ -154,24 +154,35 @@ module mesh_ingress
   // REQUEST FIFO
   // An empty FIFO is bypassed, so a request loaded at E0 can be accepted at E1.
   ingress_request_t       req_queue [REQ_DEPTH];
+  ingress_request_t       req_head_entry;      // req_queue[req_head] while req_waiting
+  logic                   req_waiting;
   logic [2:0]             req_head;
   logic [2:0]             req_tail;
-  logic [3:0]             req_count;
+  logic [REQ_DEPTH-1:0]   req_filled;          // bit k: more than k requests queued
+  logic [REQ_DEPTH-1:0]   req_filled_held;
+  logic [REQ_DEPTH-1:0]   req_filled_taken;
   logic                   req_take;
   logic                   req_push;
   logic                   req_pop;
 
-  assign req_valid = (req_count != 0) || req_in_is_request;
-  assign req = (req_count != 0) ? req_queue[req_head] : request_fields(req_in);
+  assign req_waiting = req_filled[0];
+  assign req_valid = req_waiting || req_in_is_request;
+  assign req = req_waiting ? req_head_entry : request_fields(req_in);
   assign req_take = req_valid && req_ready;
-  assign req_pop = (req_count != 0) && req_ready;
-  assign req_push = req_in_is_request && !((req_count == 0) && req_ready);
+  assign req_pop = req_waiting && req_ready;
+  assign req_push = req_in_is_request && !(!req_waiting && req_ready);
+
+  // The fill level is a thermometer code, and both of its next values are formed ahead of
+  // req_ready. req_ready comes from the CAM compare at the end of the cycle, so it only picks
+  // one of them and meets no adder.
+  assign req_filled_held = req_in_is_request ? {req_filled[REQ_DEPTH-2:0], 1'b1} : req_filled;
+  assign req_filled_taken = (req_waiting && !req_in_is_request) ? {1'b0, req_filled[REQ_DEPTH-1:1]} : req_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_head <= '0;
       req_tail <= '0;
-      req_count <= '0;
+      req_filled <= '0;
     end else begin
       if (req_push) begin
         req_tail <= req_tail + 3'd1;
@@ -179,7 +190,7 @@ module mesh_ingress
       if (req_pop) begin
         req_head <= req_head + 3'd1;
       end
-      req_count <= req_count + 4'(req_push) - 4'(req_pop);
+      req_filled <= req_ready ? req_filled_taken : req_filled_held;
     end
   end
 
@@ -188,6 +199,18 @@ module mesh_ingress
   always_ff @(posedge clk) begin
     if (req_in_is_request) begin
       req_queue[req_tail] <= request_fields(req_in);
+    end
+  end
+
+  // HEAD ENTRY
+  // The head is kept in its own register, so that the CAM compare starts from a flop and not from
+  // a read through req_head. A request arriving at an empty FIFO, or at a FIFO whose last entry
+  // leaves, is loaded from the input register, since its slot is written at the same edge.
+  always_ff @(posedge clk) begin
+    if (req_pop) begin
+      req_head_entry <= req_filled[1] ? req_queue[req_head + 3'd1] : request_fields(req_in);
+    end else if (!req_waiting && req_in_is_request) begin
+      req_head_entry <= request_fields(req_in);
     end
   end
 
@@ -307,18 +330,21 @@ module mesh_ingress
   ingress_request_t  wb_queue [WB_DEPTH];
   logic [2:0]        wb_head;
   logic [2:0]        wb_tail;
-  logic [3:0]        wb_count;
+  logic [WB_DEPTH-1:0] wb_filled;           // bit k: more than k writebacks queued
+  logic [WB_DEPTH-1:0] wb_filled_held;
+  logic [WB_DEPTH-1:0] wb_filled_taken;
   logic              wb_take;
 
-  assign wb_valid = (wb_count != 0);
-  assign wb = wb_queue[wb_head];
+  assign wb_valid = wb_filled[0];
   assign wb_take = wb_valid && wb_ready;
+  assign wb_filled_held = req_in_is_writeback ? {wb_filled[WB_DEPTH-2:0], 1'b1} : wb_filled;
+  assign wb_filled_taken = (wb_valid && !req_in_is_writeback) ? {1'b0, wb_filled[WB_DEPTH-1:1]} : wb_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_head <= '0;
       wb_tail <= '0;
-      wb_count <= '0;
+      wb_filled <= '0;
     end else begin
       if (req_in_is_writeback) begin
         wb_tail <= wb_tail + 3'd1;
@@ -326,13 +352,22 @@ module mesh_ingress
       if (wb_take) begin
         wb_head <= wb_head + 3'd1;
       end
-      wb_count <= wb_count + 4'(req_in_is_writeback) - 4'(wb_take);
+      wb_filled <= wb_ready ? wb_filled_taken : wb_filled_held;
     end
   end
 
   always_ff @(posedge clk) begin
     if (req_in_is_writeback) begin
       wb_queue[wb_tail] <= request_fields(req_in);
+    end
+  end
+
+  // The writeback head is registered on the port for the same reason as the request head.
+  always_ff @(posedge clk) begin
+    if (wb_take) begin
+      wb <= wb_filled[1] ? wb_queue[wb_head + 3'd1] : request_fields(req_in);
+    end else if (!wb_valid && req_in_is_writeback) begin
+      wb <= request_fields(req_in);
     end
   end
 
