@@ -252,6 +252,8 @@ module pending_table
   logic                       same_set_hold;
   logic                       head_ok;
   logic [2:0]                 link_count;
+  logic [2:0]                 link_count_accept;
+  logic [2:0]                 link_count_drain;
   logic                       join_ok;
   logic                       accept_fire;
   logic                       accept_head;
@@ -342,6 +344,8 @@ module pending_table
   assign link_pop = !accept_fire && (link_count != 0);
   assign link_write = link_pop && link_live[link_head] && !link_used[link_head];
   assign link_slot = link_head + link_count[1:0];
+  assign link_count_accept = link_count + 3'(joins_line);
+  assign link_count_drain = link_count - 3'(link_count != 0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -352,7 +356,7 @@ module pending_table
       if (link_pop) begin
         link_head <= link_head + 2'd1;
       end
-      link_count <= link_count + 3'(accept_join) - 3'(link_pop);
+      link_count <= accept_fire ? link_count_accept : link_count_drain;
       link_live <= link_live & ~link_used;
       if (link_pop) begin
         link_live[link_head] <= 1'b0;
@@ -733,9 +737,11 @@ module pending_table
   end
 
   // ENTRY DATA
+  // The candidate's line is written into the lowest free entry in every cycle, so the accept
+  // decision does not reach the line flops. A free entry's line is never read.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (alloc_onehot[entry]) begin
+      if (free_onehot[entry]) begin
         entry_line[entry] <= candidate.line;
       end
       if (reserve_onehot[entry]) begin
@@ -760,17 +766,21 @@ module pending_table
   end
 
   // ORDINARY ENTRY COUNT
-  logic ordinary_alloc;
-  logic ordinary_free;
+  logic       ordinary_alloc;
+  logic       ordinary_free;
+  logic [6:0] ordinary_count_held;
+  logic [6:0] ordinary_count_alloc;
 
   assign ordinary_alloc = accept_fire && !candidate_writeback;
   assign ordinary_free = |(free_now & ~entry_writeback);
+  assign ordinary_count_held = ordinary_count - 7'(ordinary_free);
+  assign ordinary_count_alloc = ordinary_count + 7'd1 - 7'(ordinary_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ordinary_count <= '0;
     end else begin
-      ordinary_count <= ordinary_count + 7'(ordinary_alloc) - 7'(ordinary_free);
+      ordinary_count <= ordinary_alloc ? ordinary_count_alloc : ordinary_count_held;
     end
   end
 
