@@ -397,3 +397,21 @@ each run is beside this table.
      - 0 (R14)
      - routing, LVS, DRC and IR pass, as at 800 MHz
      - as R14; 27 checks pass, slack and record fail
+   * - A1, `t2_clock_tree.rst`
+     - e46cdf7: base at 1,176 ps, spare gates, BUFx5 leaves; release 1.1's RTL; 6 threads
+     - global route, before its repair (stopped there)
+     - -41.2 (placed), -51.7 (after the tree's repair), -90.6 (global route, before repair), at 1,176 ps
+     - -12,711 (placed), -11,247.1 (tree's repair), -59,507.6 (global route, before repair)
+     - +18.5 at SS, +10.0 at FF (tree's repair)
+     - not reached
+     - not run
+     - 16,857.8 synthesized; 19,632 after the tree's repair
+   * - T2, `t2_clock_tree.rst`
+     - A1's placement with the tree of 459adc3 (one driver delay, last level balanced); 6 threads
+     - global route
+     - -32.9 (after the tree's repair), -78.4 (global route, before repair), -39.1 (after repair), at 1,176 ps
+     - -4,305.0 (tree's repair), -19,325.7 (global route)
+     - +20.0 at SS, +10.0 at FF (global route)
+     - 0 (34.45% of resources)
+     - not run
+     - 19,748 at global route; clk at the registers 317.0 to 347.0 ps at SS (A1: 300.0 to 353.0)
