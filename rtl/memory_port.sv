@@ -336,7 +336,6 @@ module memory_port
       write_tail <= '0;
       write_count <= '0;
       write_shown <= 1'b0;
-      write_ready_in <= 1'b0;
       for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
         write_last[entry] <= 1'b0;
       end
@@ -348,7 +347,6 @@ module memory_port
       write_head <= write_head_now;
       write_count <= write_count_now + 2'(write_push);
       write_shown <= mem_wr_valid;
-      write_ready_in <= mem_wr_ready;
     end
   end
 
@@ -358,36 +356,67 @@ module memory_port
     end
   end
 
-  // WRITE OUTPUT REGISTER
-  // The entry shown in the next cycle is chosen before the edge from mem_wr_ready, so that the
-  // east data, last and valid ports come straight from flops. An entry pushed at the same edge is
-  // taken from the push.
-  logic                       write_advance;
-  logic [1:0]                 shown_head;
-  logic [1:0]                 shown_count;
-  logic                       shown_from_push;
+  // WRITE PORT SELECT
+  // The port shows write_data[write_head_now]. Both outcomes of the registered mem_wr_ready are
+  // decoded a cycle ahead into one-hot selects, and each lane of 32 bits has its own copy of them
+  // and of the ready register, so that no select net spans more than one lane.
+  localparam int WRITE_LANES = 8;
+  localparam int LANE_BITS = BEAT_BITS / WRITE_LANES;
 
-  assign write_advance = rst_n && mem_wr_valid && mem_wr_ready;
+  (* keep *) logic [WRITE_LANES-1:0]                  write_lane_ready;
+  (* keep *) logic [WRITE_LANES-1:0][WRITE_DEPTH-1:0] write_lane_held;   // entry shown without a transfer
+  (* keep *) logic [WRITE_LANES-1:0][WRITE_DEPTH-1:0] write_lane_taken;  // entry shown after one
+  logic                                               write_valid_held;
+  logic                                               write_valid_taken;
+  logic [WRITE_DEPTH-1:0]                             head_select;
+  logic [WRITE_DEPTH-1:0]                             next_select;
+  logic [1:0]                                         count_next;
+  logic [WRITE_LANES-1:0][WRITE_DEPTH-1:0]            lane_select;
 
-  always_comb begin
-    shown_head = write_head_now;
-    shown_count = write_count_now + 2'(write_push);
-    if (!rst_n) begin
-      shown_head = '0;
-      shown_count = '0;
-    end
-    if (write_advance) begin
-      shown_head = write_next(write_head_now);
-      shown_count = shown_count - 2'd1;
-    end
-    shown_from_push = write_push && (write_tail == shown_head);
+  assign head_select = WRITE_DEPTH'(1) << write_head_now;
+  assign next_select = WRITE_DEPTH'(1) << write_next(write_head_now);
+  assign count_next = write_count_now + 2'(write_push);
+
+  // mem_wr_ready loads flops only. These copies go without reset, since a transfer also needs
+  // write_shown, which is cleared.
+  always_ff @(posedge clk) begin
+    write_ready_in <= mem_wr_ready;
+    write_lane_ready <= {WRITE_LANES{mem_wr_ready}};
   end
 
   always_ff @(posedge clk) begin
-    mem_wr_valid <= (shown_count != 0);
-    mem_wr_data <= shown_from_push ? write_push_data : write_data[shown_head];
-    mem_wr_last <= rst_n && (shown_from_push ? write_push_last : write_last[shown_head]);
+    if (!rst_n) begin
+      write_lane_held <= {WRITE_LANES{WRITE_DEPTH'(1)}};
+      write_lane_taken <= {WRITE_LANES{WRITE_DEPTH'(1)}};
+      write_valid_held <= 1'b0;
+      write_valid_taken <= 1'b0;
+    end else begin
+      write_lane_held <= {WRITE_LANES{head_select}};
+      write_lane_taken <= {WRITE_LANES{mem_wr_valid ? next_select : head_select}};
+      write_valid_held <= (count_next != 0);
+      write_valid_taken <= (count_next != 2'(mem_wr_valid));
+    end
   end
+
+  // WRITE PORT
+  always_comb begin
+    mem_wr_data = '0;
+    mem_wr_last = 1'b0;
+    for (int lane = 0; lane < WRITE_LANES; lane++) begin
+      lane_select[lane] = write_lane_ready[lane] ? write_lane_taken[lane] : write_lane_held[lane];
+      for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+        if (lane_select[lane][entry]) begin
+          mem_wr_data[lane*LANE_BITS +: LANE_BITS] = mem_wr_data[lane*LANE_BITS +: LANE_BITS]
+                                                     | write_data[entry][lane*LANE_BITS +: LANE_BITS];
+        end
+      end
+    end
+    for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+      mem_wr_last = mem_wr_last | (lane_select[0][entry] && write_last[entry]);
+    end
+  end
+
+  assign mem_wr_valid = write_lane_ready[0] ? write_valid_taken : write_valid_held;
 
   // READ DATA (F0)
   // Both consumers take every beat, so mem_rd_ready falls only while the line buffer holds
