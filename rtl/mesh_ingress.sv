@@ -338,7 +338,8 @@ module mesh_ingress
   assign wb_valid = wb_filled[0];
   assign wb_take = wb_valid && wb_ready;
   assign wb_filled_held = req_in_is_writeback ? {wb_filled[WB_DEPTH-2:0], 1'b1} : wb_filled;
-  assign wb_filled_taken = (wb_valid && !req_in_is_writeback) ? {1'b0, wb_filled[WB_DEPTH-1:1]} : wb_filled;
+  assign wb_filled_taken = !wb_valid ? wb_filled_held
+                           : req_in_is_writeback ? wb_filled : {1'b0, wb_filled[WB_DEPTH-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,6 +369,16 @@ module mesh_ingress
       wb <= wb_filled[1] ? wb_queue[wb_head + 3'd1] : request_fields(req_in);
     end else if (!wb_valid && req_in_is_writeback) begin
       wb <= request_fields(req_in);
+    end
+  end
+
+  // A ready comes only with a valid head, and the credits keep both queues from overflowing.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!req_ready || req_valid);
+      assert (!wb_ready || wb_valid);
+      assert (!req_push || !req_filled[REQ_DEPTH-1]);
+      assert (!req_in_is_writeback || !wb_filled[WB_DEPTH-1]);
     end
   end
 
