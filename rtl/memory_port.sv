@@ -371,7 +371,8 @@ module memory_port
   logic [WRITE_DEPTH-1:0]                             head_select;
   logic [WRITE_DEPTH-1:0]                             next_select;
   logic [1:0]                                         count_next;
-  logic [WRITE_LANES-1:0][WRITE_DEPTH-1:0]            lane_select;
+  logic [WRITE_DEPTH-1:0]                             lane_select;
+  logic [WRITE_DEPTH-1:0]                             last_select;
 
   assign head_select = WRITE_DEPTH'(1) << write_head_now;
   assign next_select = WRITE_DEPTH'(1) << write_next(write_head_now);
@@ -401,18 +402,21 @@ module memory_port
   // WRITE PORT
   always_comb begin
     mem_wr_data = '0;
-    mem_wr_last = 1'b0;
     for (int lane = 0; lane < WRITE_LANES; lane++) begin
-      lane_select[lane] = write_lane_ready[lane] ? write_lane_taken[lane] : write_lane_held[lane];
+      lane_select = write_lane_ready[lane] ? write_lane_taken[lane] : write_lane_held[lane];
       for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
-        if (lane_select[lane][entry]) begin
-          mem_wr_data[lane*LANE_BITS +: LANE_BITS] = mem_wr_data[lane*LANE_BITS +: LANE_BITS]
-                                                     | write_data[entry][lane*LANE_BITS +: LANE_BITS];
-        end
+        mem_wr_data[lane*LANE_BITS +: LANE_BITS] = mem_wr_data[lane*LANE_BITS +: LANE_BITS]
+                                                   | ({LANE_BITS{lane_select[entry]}} & write_data[entry][lane*LANE_BITS +: LANE_BITS]);
       end
     end
+  end
+
+  assign last_select = write_lane_ready[0] ? write_lane_taken[0] : write_lane_held[0];
+
+  always_comb begin
+    mem_wr_last = 1'b0;
     for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
-      mem_wr_last = mem_wr_last | (lane_select[0][entry] && write_last[entry]);
+      mem_wr_last = mem_wr_last | (last_select[entry] && write_last[entry]);
     end
   end
 
