@@ -71,8 +71,7 @@ opt -purge -keepdc
 # of its registers by its own delay and subtree, and the accept decision arrives too late for that.
 # clockgate takes whole modules only, so these flops lose their enable before it runs.
 select -set accept_loaded pending_table*/c:entry_line* pending_table*/c:entry_ack_count* \
-  pending_table*/c:held_entry* pending_table*/c:held_line* mesh_ingress*/c:req_queue* \
-  mesh_ingress*/c:req_head_entry* {mesh_ingress*/c:wb\[*}
+  mesh_ingress*/c:req_queue* mesh_ingress*/c:req_head_entry* {mesh_ingress*/c:wb\[*}
 tee -o $::env(REPORTS_DIR)/synth_ungated.txt select -count @accept_loaded
 dffunmap -ce-only @accept_loaded
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
