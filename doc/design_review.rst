@@ -172,3 +172,49 @@ testbench.
      - high
      - A pass beat may bypass ahead of staged lines when F2 is between fills and the egress has a data credit, and a staged line that has waited 15 cycles closes the bypass to first beats until it gets through. ``mem_rd_ready`` falls at a backlog of two ingress beats, which the 4-beat queue absorbs, and an assertion checks that the queue never overflows. Either change alone missed (2.063, and 1.974 to 2.024).
      - ``spec`` workload run (run SP2: 1.931 cycles a request, seeds 1 to 20 at 1.903 to 1.966), and the queue and bypass assertions
+
+Speed grade restructure
+-----------------------
+
+For the 850 MHz grade the RTL was restructured in five places, each meant to keep every port the
+same in every cycle: registered heads for the request and writeback FIFOs with thermometer fill
+levels, the candidate's line written into the lowest free table entry ahead of the accept decision,
+the update buffer's bypass compared per slot, local copies of ``result_valid`` for the pass select,
+and the write data port decoded a cycle ahead. One reviewer who had no part in the change read it
+with the requirements and the specification in hand, and tried the corner cases in side-by-side
+runs of the old and new modules. No case changed a port within the interface rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The first form of the write port fed ``mem_wr_ready`` through logic into the D pins of 258 flops (``mem_wr_data``, ``mem_wr_last``, ``mem_wr_valid``), against the rule that every port is registered at the edge. Each of those flops would have become a port register, with the input's 625 ps budget and its hold and skew checks.
+     - medium
+     - ``mem_wr_ready`` is registered again, in nine copies with no logic in front: one for the FIFO and one for each 32-bit lane of the port. Both outcomes of the next transfer are decoded a cycle ahead into one-hot selects, one copy a lane, so each port bit is one select mux and an and-or from flops, and no select net reaches more than 33 bits.
+     - testbench on base and spec; side-by-side runs of the old and new ``memory_port`` (100 M cycles, two planted one-cycle faults caught)
+   * - V2
+     - The writeback fill level is chosen by ``wb_ready`` between two values formed early. If ``wb_ready`` were high with no writeback at the head while one arrives, the level stayed at 0 while the tail advanced, and the writeback was lost. Today ``wb_ready`` implies ``wb_valid``, so the case cannot occur.
+     - low
+     - The level taken at ``wb_ready`` is formed from ``wb_valid`` alone, at no cost in timing. Assertions hold ``req_ready`` to ``req_valid``, ``wb_ready`` to ``wb_valid``, and forbid a push into a full request FIFO or writeback queue.
+     - the assertions, compiled into every testbench run; side-by-side runs of ``mesh_ingress`` with ready forced without valid
+   * - V3
+     - A ninth request header, which breaks the mesh stop's credit rule, wraps the old count but saturates the new fill level, so the two designs answer differently.
+     - none
+     - Outside the interface, and wrong in both. The push assertion of V2 now stops the run.
+     - the push assertions
+   * - V4
+     - The synthesis selection that keeps the writeback head register ungated might match no cell, which would put the accept decision on a clock gate's enable.
+     - none found
+     - It matches the 57 flops of the register (1,882 ungated flops in all). Two stale patterns that matched nothing (``held_entry``, ``held_line``) are removed.
+     - the count in ``synth_ungated.txt``
+   * - V5
+     - The testbench cannot tell a wrong pick among buffered directory words: a copy of the new bypass that takes the oldest word of a set and way instead of the youngest passed every run, and gave 12,399 differences in a side-by-side run.
+     - low
+     - A module testbench of ``directory_cache`` against a reference model (see the verification notes).
+     - module test of the directory cache
