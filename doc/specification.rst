@@ -578,7 +578,7 @@ The core is 235.332 x 157.140 um (36,980 um2, on whole sites and rows, 1.50 to 1
 adds a 1.08 um margin on each side: 237.492 x 159.300 um, 37,832 um2. Every later build uses this
 outline, and the ``spec`` revision must fit it.
 
-Five RTL changes came after the freeze, each for a report, a review finding or a failing test:
+Eight RTL changes came after the freeze, each for a report, a review finding or a failing test:
 
 .. list-table::
    :header-rows: 1
@@ -601,6 +601,15 @@ Five RTL changes came after the freeze, each for a report, a review finding or a
    * - 33dd648
      - writeback data only after ``WB_GO`` from the writeback's pass, which waits for it like a read for downgrade data; the early release of stale writeback lines and the data match of the writeback queue are removed
      - review finding R16, whose remaining case hangs the slice with writeback data ahead of its headers
+   * - 0908c5b
+     - the request and writeback FIFO heads held in registers of their own, with thermometer fill levels that ``req_ready`` and ``wb_ready`` only select; the candidate's line written into the lowest free table entry every cycle, ahead of the accept decision
+     - run G0's sign-off at 1,176 ps: 1,848 register endpoints miss, nine in ten of them loads of the accept decision that starts at ``ingress/req_head`` (-72.9 ps)
+   * - 26d0034
+     - the update buffer's bypass compared per slot with valid and newer-than flags, buffered words tag-compared before the macro data arrive; local copies of ``result_valid`` for the pass select
+     - run G0: ``directory/result_word`` from ``buffer_head`` (-72.8 ps), ``protocol/pass_info`` from ``result_valid`` (-68.6 ps)
+   * - 970e15a
+     - the write data port decoded a cycle ahead into one-hot selects per 32-bit lane, each lane with its own copy of the registered ``mem_wr_ready``; the writeback fill level formed from ``wb_valid``
+     - run G0: ``mem_wr_data`` from ``write_ready_in`` (-70.1 ps, 174 ports); review findings V1 and V2
 
 With the first three, synthesis gives 83,139 instances and 10,904 um2 of cells, and the stitched
 database fills the same outline at 52.5% (run R3). The writeback change removes flops (the held
