@@ -231,21 +231,26 @@ early: 3_2_scan_stitch
 # its signed-off run, whatever NUM_CORES says: both at 6 threads with the route stage at 12 (run
 # R14). The spec revision's stages up to global route run beside the base's build. The route stage
 # needs about 35 GB and a sign-off run up to about 15 GB of the machine's 47 GB, so the spec's
-# route waits for the base's GDS. The two sign-offs then run one after the other on 12 threads,
-# each followed by its revision's own checks: both write runs/signoff.csv with --record, and in run
-# R14 a sign-off run beside the other and beside the scan shift check's Verilator build was killed
-# by the kernel for memory.
+# route waits for the base's GDS. The 850 MHz sign-off of the base's final database runs beside the
+# spec's route on 3 threads. The two 800 MHz sign-offs then run one after the other on 12 threads,
+# each followed by its revision's own checks: all three write runs/signoff.csv with --record, and
+# in run R14 a sign-off run beside the other and beside the scan shift check's Verilator build was
+# killed by the kernel for memory.
 SIGNOFF_BASE_THREADS = NUM_CORES=6 ROUTE_CORES=12
 SIGNOFF_SPEC_THREADS = NUM_CORES=6 ROUTE_CORES=12
 .PHONY: signoff signoff-base signoff-spec signoff-revision release
 signoff:
-	@status=0; mkdir -p build/spec/logs; \
+	@status=0; mkdir -p build/spec/logs build/signoff; \
 	  echo "spec up to global route beside the base: log in build/spec/logs/signoff_placement.log"; \
 	  $(MAKE) --no-print-directory REVISION=spec 5_1_grt $(SIGNOFF_SPEC_THREADS) \
 	    > build/spec/logs/signoff_placement.log 2>&1 & placement=$$!; \
 	  $(MAKE) --no-print-directory REVISION=base gds $(SIGNOFF_BASE_THREADS) || status=1; \
 	  wait $$placement || status=1; \
+	  echo "850 MHz sign-off beside the spec route: log in build/signoff/grade_850.log"; \
+	  signoff run signoff/dir_slice_850.toml -j 3 --record --out build/signoff/full_850 \
+	    > build/signoff/grade_850.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory REVISION=spec gds $(SIGNOFF_SPEC_THREADS) || status=1; \
+	  wait $$grade || status=1; tail -1 build/signoff/grade_850.log; \
 	  $(MAKE) --no-print-directory REVISION=base signoff-revision $(SIGNOFF_BASE_THREADS) SIGNOFF_CORES=12 || status=1; \
 	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) SIGNOFF_CORES=12 || status=1; \
 	  exit $$status
@@ -260,10 +265,11 @@ signoff-spec:
 	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) || status=1; \
 	  exit $$status
 
-# The release bars of both configurations, on the databases that make signoff built.
+# The release bars of the three configurations, on the databases that make signoff built.
 release:
 	@status=0; \
 	  signoff run signoff/dir_slice.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release || status=1; \
+	  signoff run signoff/dir_slice_850.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release_850 || status=1; \
 	  signoff run signoff/dir_slice_spec.toml --release -j $(SIGNOFF_CORES) --out build/spec/signoff/release || status=1; \
 	  exit $$status
 
