@@ -193,8 +193,9 @@ route-trial: place
 	@grep -E "GRT-0096|Total|overflow|worst slack|tns" $(LOGS)/trial_route.log | tail -20
 
 # CONTINUOUS INTEGRATION
-# The flow through global placement and scan stitching, early sign-off on the stitched database,
-# the floorplan check with its planted-fault test, and the function checks of both revisions.
+# The module tests with their planted faults, the flow through global placement and scan
+# stitching, early sign-off on the stitched database, the floorplan check with its planted-fault
+# test, and the function checks of both revisions.
 # The goals include the die area, which only the placement check gives, and only on a legally
 # placed database. base reads the detail-placed database that CI builds anyway. spec reads a quick
 # placement of its own netlist in its own floorplan, which takes under a minute against several
@@ -211,7 +212,7 @@ FUNCTION_STAGE := 3_4_dpl
 endif
 
 .PHONY: ci bench bench-spec early
-ci: ci-flow early bench bench-spec
+ci: module-tests module-tests-bad ci-flow early bench bench-spec
 
 bench: $(FUNCTION_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \

@@ -542,6 +542,51 @@ SP4). The two left change a reset write of ``entry_ack_count`` that allocation c
 read, and a directory-read flag that only a beat with no directory read outstanding, which the
 interface rules out, could show. The base draw has the same two survivors.
 
+Module test of the directory cache
+----------------------------------
+
+The top-level testbench sees the directory cache only through the protocol, and a wrong choice
+among the buffered words of one set and way passed it. ``tests/directory_cache_tb.sv`` therefore
+drives ``directory_cache`` alone under Icarus, with ``way_sram`` over the ``fakeram_256x64`` model
+of tb/macros, and compares it in every cycle with a model of its own. The model keeps the last word
+written to each set and way, and the four-entry update buffer only for the way port's arbitration
+and for the report of a mismatch.
+
+- Every cycle: ``sweep_done`` rises 256 edges after reset ends, ``way_read_ready`` is high exactly
+  when the sweep has ended and fewer than four updates are buffered, and ``result_valid`` follows
+  ``lookup_valid`` by one cycle.
+- Every lookup: entry, hit, way and word. A hit is a word in a state other than F with the lookup's
+  tag in an unreserved way, and returns that way's last written word. A miss names an unreserved
+  way, a free one whenever an unreserved way is free, and returns that way's word. Where several
+  ways qualify, any of them is accepted.
+- Stimulus: mostly three sets and five tags, so that two or more updates of one way wait in the
+  buffer, a full buffer drains and takes an update at one edge, and lookups meet a word buffered at
+  their own edge or their set's oldest word draining in the lookup cycle. The reserved masks are
+  random with at least one open way, and a core reset falls every few thousand cycles, in traffic
+  and during the sweep, with way reads tried in every cycle of the sweep. Each run prints how often
+  it reached each case and fails when it missed one.
+
+A mismatch is printed with the buffered words of the set and with the wrong buffer choices that
+would give the same result, which names the fault. ``make module-tests`` runs seeds 1 and 2 of
+20,000 cycles in about 22 s under Icarus 13, and ``make module-tests-bad`` runs them on each planted fault, on which
+the test must fail. Both are part of ``make ci`` and ``make own-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - First mismatch, seed 1
+   * - ``directory_cache_oldest_bad``: the oldest buffered word of a way is taken
+     - cycle 273, a hit on the older of two buffered words of one way
+   * - ``directory_cache_late_bad``: a new slot joins the bypass one cycle late
+     - cycle 284, a miss where the word buffered at the lookup's own edge holds the tag
+   * - ``directory_cache_drain_bad``: the draining slot leaves the bypass in its drain cycle
+     - cycle 277, a miss where the word draining in the lookup cycle holds the tag
+
+The test leaves out the order among several free, hit or used ways (round robin included), updates
+during the sweep, which the pending table never sends, and a lookup without a way read of its set
+in the cycle before.
+
 Reference model
 ---------------
 

@@ -1,6 +1,6 @@
 # OWN CHECKS
 # The scan shift simulation and the design report read the final database, the four-state
-# simulation the RTL. Each is run once more on a planted fault from tests/cases/, where it must
+# simulation and the module tests the RTL. Each is run once more on a planted fault from tests/cases/, where it must
 # fail with every line of the case's .expect file. Figures go to own/ in the revision's build folder.
 REVISION_BUILD ?= $(PROJECT_DIR)/build
 DESIGN_JSON ?= design.json
@@ -22,7 +22,8 @@ echo "$(1): the check failed on every planted fault, as it must"
 endef
 
 .PHONY: own-checks scan-shift scan-shift-bad four-state four-state-bad design-report design-report-bad
-own-checks: four-state four-state-bad scan-shift scan-shift-bad design-report design-report-bad
+.PHONY: module-tests module-tests-bad
+own-checks: four-state four-state-bad module-tests module-tests-bad scan-shift scan-shift-bad design-report design-report-bad
 
 # SCAN SHIFT
 scan-shift:
@@ -48,6 +49,27 @@ four-state-bad:
 	@$(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --rtl-root $(OWN)/four_state_bad --out $(OWN)/four_state_bad \
 	  --report $(OWN)/four_state_bad.txt > $(OWN)/four_state_bad.log 2>&1; \
 	  $(call expect_failure,four-state-bad,$(OWN)/four_state_bad.txt,tests/cases/four_state_bad.expect)
+
+# MODULE TESTS
+# directory_cache against its reference model in tests/directory_cache_tb.sv, two seeds under Icarus.
+# Each planted fault is a patch on a copy of the revision's RTL, tests/cases/directory_cache_NAME_bad.patch.
+MODULE_FAULTS = oldest late drain
+
+module-tests:
+	mkdir -p $(OWN)
+	$(PYTHON) scripts/module_tests.py --design $(DESIGN_JSON) --out $(OWN)/module_tests --report $(OWN)/module_tests.txt \
+	  > $(OWN)/module_tests.log 2>&1 || { grep -E "^(MISMATCH|FAIL)" $(OWN)/module_tests.log; false; }
+	@grep -E "^(COVER|PASS)" $(OWN)/module_tests.txt
+
+module-tests-bad: $(addprefix module-tests-bad-,$(MODULE_FAULTS))
+
+# Pattern targets are not phony, because make skips the rule search for phony targets.
+module-tests-bad-%:
+	rm -rf $(OWN)/module_tests_bad_$* && mkdir -p $(OWN)/module_tests_bad_$*/$(dir $(RTL_DIR)) && cp -r $(RTL_DIR) $(OWN)/module_tests_bad_$*/$(dir $(RTL_DIR))
+	patch -s -p1 -d $(OWN)/module_tests_bad_$*/$(dir $(RTL_DIR)) < tests/cases/directory_cache_$*_bad.patch
+	@$(PYTHON) scripts/module_tests.py --design $(DESIGN_JSON) --rtl-root $(OWN)/module_tests_bad_$* --out $(OWN)/module_tests_bad_$*/run \
+	  --report $(OWN)/module_tests_bad_$*.txt > $(OWN)/module_tests_bad_$*.log 2>&1; \
+	  $(call expect_failure,module-tests-bad-$*,$(OWN)/module_tests_bad_$*.txt,tests/cases/directory_cache_$*_bad.expect)
 
 # DESIGN REPORT
 design-report:
