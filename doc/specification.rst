@@ -578,6 +578,16 @@ The core is 235.332 x 157.140 um (36,980 um2, on whole sites and rows, 1.50 to 1
 adds a 1.08 um margin on each side: 237.492 x 159.300 um, 37,832 um2. Every later build uses this
 outline, and the ``spec`` revision must fit it.
 
+The requirements give the utilization at RTL freeze, 50% for ``base`` and about 54% for ``spec``,
+and the floorplan stage measures it the same way: synthesized cells, the growth of the flops to
+scan flops, and the macros, over the core. Run A3 measures 48.6% and 52.7%. The flow then adds
+taps, port buffers, timing repair, the clock tree, hold cells and the spare gates, 3.9 points in
+``base`` and 4.4 in ``spec`` in run R14. We hold the final figure of each revision to its
+requirement plus 6 points, which covers that growth with room for the 850 MHz grade's repair:
+56% for ``base`` and 60% for
+``spec``. The design report holds each revision's final database to its figure, and the floorplan
+check holds the base's placement to 56%.
+
 Eight RTL changes came after the freeze, each for a report, a review finding or a failing test:
 
 .. list-table::
