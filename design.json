@@ -69,7 +69,9 @@
       "+test=registers +seed=10",
       "+test=models +seed=11",
       "+test=overload +seed=12",
-      "+test=wb_order +seed=13"
+      "+test=wb_order +seed=13",
+      "+test=misses +seed=1",
+      "+test=models +seed=23"
     ]
   },
   "spec": "doc/specification.rst",

@@ -415,3 +415,12 @@ each run is beside this table.
      - 0 (34.45% of resources)
      - not run
      - 19,748 at global route; clk at the registers 317.0 to 347.0 ps at SS (A1: 300.0 to 353.0)
+   * - A3, `a3_850_build.rst`
+     - 6a9c399 (restructured RTL, tree of T2, spare gates), clean clone; base at 1,176 ps, 6 threads, route stage 12
+     - base: GDS, sign-off at 800 and 850 MHz; spec: global route
+     - base +2.4 (placed), -39.1 (tree's repair), -8.6 (global route, after repair), -36.9 (ECO readback), +3.5 at 850 MHz and +77.5 at 800 MHz (func SS, sign-off, after 7 VT swaps); spec +15.6 (global route, 1,250 ps)
+     - base -47.2 (global route), 0 (final); spec 0 (global route)
+     - base +24.6 at SS, +9.8 at FF (sign-off); spec +23.0 at SS, +10.0 at FF (global route)
+     - 0 (base 34.15%, spec 37.27% of resources)
+     - base: 0 router markers after the route and the ECO; routing, DRC, LVS and IR (1.42%) clean; 800 MHz SIGNOFF PASS (27 passed), 850 MHz all but mutants (24 of 30)
+     - base 16,645.5 synthesized, 52.5% final, SLVT 13.6%; spec 57% at global route

@@ -75,6 +75,78 @@ The base's global route leaves eight endpoints below zero, all in the writeback 
 the candidate in the table (``table_unit/_26978_``, an AO21x2 at 32.9 fF and 143.5 ps of slew, the
 largest AO21), whose line is compared with every entry, and the accept decision comes back to the
 head register's next-state mux. The candidate's select and its broadcast to the 32 entries are
-the next cause: the table's compare cells stand up to 160 um east of the ingress at x = 20 um, so
-the loop crosses the core twice. The global route's congestion map is ``runs/a3_congestion.png``
+the next cause: after the tree's repair the table's compare cells on that path stood 160 um east of
+the ingress at x = 20 um, so the loop crosses the core twice (trial C1 takes it on). The global route's congestion map is ``runs/a3_congestion.png``
 (70.9% of the tracks used over the core, 0 cells over capacity).
+
+Route, ECO and sign-off
+-----------------------
+
+``make REVISION=base gds NUM_CORES=6 ROUTE_CORES=12`` took 47 minutes for the route stage (0 router
+violations after the first route, 0 after the ECO's reroute) and 5 more for the ECO stage, fill,
+the final stage and the GDS.
+
+.. code-block:: text
+
+    ECO: before                    Timing SS: setup WNS -28.4 ps, TNS -1415.4 ps; hold WNS 18.7 ps
+    (route's ECO: 25 slew buffers, 5 cells resized, 103 hold buffers, then the reroute)
+    ECO: readback                  Timing SS: setup WNS -36.9 ps, TNS -1138.0 ps; hold WNS 24.6 ps
+    VT swap: 7 cells swapped, 0 refused for hold
+    ECO: after                     Timing SS: setup WNS 3.5 ps, TNS 0.0 ps; hold WNS 24.6 ps
+                                   Timing FF: hold WNS 9.8 ps
+
+Release 1.1's base needed 63 VT swaps and three capture-clock moves to reach +1.1 ps at 1,250 ps;
+A3's needed 7 swaps (two of them the launching registers ``ingress/req_filled[0]`` and
+``wb_filled[0]``) to reach +3.5 ps at 1,176 ps.
+
+Both grades were signed off on A3's final database in the clone, side by side on 6 threads each
+(``signoff run signoff/dir_slice.toml -j 6 --record``, the same with ``dir_slice_850.toml``; the
+lock is not applicable in a clone). Excerpts are in ``runs/a3/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - 800 MHz (``dir_slice``)
+     - 850 MHz (``dir_slice_850``)
+   * - verdict
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF FAIL, 26 passed, ``mutants`` failed
+   * - setup at SS, TT, FF; output ports at SS
+     - +77.5, +257.6, +348.4 ps; +78.3 ps
+     - +3.5, +183.6, +274.4 ps; +4.3 ps
+   * - hold at SS, TT, FF
+     - +24.6, +16.0, +9.8 ps
+     - the same
+   * - port-register skew at SS; clock slew at TT
+     - 16.9 ps; 58.0 ps (limit 60 ps)
+     - the same
+   * - mutants (all; control)
+     - 26 of 30; 18 of 20
+     - 24 of 30; 18 of 20
+   * - IR drop, VDD and VSS
+     - 1.42%, 1.35% (``runs/a3_ir_vdd.png``)
+     - the same
+   * - power on the workload run (TT)
+     - 83.8 mW
+     - 87.5 mW
+
+The mutants are drawn from the RTL's text, so both grades draw the same 30, but the testbench runs
+at the grade's period, which moves its traffic by cycles. At 850 MHz mutants 18
+(``entry_way_held`` stuck at 1, caught at 800 MHz by ``models`` seed 11) and 28 (the bypass's
+youngest-slot select, caught at 800 MHz by ``misses`` seed 6) survive as well as 16, 21, 23 and 26.
+Mutants 21, 26 and 28 and control mutant 100 lie in the new bypass logic of the directory cache,
+which the testbench cannot judge (review finding V5); the module test of the directory cache
+catches such faults, but it has another top and cannot count for this check. Runs of the
+mutants' own bench binaries at 1,176 ps over further seeds (seeds 1 to 14 of seven tests, 21 to 23
+of eleven) caught 18 with ``models`` seed 23 and 28 with ``misses`` seeds 1, 5 and 7, and never 21
+or 26. Both runs were added to the run list of design.json and design_850.json.
+
+The design report on A3's final database (``make REVISION=base design-report``, ``runs/a3/``):
+utilization 52.5%, SLVT 13.6% of 79,179 cells (release 1.1: 16.7%), density 49.9%, 52.8% and 58.8%
+beside the table, the arbiter and the bypass, and clk insertion 247.2 to 347.6 ps at SS (skew
+100.3 ps), 181.2 to 260.2 ps at TT (79.0 ps), 143.2 to 211.0 ps at FF (67.8 ps), against release
+1.1's 114.4, 88.3 and 74.9 ps. The layout picture is ``runs/a3_final.png``.
+
+Not run on A3: the scan shift check, the hand-off views, the release bars, and the spec revision's
+route and sign-off.
