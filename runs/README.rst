@@ -424,3 +424,12 @@ each run is beside this table.
      - 0 (base 34.15%, spec 37.27% of resources)
      - base: 0 router markers after the route and the ECO; routing, DRC, LVS and IR (1.42%) clean; 800 MHz SIGNOFF PASS (27 passed), 850 MHz all but mutants (24 of 30)
      - base 16,645.5 synthesized, 52.5% final, SLVT 13.6%; spec 57% at global route
+   * - A4, `c1_registered_candidate.rst`
+     - 64cfd06 with trial C1 (the accept candidate registered in the ingress, four line copies); base at 1,176 ps, 3 threads; not in the design
+     - global route
+     - -4.9 (after the tree's repair), -72.4 (global route, before repair), -28.6 (after repair), on table_unit/sched_info into the protocol engine's clock gate enables
+     - -20.6 (tree's repair), -566.0 (global route)
+     - +22.4 at SS (global route)
+     - 0 (34.35% of resources)
+     - not run
+     - 16,783.1 synthesized; 19,503 at global route
