@@ -21,14 +21,16 @@ checks, run lists, documents and records only, no stage input) at the thread cou
 passed, the lock not applicable in a clone; setup +77.5 ps at SS, hold +9.8 ps at FF), and at
 850 MHz every check passed (setup +3.5 ps at SS after 7 VT swaps, hold +9.8 ps) except `mutants`:
 the locked testbench, run at 1,176 ps, caught 24 of the 30 mutants drawn against 26 at 800 MHz.
-Two more runs of its tests were added to the run list (see Open items). The spec revision of A3
+With two more runs of its tests in the run list, `signoff run --only bench,mutants` passes at both
+grades on A3's RTL (26 of 30 and 18 of 20 caught); the whole sign-off has not been repeated with
+them. The spec revision of A3
 reached global route at 800 MHz (+15.6 ps at SS after repair, TNS 0, no overflow) and was not
 routed. The own checks run on A3's base (design report, module test, four-state) pass; the scan
 shift check was not run on it.
 
 | Target (base layout) | Limit | A3 at 800 MHz | A3 at 850 MHz | Release 1.1 (R14) at 850 MHz |
 |---|---|---|---|---|
-| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 passed | 26 passed, mutants failed (24 of 30) | setup failed (run G0) |
+| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 passed | 26 passed, mutants failed (24 of 30); with the two added runs, bench and mutants pass (26 of 30) | setup failed (run G0) |
 | Setup, func, SS / TT / FF | WNS >= 0 | +77.5 / +257.6 / +348.4 ps | +3.5 / +183.6 / +274.4 ps | -72.9 / +62.9 / +139.6 ps |
 | Setup, output ports at SS | WNS >= 0 | +78.3 ps (`mem_wr_data`) | +4.3 ps | -70.1 ps |
 | Hold, func, SS / TT / FF | WNS >= 0 | +24.6 / +16.0 / +9.8 ps | the same | +11.4 / +7.0 / +3.3 ps |
@@ -172,11 +174,12 @@ the Debian packages it can.
   reroute (`EST-0027`), so it repairs setup with a margin of 5 ps. The ECO stage's VT swaps work
   only while the worst path, or the driver of a pin over the slew limit, has a cell that is not
   already SLVT, and its capture-clock moves only while hold and the clock slew allow.
-- Release 1.2 is not signed off: `make signoff` has not been run on main, the spec revision of
-  A3 was not routed, and the 850 MHz grade's mutants check failed in A3 (24 of 30 caught by the
-  locked testbench at 1,176 ps, 26 needed). Two runs that catch two of the survivors at 1,176 ps
-  (`misses` seed 1, `models` seed 23) were added to the run list; mutants 21, 26 and control mutant
-  100, in the directory cache's new bypass logic, survive every seed tried. The module test of the
+- Release 1.2 is not signed off: `make signoff` has not been run on main, and the spec revision
+  of A3 was not routed. The 850 MHz grade's mutants check failed in A3's sign-off (24 of 30 caught
+  by the locked testbench at 1,176 ps, 26 needed); two runs that catch two of the survivors at
+  1,176 ps (`misses` seed 1, `models` seed 23) were added to the run list, and the check then
+  passes at both grades (26 of 30). Mutants 21, 26 and control mutant 100, in the directory
+  cache's new bypass logic, survive every seed tried, as do 16 and 23 from before. The module test of the
   directory cache (`make module-tests`) catches such faults but has another top, so the check
   cannot count it.
 - A3's base closes 850 MHz by 3.5 ps at SS, after 7 VT swaps on the routed database (global route
