@@ -153,6 +153,13 @@ The worst clock to output is that of ``mem_wr_data``, at 10 fF, which is selecte
 data buffer after its registers. Every arc of the model counts from the clock pin, so it holds the
 insertion delay.
 
+Run A3's base (main's design, not yet released; ``make handoff`` on its final database, with the
+850 MHz SDC of both modes) gives clk 229.5 to 299.8 ps at SS, 172.8 to 229.6 ps at TT and 139.5 to
+189.6 ps at FF, ring_clk 78.1 to 88.5, 57.1 to 66.3 and 45.4 to 54.6 ps, and a worst clock to
+output of 775.2, 560.6 and 446.0 ps, still at ``mem_wr_data``, whose port bits now come from an
+and-or of the write data registers with one select flop a lane. The worst hold at an input is
+209.2, 150.6 and 123.3 ps. One set of views serves both grades; only the SDC differs.
+
 Port budgets
 ------------
 
@@ -322,6 +329,8 @@ pin by pin (name, direction, use, layer and every shape) and the macro size, and
      - parasitics of the routed block, the same at every corner since the kit has one set of extraction rules
    * - ``dir_slice_func.sdc``, ``dir_slice_shift.sdc``
      - the block's constraints of each mode, with the reference pins resolved
+   * - ``dir_slice_850_func.sdc``, ``dir_slice_850_shift.sdc``
+     - the base's constraints of each mode at the 850 MHz grade: clk at 1,176 ps, and crossings and asynchronous inputs bounded by 1,176 ps, with the same port budgets
 
 The timing models carry no driving cell on the inputs and no derate, so the chip applies its own
 drivers and its own 5% OCV to the block's arcs. Ports that the slice ignores (input header bits) or
