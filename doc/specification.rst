@@ -28,6 +28,8 @@ Targets
      - Target
    * - Core clock ``clk``
      - 1.25 ns (800 MHz) at SS, 0.63 V, 100 C with 5% OCV, setup uncertainty 35 ps, hold uncertainty 8 ps, hold also at FF
+   * - 850 MHz grade of ``base``
+     - the same base layout signed off with ``clk`` at 1.176 ns, crossings and asynchronous inputs bounded by 1.176 ns in both modes, the port budgets unchanged; ``spec`` stays at 800 MHz
    * - Ring clock ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``clk``
    * - Modes
@@ -761,7 +763,14 @@ Clock structure
 macro. The macros are sinks of the register tree, not of a separate tree, so the way read and the
 lookup register are balanced by the same tree synthesis. The inferred clock gates are placed with
 their enable groups. ``ring_clk`` enters at the north-east corner and drives a small tree in the
-north-east of the middle band. The insertion delay at the port
+north-east of the middle band.
+
+The registers of each clock gate, and the ungated registers, are split by place into groups of at
+most 16 within 40 um, each behind a gate or a leaf buffer of its own. These drivers are sized for
+one delay, 37 ps at SS, not for their load, and groups of one to four registers get slower LVT and
+RVT drivers. After the tree is built, three rounds resize each driver toward the median arrival of
+its clock's groups, so that every group is clocked at about the same time (run T2: the group means
+spread 30 ps at SS against 53 ps with drivers sized by load). The insertion delay at the port
 registers is measured in the runs and given in the block's timing model.
 
 Timing budgets

@@ -126,12 +126,14 @@ repair changed), `make eco` (extracted timing of the routed database, read back)
 `make own-checks` (scan shift simulation, four-state Icarus run, module test of the directory cache, utilization, SLVT share,
 density beside the spec revision's logic and clock report, each with its planted-fault test),
 `make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (GDS, abstract, netlist,
-SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, from
-the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
+SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, for
+the base at both grades, from the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
 planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS for both
-revisions, at the thread counts of their signed-off runs, then each revision's sign-off followed by
-its own checks, one revision at a time; 4 h 34 min in run R15, outside CI), `make release` (the release bars of both
-configurations on what `make signoff` built) and `make model` (the Murphi models,
+revisions, at the thread counts of their signed-off runs, the 850 MHz sign-off of the base beside
+the spec revision's route, then each revision's 800 MHz sign-off followed by its own checks, one
+revision at a time; 4 h 34 min in run R15 before the 850 MHz sign-off was added, not yet timed
+since, outside CI), `make release` (the release bars of the three configurations on what
+`make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
 The `spec` revision is built by the same targets with `REVISION=spec` (for example
