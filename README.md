@@ -219,7 +219,8 @@ the Debian packages it can.
   handing the regrouping a maker of new drivers; a shared procedure would change the tree stage's
   key and so both revisions' layouts, and waits for the next closure. rtl/mesh_ingress.sv keeps
   the request FIFO's and the writeback queue's head registers in two blocks of one shape
-  (`duplicates`), one for each queue.
+  (`duplicates`), one for each queue. scripts/module_tests.py builds and runs its Icarus testbench
+  with the same steps as scripts/four_state.py; a shared helper would serve both.
 - The three handshake crossings of ring_registers repeat one pattern and could share a module;
   in scripts/, the per-corner library loading (design report, hand-off) is repeated; the message
   models pop their forward queues and FIFOs with two procedures of one shape, and two of the
