@@ -69,9 +69,7 @@
       "+test=registers +seed=10",
       "+test=models +seed=11",
       "+test=overload +seed=12",
-      "+test=wb_order +seed=13",
-      "+test=misses +seed=1",
-      "+test=models +seed=23"
+      "+test=wb_order +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -140,10 +140,12 @@ which the testbench cannot judge (review finding V5); the module test of the dir
 catches such faults, but it has another top and cannot count for this check. Runs of the
 mutants' own bench binaries at 1,176 ps over further seeds (seeds 1 to 14 of seven tests, 21 to 23
 of eleven) caught 18 with ``models`` seed 23 and 28 with ``misses`` seeds 1, 5 and 7, and never 21
-or 26. Both runs were added to the run list of design.json and design_850.json, and
-``signoff run --only bench,mutants`` on A3's RTL with them passes at both grades: 26 of 30 (survivors
-16, 21, 23 and 26) and 18 of 20 (survivors 100 and 109). The whole sign-off was not repeated with the
-longer run list.
+or 26. With both added to the run list, ``signoff run --only bench,mutants`` on A3's RTL passed at
+both grades, but the design check allows 12 runs (CI failed on 14). The 850 MHz configuration's
+list (design_850.json) therefore takes ``misses`` seed 1 and ``models`` seed 23 in place of seeds 6
+and 11, and ``signoff run signoff/dir_slice_850.toml --only design,bench,coverage,mutants`` passes
+on A3's RTL: 26 of 30 (survivors 16, 21, 23 and 26) and 18 of 20 (survivors 100 and 109). The
+800 MHz list is unchanged. The whole sign-off was not repeated with the new list.
 
 The design report on A3's final database (``make REVISION=base design-report``, ``runs/a3/``):
 utilization 52.5%, SLVT 13.6% of 79,179 cells (release 1.1: 16.7%), density 49.9%, 52.8% and 58.8%
