@@ -422,7 +422,7 @@ each run is beside this table.
      - base -47.2 (global route), 0 (final); spec 0 (global route)
      - base +24.6 at SS, +9.8 at FF (sign-off); spec +23.0 at SS, +10.0 at FF (global route)
      - 0 (base 34.15%, spec 37.27% of resources)
-     - base: 0 router markers after the route and the ECO; routing, DRC, LVS and IR (1.42%) clean; 800 MHz SIGNOFF PASS (27 passed), 850 MHz all but mutants (24 of 30)
+     - base: 0 router markers after the route and the ECO; routing, DRC, LVS and IR (1.42%) clean; 800 MHz SIGNOFF PASS (27 passed); 850 MHz all but mutants (24 of 30), then SIGNOFF PASS (27 passed) with the grade's run list
      - base 16,645.5 synthesized, 52.5% final, SLVT 13.6%; spec 57% at global route
    * - A4, `c1_registered_candidate.rst`
      - 64cfd06 with trial C1 (the accept candidate registered in the ingress, four line copies); base at 1,176 ps, 3 threads; not in the design

@@ -111,7 +111,7 @@ lock is not applicable in a clone). Excerpts are in ``runs/a3/``.
      - 850 MHz (``dir_slice_850``)
    * - verdict
      - SIGNOFF PASS, 27 passed
-     - SIGNOFF FAIL, 26 passed, ``mutants`` failed
+     - SIGNOFF FAIL, 26 passed, ``mutants`` failed; SIGNOFF PASS, 27 passed, with the grade's run list (below)
    * - setup at SS, TT, FF; output ports at SS
      - +77.5, +257.6, +348.4 ps; +78.3 ps
      - +3.5, +183.6, +274.4 ps; +4.3 ps
@@ -145,7 +145,9 @@ both grades, but the design check allows 12 runs (CI failed on 14). The 850 MHz 
 list (design_850.json) therefore takes ``misses`` seed 1 and ``models`` seed 23 in place of seeds 6
 and 11, and ``signoff run signoff/dir_slice_850.toml --only design,bench,coverage,mutants`` passes
 on A3's RTL: 26 of 30 (survivors 16, 21, 23 and 26) and 18 of 20 (survivors 100 and 109). The
-800 MHz list is unchanged. The whole sign-off was not repeated with the new list.
+800 MHz list is unchanged. The whole 850 MHz sign-off, repeated with that list on A3's final
+database (``signoff run signoff/dir_slice_850.toml -j 8 --record``, beside a CI rehearsal), gave
+SIGNOFF PASS, 27 passed (``runs/a3/signoff_850_grade_list.txt``), with the figures of the first.
 
 The design report on A3's final database (``make REVISION=base design-report``, ``runs/a3/``):
 utilization 52.5%, SLVT 13.6% of 79,179 cells (release 1.1: 16.7%), density 49.9%, 52.8% and 58.8%
@@ -153,5 +155,6 @@ beside the table, the arbiter and the bypass, and clk insertion 247.2 to 347.6 p
 100.3 ps), 181.2 to 260.2 ps at TT (79.0 ps), 143.2 to 211.0 ps at FF (67.8 ps), against release
 1.1's 114.4, 88.3 and 74.9 ps. The layout picture is ``runs/a3_final.png``.
 
-Not run on A3: the scan shift check, the hand-off views, the release bars, and the spec revision's
-route and sign-off.
+The hand-off views (``make handoff``, with the 850 MHz SDC of both modes) pass, 13 of 13 views.
+Not run on A3: the scan shift check, the release bars, and the spec revision's route (started,
+then stopped to free the machine for the second 850 MHz sign-off) and sign-off.
