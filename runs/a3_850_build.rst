@@ -156,5 +156,7 @@ beside the table, the arbiter and the bypass, and clk insertion 247.2 to 347.6 p
 1.1's 114.4, 88.3 and 74.9 ps. The layout picture is ``runs/a3_final.png``.
 
 The hand-off views (``make handoff``, with the 850 MHz SDC of both modes) pass, 13 of 13 views.
-Not run on A3: the scan shift check, the release bars, and the spec revision's route (started,
-then stopped to free the machine for the second 850 MHz sign-off) and sign-off.
+The scan shift check (``make REVISION=base scan-shift scan-shift-bad``) passes: 16,055 scan flops in
+the 16 chains, each shifted clean, and the planted fault is caught. Not run on A3: the spec
+revision's route (started, then stopped to free the machine for the second 850 MHz sign-off) and
+sign-off.
