@@ -155,6 +155,12 @@ beside the table, the arbiter and the bypass, and clk insertion 247.2 to 347.6 p
 100.3 ps), 181.2 to 260.2 ps at TT (79.0 ps), 143.2 to 211.0 ps at FF (67.8 ps), against release
 1.1's 114.4, 88.3 and 74.9 ps. The layout picture is ``runs/a3_final.png``.
 
+The release bars (``signoff run --release -j 6``, both grades side by side, the 850 MHz one with
+the grade's run list) passed 27 checks each and failed only ``record``: the 800 MHz run's clone
+held R14's base rows in runs/signoff.csv (setup 0.0011 against 0.0775 ns, synthesized cells 74,043
+against 71,157), and the 850 MHz run's clone had no 850 MHz row. The rows of A3's two recorded
+sign-offs are those committed in runs/signoff.csv.
+
 The hand-off views (``make handoff``, with the 850 MHz SDC of both modes) pass, 13 of 13 views.
 The scan shift check (``make REVISION=base scan-shift scan-shift-bad``) passes: 16,055 scan flops in
 the 16 chains, each shifted clean, and the planted fault is caught. Not run on A3: the spec

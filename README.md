@@ -24,8 +24,11 @@ The 850 MHz sign-off first failed only its mutants check: the locked testbench, 
 caught 24 of the 30 mutants drawn against 26 at 800 MHz. The sign-off's design check allows 12
 runs, so the grade's run list (design_850.json) takes `misses` seed 1 and `models` seed 23 in place
 of seeds 6 and 11, which catch two more mutants at 1,176 ps, and the repeated sign-off passed
-(26 of 30 and 18 of 20). The spec revision of A3 reached global route at 800 MHz (+15.6 ps at SS
-after repair, TNS 0, no overflow) and was not routed. The own checks run on A3's base pass: the design report, the module test, the four-state run and
+(26 of 30 and 18 of 20). The release bars (`signoff run --release`) on the same database passed
+27 checks at each grade and failed only `record`, because each clone's runs/signoff.csv held the
+other clone's rows (R14's base rows, and no 850 MHz row); main's runs/signoff.csv holds A3's rows
+of both grades. The spec revision of A3 reached global route at 800 MHz (+15.6 ps at SS after
+repair, TNS 0, no overflow) and was not routed. The own checks run on A3's base pass: the design report, the module test, the four-state run and
 the scan shift simulation (16,055 scan flops in 16 chains, each shifted clean; the spare flops
 stand outside them), each with its planted-fault run.
 
