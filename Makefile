@@ -231,15 +231,16 @@ early: 3_2_scan_stitch
 # Results repeat exactly only at a fixed thread count, so each revision is built at the counts of
 # its signed-off run, whatever NUM_CORES says: both at 6 threads with the route stage at 12 (run
 # R14). The spec revision's stages up to global route run beside the base's build. The route stage
-# needs about 35 GB and a sign-off run up to about 15 GB of the machine's 47 GB, so the spec's
-# route waits for the base's GDS. The 850 MHz sign-off of the base's final database runs beside the
-# spec's route on 3 threads. The two 800 MHz sign-offs then run one after the other on 12 threads,
-# each followed by its revision's own checks: all three write runs/signoff.csv with --record, and
-# in run R14 a sign-off run beside the other and beside the scan shift check's Verilator build was
-# killed by the kernel for memory.
+# holds 28 to 35 GB of the machine's 47 GB (run A3's detailed-route log), so the spec's route waits
+# for the base's GDS and runs alone. A sign-off run holds 12 to 15 GB even at -j 3 (run S1, sampled
+# every 2 s), so the 850 MHz sign-off cannot run beside that route: it runs beside the base's
+# 800 MHz sign-off, each on 6 threads, as in run A3. The base's own checks follow, then the spec's
+# sign-off on 12 threads and its own checks: in run R14 a sign-off run beside another and beside
+# the scan shift check's Verilator build was killed by the kernel for memory. All three sign-offs
+# write runs/signoff.csv with --record.
 SIGNOFF_BASE_THREADS = NUM_CORES=6 ROUTE_CORES=12
 SIGNOFF_SPEC_THREADS = NUM_CORES=6 ROUTE_CORES=12
-.PHONY: signoff signoff-base signoff-spec signoff-revision release
+.PHONY: signoff signoff-base signoff-spec signoff-revision signoff-run signoff-own release
 signoff:
 	@status=0; mkdir -p build/spec/logs build/signoff; \
 	  echo "spec up to global route beside the base: log in build/spec/logs/signoff_placement.log"; \
@@ -247,12 +248,13 @@ signoff:
 	    > build/spec/logs/signoff_placement.log 2>&1 & placement=$$!; \
 	  $(MAKE) --no-print-directory REVISION=base gds $(SIGNOFF_BASE_THREADS) || status=1; \
 	  wait $$placement || status=1; \
-	  echo "850 MHz sign-off beside the spec route: log in build/signoff/grade_850.log"; \
-	  signoff run signoff/dir_slice_850.toml -j 3 --record --out build/signoff/full_850 \
-	    > build/signoff/grade_850.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory REVISION=spec gds $(SIGNOFF_SPEC_THREADS) || status=1; \
+	  echo "850 MHz sign-off beside the base's 800 MHz sign-off: log in build/signoff/grade_850.log"; \
+	  signoff run signoff/dir_slice_850.toml -j 6 --record --out build/signoff/full_850 \
+	    > build/signoff/grade_850.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory REVISION=base signoff-run $(SIGNOFF_BASE_THREADS) SIGNOFF_CORES=6 || status=1; \
 	  wait $$grade || status=1; tail -1 build/signoff/grade_850.log; \
-	  $(MAKE) --no-print-directory REVISION=base signoff-revision $(SIGNOFF_BASE_THREADS) SIGNOFF_CORES=12 || status=1; \
+	  $(MAKE) --no-print-directory REVISION=base signoff-own $(SIGNOFF_BASE_THREADS) || status=1; \
 	  $(MAKE) --no-print-directory REVISION=spec signoff-revision $(SIGNOFF_SPEC_THREADS) SIGNOFF_CORES=12 || status=1; \
 	  exit $$status
 
@@ -276,7 +278,16 @@ release:
 
 signoff-revision: gds
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-own || status=1; \
+	  exit $$status
+
+# The sign-off run of one revision, and then its drop map and own checks.
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full
+
+signoff-own: gds
+	@status=0; \
 	  $(MAKE) --no-print-directory ir-map || status=1; \
 	  $(MAKE) -k --no-print-directory own-checks || status=1; \
 	  exit $$status
