@@ -232,7 +232,7 @@ early: 3_2_scan_stitch
 # its signed-off run, whatever NUM_CORES says: both at 6 threads with the route stage at 12 (run
 # R14). The spec revision's stages up to global route run beside the base's build. The route stage
 # holds 28 to 35 GB of the machine's 47 GB (run A3's detailed-route log), so the spec's route waits
-# for the base's GDS and runs alone. A sign-off run holds 12 to 15 GB even at -j 3 (run S1, sampled
+# for the base's GDS and runs alone. A sign-off run holds 10 to 20 GB even at -j 3 (run M1, sampled
 # every 2 s), so the 850 MHz sign-off cannot run beside that route: it runs beside the base's
 # 800 MHz sign-off, each on 6 threads, as in run A3. The base's own checks follow, then the spec's
 # sign-off on 12 threads and its own checks: in run R14 a sign-off run beside another and beside

@@ -433,3 +433,12 @@ each run is beside this table.
      - 0 (34.35% of resources)
      - not run
      - 16,783.1 synthesized; 19,503 at global route
+   * - M1, `m1_signoff_memory.rst`
+     - A3's base final database signed off at 850 MHz again, ``-j 3``, with the process tree's memory sampled every 2 s
+     - sign-off
+     - +3.5 at 850 MHz (the same database as A3)
+     - 0
+     - +9.8 at FF
+     - not run
+     - SIGNOFF PASS, 28 passed, 3,162 s on 3 threads
+     - memory peak 20.3 GB, 10 to 12 GB for 1,822 s of the run; A3's route peaked at 35.0 GB, so the 850 MHz sign-off runs beside the base's 800 MHz sign-off in ``make signoff``

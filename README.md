@@ -134,7 +134,7 @@ SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SD
 the base at both grades, from the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
 planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout to GDS for both
 revisions, at the thread counts of their signed-off runs; the spec revision's route alone, since
-it holds up to 35 GB and a sign-off run 12 to 15 GB of the 47 GB (run S1); the 850 MHz sign-off
+it holds up to 35 GB and a sign-off run 10 to 20 GB of the 47 GB (run M1); the 850 MHz sign-off
 beside the base's 800 MHz sign-off, 6 threads each, then the base's own checks, then the spec's
 sign-off and own checks; 4 h 34 min in run R15 before the 850 MHz sign-off was added, not yet timed
 since, outside CI), `make release` (the release bars of the three configurations on what
