@@ -2,9 +2,11 @@ read_db $::env(GOOD_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Every standard cell that has an SLVT twin is swapped to it.
+# Every standard cell that has an SLVT twin is swapped to it. The spare gates are dont_touch, and
+# odb refuses to change their master (ODB-0368, run R16), so they keep theirs.
 set swapped 0
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
   set twin [$db findMaster ${stem}SL]
