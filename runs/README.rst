@@ -442,3 +442,21 @@ each run is beside this table.
      - not run
      - SIGNOFF PASS, 28 passed, 3,162 s on 3 threads
      - memory peak 20.3 GB, 10 to 12 GB for 1,822 s of the run; A3's route peaked at 35.0 GB, so the 850 MHz sign-off runs beside the base's 800 MHz sign-off in ``make signoff``
+   * - R16, `r16_release_signoff.rst`
+     - 25799f2, ``make signoff`` from a clean clone with an empty build link; 6 threads, route stage 12
+     - both revisions: GDS and sign-off; the base at 800 and 850 MHz
+     - base +77.5 at 800 MHz, +3.5 at 850 MHz (7 VT swaps; A3's database byte for byte); spec +15.6 (global route), -36.4 (readback), +5.5 (11 VT swaps)
+     - 0 (final, both)
+     - base +9.8 at FF; spec +6.9 at FF
+     - 0 (spec 37.27% of resources at global route)
+     - base: SIGNOFF PASS at 800 MHz (28 passed) and at 850 MHz (28 passed), release bars at 800 MHz SIGNOFF PASS (29 passed); spec: SIGNOFF FAIL, electrical only (4 scan enable pins at 330.9 ps against 320 ps)
+     - base 52.5%, spec 56.7% final; ``make signoff`` 4 h 34 min 32 s, peak 40.8 GB
+   * - E1, `e1_load_split.rst`
+     - R16's spec databases with runs/e1_load_split.patch (load split in the ECO stage); not in the design
+     - ECO stage, stopped in its reroute
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - the split went in (9 of 18 loads behind a new BUFx12f), but the router in the new session began a whole detailed route; stopped
+     - 

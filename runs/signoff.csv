@@ -40,16 +40,16 @@ dir_slice_spec,bench_cycles_per_line,1.94
 dir_slice_spec,bench_cycles_per_request,1.931
 dir_slice_spec,bench_fill_latency_cycles,3
 dir_slice_spec,bench_request_latency_cycles,6
-dir_slice_spec,cell_area_um2,14339.4
+dir_slice_spec,cell_area_um2,14002
 dir_slice_spec,core_area_um2,36980.1
 dir_slice_spec,die_area_um2,37832.5
 dir_slice_spec,excepted_endpoints,180
 dir_slice_spec,exceptions,14
-dir_slice_spec,hold_slack_ns,0.008733
+dir_slice_spec,hold_slack_ns,0.0069
 dir_slice_spec,max_delays_ns,1.25
 dir_slice_spec,period_ns,1.25
-dir_slice_spec,power_mw,85.9142
-dir_slice_spec,setup_slack_ns,0.003375
-dir_slice_spec,synth_cells,84512
-dir_slice_spec,timed_endpoints,75894
-dir_slice_spec,wire_length_um,999813
+dir_slice_spec,power_mw,85.7473
+dir_slice_spec,setup_slack_ns,0.005458
+dir_slice_spec,synth_cells,81823
+dir_slice_spec,timed_endpoints,76930
+dir_slice_spec,wire_length_um,976805

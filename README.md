@@ -8,49 +8,63 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R14, base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r14_final.png)
+![Run R16 (the same as A3), base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/a3_final.png)
 
-**Status: release 1.1 (commit 187f481, runs R14 and R15) is the signed-off release, at 800 MHz for
-both revisions. Main holds the work toward release 1.2, which signs off the base layout at the
-850 MHz grade as well (`signoff/dir_slice_850.toml`, clk at 1,176 ps), with a restructured RTL, a
-clock tree sized for one delay and balanced at its last level, and spare gates. Release 1.2 is not
-signed off yet: `make signoff` from a clean checkout has not been run on main.** Run A3 (record
-runs/a3_850_build.rst) built main's design from a clean clone of 6a9c399 (later commits change
-checks, run lists, documents and records only, no stage input) at the thread counts of
-`make signoff`. Its base, built at 1,176 ps, gave SIGNOFF PASS for `dir_slice` at 800 MHz (27
-passed, the lock not applicable in a clone; setup +77.5 ps at SS, hold +9.8 ps at FF) and SIGNOFF
-PASS for `dir_slice_850` at 850 MHz (27 passed; setup +3.5 ps at SS after 7 VT swaps, hold +9.8 ps).
-The 850 MHz sign-off first failed only its mutants check: the locked testbench, run at 1,176 ps,
-caught 24 of the 30 mutants drawn against 26 at 800 MHz. The sign-off's design check allows 12
-runs, so the grade's run list (design_850.json) takes `misses` seed 1 and `models` seed 23 in place
-of seeds 6 and 11, which catch two more mutants at 1,176 ps, and the repeated sign-off passed
-(26 of 30 and 18 of 20). The release bars (`signoff run --release`) on the same database passed
-27 checks at each grade and failed only `record`, because each clone's runs/signoff.csv held the
-other clone's rows (R14's base rows, and no 850 MHz row); main's runs/signoff.csv holds A3's rows
-of both grades. The spec revision of A3 reached global route at 800 MHz (+15.6 ps at SS after
-repair, TNS 0, no overflow) and was not routed. The own checks run on A3's base pass: the design report, the module test, the four-state run and
-the scan shift simulation (16,055 scan flops in 16 chains, each shifted clean; the spare flops
-stand outside them), each with its planted-fault run.
+**Status: release 1.1 (commit 187f481, runs R14 and R15) stays the signed-off release of both
+revisions at 800 MHz. Release 1.2 is not complete: run R16, `make signoff` from a clean clone of
+commit 25799f2 with an empty build link, signed off its base at both grades and failed one check
+of its spec revision.** R16 (record runs/r16_release_signoff.rst) gave SIGNOFF PASS for `dir_slice`
+at 800 MHz (28 passed, the lock included; setup +77.5 ps at SS, hold +9.8 ps at FF) and SIGNOFF
+PASS for `dir_slice_850` at the 850 MHz grade (28 passed; setup +3.5 ps at SS after 7 VT swaps on
+the routed database), both on one base final database, which is byte for byte run A3's
+(runs/a3_850_build.rst). `dir_slice_spec` failed only `electrical` (28 passed): four scan enable
+pins of the line buffer and the pending table at 330.9 ps at SS against 320 ps, on one scan
+enable net whose 18 loads span 64 um behind a BUFx12f, which the ECO stage had already moved to
+SLVT. The pins were under the limit on the extracted route before the route stage's ECO and at
+342 ps after its reroute; the flow has no step that splits a net's loads on the routed database
+(open items). Every own check of
+both revisions passed but two: the spec's design report misses the density beside the fill bypass
+(66.1%, listed in signoff/pending), and the design report's planted-fault test stopped in both
+revisions, since odb refused to swap the dont_touch spare gates' masters (ODB-0368); the test now
+leaves them out (commit e032333) and fails on every planted fault, as it must, on R16's final
+databases of both revisions. `make signoff` took 4 h 34 min 32 s (16,472 s, exit status 2 for the
+spec's failures), with a peak of 40.8 GB for its process tree. Main's later commits change records, documents and the
+planted-fault test above; no stage input. Trial E1 (runs/e1_load_split.rst) split the failing net's
+loads in the ECO stage, but the router then began a whole detailed route in that session, so the
+split belongs in the route stage's own session; it is not in the design.
 
-| Target (base layout) | Limit | A3 at 800 MHz | A3 at 850 MHz | Release 1.1 (R14) at 850 MHz |
+| Target | Limit | base at 800 MHz (`dir_slice`) | base at 850 MHz (`dir_slice_850`) | spec at 800 MHz (`dir_slice_spec`) |
 |---|---|---|---|---|
-| Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed (with the grade's run list; 24 of 30 mutants with the 800 MHz list) | setup failed (run G0) |
-| Setup, func, SS / TT / FF | WNS >= 0 | +77.5 / +257.6 / +348.4 ps | +3.5 / +183.6 / +274.4 ps | -72.9 / +62.9 / +139.6 ps |
-| Setup, output ports at SS | WNS >= 0 | +78.3 ps (`mem_wr_data`) | +4.3 ps | -70.1 ps |
-| Hold, func, SS / TT / FF | WNS >= 0 | +24.6 / +16.0 / +9.8 ps | the same | +11.4 / +7.0 / +3.3 ps |
-| Setup, shift at SS | WNS >= 0 | +800.9 ps | +726.9 ps (crossings at 1,176 ps) | +786.9 ps |
-| Port-register skew at SS | 5% of the period | 16.9 ps (62.5 allowed) | 16.9 ps (58.8 allowed) | 22.1 ps |
-| Clock slew at TT | 60 ps | 58.0 ps | the same | 44.3 ps |
-| clk skew at SS / TT / FF (design report) | about 80 ps aimed at SS | 100.3 / 79.0 / 67.8 ps | the same | 114.4 / 88.3 / 74.9 ps |
-| Utilization, final | base at most 56% | 52.5% (48.6% at the floorplan's measure) | the same | 53.0% |
-| SLVT share | at most 32% | 13.6% | the same | 16.7% |
-| Density beside the table, arbiter, bypass | 60% | 49.9%, 52.8%, 58.8% | the same | 51.3%, 54.3%, 59.6% |
-| Spare gates | spread, tied, outside the chains | 31 clusters, 403 cells, 46.6 um2 | the same | none |
-| Cells | 100,000 counted (planned 66,667) | 64,534 counted, 71,157 synthesized | the same | 67,184 counted |
-| Routing, DRC, LVS, IR | clean, 2.5% | clean, 0 markers after the route and the ECO; IR 1.42% | the same | clean; IR 1.42% |
-| Power on the workload run | none stated | 83.8 mW at TT | 87.5 mW (the run at 1,176 ps) | 87.4 mW |
+| Sign-off, whole (R16) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF FAIL: electrical, 4 scan enable pins at 330.9 ps against 320 ps; 28 passed |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 2,670 s on 4 threads) | @@REL850@@ | not run (the sign-off fails) |
+| Setup, func, SS / TT / FF | WNS >= 0 | +77.5 / +257.6 / +348.4 ps | +3.5 / +183.6 / +274.4 ps | +5.5 / +260.6 / +369.6 ps (11 VT swaps) |
+| Setup, output ports at SS | WNS >= 0 | +78.3 ps (`mem_wr_data`) | +4.3 ps | +59.8 ps |
+| Hold, func, SS / TT / FF | WNS >= 0 | +24.6 / +16.0 / +9.8 ps | the same | +13.3 / +10.6 / +6.9 ps |
+| Setup, shift at SS | WNS >= 0 | +800.9 ps | +726.9 ps (crossings at 1,176 ps) | +795.4 ps |
+| Signal slew at SS / TT / FF | 320 ps | no pin over | the same | 4 scan enable pins over, 330.9 / 329.7 / 335.4 ps |
+| Port-register skew at SS | 5% of the period | 16.9 ps (62.5 allowed) | 16.9 ps (58.8 allowed) | 25.4 ps |
+| Clock slew at TT | 60 ps | 58.0 ps | the same | 56.9 ps |
+| clk insertion and skew at SS (design report) | about 80 ps of skew aimed at | 247.2 to 347.6 ps, 100.3 ps (TT 79.0, FF 67.8) | the same | 254.9 to 362.6 ps, 107.7 ps (TT 83.9, FF 71.2) |
+| Utilization, final | base at most 56%, spec at most 60% | 52.5% (48.6% at the floorplan's measure) | the same | 56.7% (52.7% at the floorplan's measure) |
+| SLVT share | at most 32% | 13.6% | the same | 13.7% |
+| Density beside the table, arbiter, bypass | 60% | 49.9%, 52.8%, 58.8% | the same | 55.4%, 56.8%, 66.1% (the bypass listed, finding S7) |
+| Spare gates | spread, tied, outside the chains | 31 clusters, 403 cells, 46.6 um2 | the same | 31 clusters, 403 cells, 46.6 um2 |
+| Cells | 100,000 counted (spec 108,000) | 64,534 counted, 71,157 synthesized | the same | 74,546 counted, 81,823 synthesized |
+| Routing, DRC, LVS, IR | clean, 2.5% | clean, 0 router markers; IR 1.42% | the same; IR 1.50% | clean, 0 router markers; IR 1.42% |
+| Frozen pins, pin order, outline | equal to the base |  |  | 0 changes |
+| Bench: cycles a request, a line; latency of a request, a fill | 2.0, 2.0; 6, 4 | 1.937, 1.942; 5, 3 | 1.92, 1.923; 5, 3 | 1.931, 1.940; 6, 3 |
+| Mutants: all, control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (the grade's run list) | 26 of 30, 18 of 20 |
+| Power on the workload run | none stated | 83.8 mW at TT | 87.5 mW | 85.7 mW |
+| Scan chains (own check) | 16 chains, every flop shifts | 16,055 scan flops, shift clean | the same | 17,793 scan flops, shift clean |
 
-The rest of this README, below, describes release 1.1 and runs R14 and R15 unless it names A3.
+Release 1.2's base gains 76.4 ps of setup margin at 800 MHz over release 1.1 (+77.5 against
++1.1 ps at SS), with 7 VT swaps on the routed database in place of 63 and no capture-clock move.
+The 850 MHz grade uses 13.6% SLVT cells (limit 32%). The layout picture of the base is
+runs/a3_final.png (the same file from R16's database), its congestion map runs/a3_congestion.png
+and its drop map runs/r16_ir_vdd.png; the spec's are runs/r16_spec_final.png,
+runs/r16_spec_congestion.png and runs/r16_spec_ir_vdd.png.
+
+The rest of this README, below, describes release 1.1 and runs R14 and R15 unless it names A3 or R16.
 
 Base (run R14, 6 threads, route stage 12): routing and DRC with no marker, LVS, the rtl check,
 equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup +1.1 ps
@@ -171,23 +185,33 @@ the Debian packages it can.
 
 ## Open items
 
-- The spec revision's density beside the fill bypass is 66.0% against 60% (R14; SL2: up to 72.4%;
+- The spec revision's density beside the fill bypass is 66.1% against 60% (R16; R14: 66.0%; SL2: up to 72.4%;
   review finding S7), listed in signoff/pending with the attempts made: SL2's placement, a global
   placement target of 0.56 (run P1), and the slimmer scoreboard built for its area (run SB1,
   runs/sb1_slim_scoreboard.rst). Its utilization is now held to the specification's ceiling for
   spec, 60% (the requirements' about 54% at the floorplan's measure, plus 6 points for the flow's
-  growth), and passes at 57.6% (R14), 52.7% at the floorplan's measure (A3).
+  growth), and passes at 56.7% (R16; R14: 57.6%), 52.7% at the floorplan's measure (A3, R16).
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
   reroute (`EST-0027`), so it repairs setup with a margin of 5 ps. The ECO stage's VT swaps work
   only while the worst path, or the driver of a pin over the slew limit, has a cell that is not
   already SLVT, and its capture-clock moves only while hold and the clock slew allow.
-- Release 1.2 is not signed off: `make signoff` has not been run on main, and the spec revision
-  of A3 was not routed (its route was started and stopped for the second 850 MHz sign-off). The
-  850 MHz grade's mutants pass only with the grade's own seeds (`misses` 1, `models` 23 in place
-  of 6 and 11): with the 800 MHz list the locked testbench catches 24 of 30 at 1,176 ps. Mutants
-  21, 26 and control mutant 100, in the directory cache's new bypass logic, survive every seed
-  tried, as do 16 and 23 from before. The module test of the directory cache (`make module-tests`)
-  catches such faults but has another top, so the check cannot count it.
+- Release 1.2 is not complete. Run R16's spec revision fails the sign-off's `electrical` check:
+  four scan enable pins (`lines/f1_data[46]`, `[57]`, `table_unit/entry_info[1][35]`, `[9][35]`)
+  at 330.9 ps at SS, 329.7 at TT and 335.4 at FF against 320 ps, on one net of the scan enable tree
+  (`scan_enable_tree_0_607`, 18 loads over x = 152 to 216 um, its BUFx12f at x = 208 um). The
+  route stage's ECO left them at 342 ps after its reroute, where the extracted route before it had
+  them under the limit; the ECO stage's slew swap took the driver to SLVT (335 ps), and no step
+  splits a net's loads on the routed database. Trial E1 put such a split in the ECO stage, and the
+  router then began a whole detailed route in that new session (stopped); the split belongs in the
+  route stage's own session, after its ECO reroute. The spec's release bars were not run. The base's
+  release bars at 850 MHz: @@REL850SHORT@@. The 850 MHz grade's mutants pass only with the grade's
+  own seeds (`misses` 1, `models` 23 in place of 6 and 11): with the 800 MHz list the locked
+  testbench catches 24 of 30 at 1,176 ps. Mutants 21, 26 and control mutant 100, in the directory
+  cache's new bypass logic, survive every seed tried, as do 16 and 23 from before. The module test
+  of the directory cache (`make module-tests`) catches such faults but has another top, so the
+  check cannot count it.
+- The stage keys of scripts/stage.py hash the inputs' paths with their content, so a clone in
+  another folder builds every stage again; a later session in the same folder reuses them.
 - A3's base closes 850 MHz by 3.5 ps at SS, after 7 VT swaps on the routed database (global route
   -8.6 ps, readback -36.9 ps). Its worst paths are the accept loop into the writeback head
   register: the candidate's select in the table drives the line compare of all 32 entries across
