@@ -449,7 +449,7 @@ each run is beside this table.
      - 0 (final, both)
      - base +9.8 at FF; spec +6.9 at FF
      - 0 (spec 37.27% of resources at global route)
-     - base: SIGNOFF PASS at 800 MHz (28 passed) and at 850 MHz (28 passed), release bars at 800 MHz SIGNOFF PASS (29 passed); spec: SIGNOFF FAIL, electrical only (4 scan enable pins at 330.9 ps against 320 ps)
+     - base: SIGNOFF PASS at 800 MHz (28 passed) and at 850 MHz (28 passed), release bars SIGNOFF PASS at both grades (29 passed each); spec: SIGNOFF FAIL, electrical only (4 scan enable pins at 330.9 ps against 320 ps)
      - base 52.5%, spec 56.7% final; ``make signoff`` 4 h 34 min 32 s, peak 40.8 GB
    * - E1, `e1_load_split.rst`
      - R16's spec databases with runs/e1_load_split.patch (load split in the ECO stage); not in the design

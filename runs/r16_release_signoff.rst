@@ -151,4 +151,22 @@ the spec's are runs/r16_spec_final.png, runs/r16_spec_congestion.png and runs/r1
 Release bars
 ------------
 
-@@RELEASE@@
+The commands of ``make release`` for the two base configurations, by hand in the R16 clone after
+each sign-off, on 4 threads each (the 800 MHz run beside the spec's sign-off and own checks, the
+850 MHz run beside trial E1 and a CI rehearsal):
+
+.. code-block:: text
+
+    SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (2,670 s)
+    SIGNOFF PASS dir_slice_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (2,725 s)
+
+The spec's release bars were not run, since its sign-off fails.
+
+Hand-off
+--------
+
+``make handoff`` for both revisions and ``make compare-lef`` in the R16 clone: the base wrote 13 of
+13 views with the func and shift SDC at 1,250 and 1,176 ps (clk insertion at the pin 229.5 to
+299.8 ps at SS, 139.5 to 189.6 ps at FF; clock to output worst 775.2 ps at SS and 446.0 ps at FF,
+each corner written in a session of its own), in 739 s; the spec wrote 11 of 11 views, and
+the LEF abstracts agree on size and all 1,938 pins (``PASS compare_lef``).

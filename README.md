@@ -36,7 +36,7 @@ split belongs in the route stage's own session; it is not in the design.
 | Target | Limit | base at 800 MHz (`dir_slice`) | base at 850 MHz (`dir_slice_850`) | spec at 800 MHz (`dir_slice_spec`) |
 |---|---|---|---|---|
 | Sign-off, whole (R16) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF FAIL: electrical, 4 scan enable pins at 330.9 ps against 320 ps; 28 passed |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 2,670 s on 4 threads) | @@REL850@@ | not run (the sign-off fails) |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 2,670 s on 4 threads) | SIGNOFF PASS, 29 passed (the record included; 2,725 s on 4 threads) | not run (the sign-off fails) |
 | Setup, func, SS / TT / FF | WNS >= 0 | +77.5 / +257.6 / +348.4 ps | +3.5 / +183.6 / +274.4 ps | +5.5 / +260.6 / +369.6 ps (11 VT swaps) |
 | Setup, output ports at SS | WNS >= 0 | +78.3 ps (`mem_wr_data`) | +4.3 ps | +59.8 ps |
 | Hold, func, SS / TT / FF | WNS >= 0 | +24.6 / +16.0 / +9.8 ps | the same | +13.3 / +10.6 / +6.9 ps |
@@ -56,6 +56,7 @@ split belongs in the route stage's own session; it is not in the design.
 | Mutants: all, control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (the grade's run list) | 26 of 30, 18 of 20 |
 | Power on the workload run | none stated | 83.8 mW at TT | 87.5 mW | 85.7 mW |
 | Scan chains (own check) | 16 chains, every flop shifts | 16,055 scan flops, shift clean | the same | 17,793 scan flops, shift clean |
+| Hand-off views (`make handoff`, R16 clone) | every view written | 13 of 13, the SDC of both modes at 1,250 and 1,176 ps | (the same files) | 11 of 11; LEF abstract equal to the base's in size and 1,938 pins (`make compare-lef`) |
 
 Release 1.2's base gains 76.4 ps of setup margin at 800 MHz over release 1.1 (+77.5 against
 +1.1 ps at SS), with 7 VT swaps on the routed database in place of 63 and no capture-clock move.
@@ -204,7 +205,7 @@ the Debian packages it can.
   splits a net's loads on the routed database. Trial E1 put such a split in the ECO stage, and the
   router then began a whole detailed route in that new session (stopped); the split belongs in the
   route stage's own session, after its ECO reroute. The spec's release bars were not run. The base's
-  release bars at 850 MHz: @@REL850SHORT@@. The 850 MHz grade's mutants pass only with the grade's
+  release bars at 850 MHz: SIGNOFF PASS, 29 passed, and at 800 MHz SIGNOFF PASS, 29 passed (in the R16 clone). The 850 MHz grade's mutants pass only with the grade's
   own seeds (`misses` 1, `models` 23 in place of 6 and 11): with the 800 MHz list the locked
   testbench catches 24 of 30 at 1,176 ps. Mutants 21, 26 and control mutant 100, in the directory
   cache's new bypass logic, survive every seed tried, as do 16 and 23 from before. The module test
