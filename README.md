@@ -151,8 +151,7 @@ planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout
 revisions, at the thread counts of their signed-off runs; the spec revision's route alone, since
 it holds up to 35 GB and a sign-off run 10 to 20 GB of the 47 GB (run M1); the 850 MHz sign-off
 beside the base's 800 MHz sign-off, 6 threads each, then the base's own checks, then the spec's
-sign-off and own checks; 4 h 34 min in run R15 before the 850 MHz sign-off was added, not yet timed
-since, outside CI), `make release` (the release bars of the three configurations on what
+sign-off and own checks; 4 h 34 min 32 s in run R16, outside CI), `make release` (the release bars of the three configurations on what
 `make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
