@@ -109,6 +109,7 @@ module dir_slice
   logic                       ingress_wr_beat;
   logic [BEAT_BITS-1:0]       ingress_wr_data;
   logic                       ingress_wr_ready;
+  logic                       ingress_backlog;
   logic                       line_write_done_valid;
   logic [INGRESS_LINE_BITS-1:0] line_write_done_line;
   logic                       line_drop_valid;
@@ -241,6 +242,7 @@ module dir_slice
     .ingress_wr_beat       (ingress_wr_beat),
     .ingress_wr_data       (ingress_wr_data),
     .ingress_wr_ready      (ingress_wr_ready),
+    .ingress_backlog       (ingress_backlog),
     .line_write_done_valid (line_write_done_valid),
     .line_write_done_line  (line_write_done_line),
     .line_drop_valid       (line_drop_valid),
@@ -430,6 +432,7 @@ module dir_slice
     .ingress_wr_beat   (ingress_wr_beat),
     .ingress_wr_data   (ingress_wr_data),
     .ingress_wr_ready  (ingress_wr_ready),
+    .ingress_backlog   (ingress_backlog),
     .fill_alloc_valid  (fill_alloc_valid),
     .fill_alloc_header (fill_alloc_header),
     .fill_alloc_line   (fill_alloc_line),

@@ -11,6 +11,7 @@ module line_buffer
   input  logic                       ingress_wr_beat,
   input  logic [BEAT_BITS-1:0]       ingress_wr_data,
   output logic                       ingress_wr_ready,
+  input  logic                       ingress_backlog,
 
   // FILL LINES
   input  logic                       fill_alloc_valid,
@@ -191,12 +192,12 @@ module line_buffer
 
   // WRITE PORT
   // A fill beat that bypasses to F2 is never read back, so only a staged beat is written.
-  // Staged beats win the port, and memory read data is held back while an ingress beat waits.
+  // Staged beats win the port, and the ingress queue asks for the memory read hold.
   logic fill_write;
 
   assign fill_write = f1_valid && !bypass;
   assign ingress_wr_ready = !fill_write;
-  assign fill_hold = ingress_wr_valid && !ingress_wr_ready;
+  assign fill_hold = ingress_backlog;
   assign write_enable = fill_write || ingress_wr_valid;
   assign write_address = fill_write ? {f1_line, f1_beat} : {2'b00, ingress_wr_line, ingress_wr_beat};
   assign write_data = fill_write ? f1_data : ingress_wr_data;

@@ -180,18 +180,24 @@ module mesh_egress
     end
   end
 
-  // Fills carry home only inside the slice, for fill_done
+  // Fills carry home only inside the slice, for fill_done. Both beats of a fill carry the slice
+  // number of its first beat, since the ring may write SLICE_ID between them.
   egress_msg_t fill_msg;
+  logic [3:0]  fill_slice;
+  logic [3:0]  open_slice;
 
   always_comb begin
     fill_msg = dat_msg;
     fill_msg.home = '0;
   end
 
+  assign fill_slice = dat_open ? open_slice : slice_id;
+
   always_ff @(posedge clk) begin
     if (dat_send) begin
-      mesh_out_dat_hdr <= header(fill_msg, slice_id);
+      mesh_out_dat_hdr <= header(fill_msg, fill_slice);
       mesh_out_dat_data <= dat_data;
+      open_slice <= fill_slice;
     end
   end
 

@@ -42,6 +42,7 @@ module mesh_ingress
   output logic                      ingress_wr_beat,
   output logic [BEAT_BITS-1:0]      ingress_wr_data,
   input  logic                      ingress_wr_ready,
+  output logic                      ingress_backlog,
 
   // LINE RELEASE
   input  logic                      line_write_done_valid,
@@ -277,14 +278,16 @@ module mesh_ingress
   assign dat_unexpected_credit = dat_in_valid && dat_in_last && !steer_valid;
 
   // BEAT FIFO
-  // Staged memory fill beats win the write port. The line buffer holds memory read data back while
-  // a beat waits here, and the fill beats already in flight take up to three more cycles.
+  // Staged memory fill beats win the write port. Memory read data is held back while two or more
+  // beats will wait here after this edge. Two fill beats already past mem_rd_ready can still take
+  // the port, which the four-beat queue absorbs only while at most two wait.
   ingress_beat_t beat_queue [BEAT_DEPTH];
   ingress_beat_t beat_in;
   ingress_beat_t beat_out;
   logic [1:0]    beat_head;
   logic [1:0]    beat_tail;
   logic [2:0]    beat_count;
+  logic [2:0]    beat_count_next;
   logic          beat_push;
   logic          beat_pop;
   logic          beat_write;
@@ -302,6 +305,8 @@ module mesh_ingress
   assign beat_write = ingress_wr_valid && ingress_wr_ready;
   assign beat_pop = (beat_count != 0) && ingress_wr_ready;
   assign beat_push = steer_valid && !((beat_count == 0) && ingress_wr_ready);
+  assign beat_count_next = beat_count + 3'(beat_push) - 3'(beat_pop);
+  assign ingress_backlog = (beat_count_next >= 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,7 +320,13 @@ module mesh_ingress
       if (beat_pop) begin
         beat_head <= beat_head + 2'd1;
       end
-      beat_count <= beat_count + 3'(beat_push) - 3'(beat_pop);
+      beat_count <= beat_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (beat_count_next <= 3'(BEAT_DEPTH));
     end
   end
 

@@ -224,9 +224,11 @@ module ring_registers (
   end
 
   // CORE SNAPSHOT
+  // A core reset clears the acknowledge while the ring side may still be reading the value,
+  // so no snapshot is taken during it.
   logic snapshot_take;
 
-  assign snapshot_take = snapshot_request_core && !snapshot_acknowledge;
+  assign snapshot_take = core_rst_n && snapshot_request_core && !snapshot_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)
