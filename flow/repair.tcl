@@ -7,9 +7,10 @@ buffer_ports -inputs -outputs
 
 # SCAN ENABLE TREE
 # Left to repair_design, the 16,000 scan enable pins hang on one chain of about twenty buffers,
-# which takes over a nanosecond. They get a tree instead: leaves of at most 24 pins, then levels
+# which takes over a nanosecond. They get a tree instead: leaves of at most 16 pins, then levels
 # of at most 12 buffers, each buffer at the centre of what it drives. Clusters come from halving
-# the group across its longer side until they are small enough.
+# the group across its longer side until they are small enough. A leaf of 18 pins over 64 um
+# ended at 331 ps of slew at SS on the routed spec layout (limit 320 ps), so leaves stay smaller.
 proc split_by_place {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -67,7 +68,7 @@ proc build_scan_enable_tree {} {
   puts "Scan enable tree: $removed buffers of synthesis removed"
   set pins [llength $items]
   set level 0
-  set limit 24
+  set limit 16
   set master [$db findMaster BUFx12f_ASAP7_75t_R]
   while {[llength $items] > 12} {
     set next {}
