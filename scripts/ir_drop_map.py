@@ -39,12 +39,10 @@ def supply_volts(folder):
     return float(found.group(1))
 
 
-def main(voltage_csv, database, png):
+def read_drops(voltage_csv):
     net = os.path.basename(voltage_csv).split(".")[0]
     supply = supply_volts(os.path.dirname(os.path.abspath(voltage_csv)))
     rail = supply if net == "VDD" else 0.0
-    limit_mv = 10 * LIMIT_PCT * supply
-
     points = []
     with open(voltage_csv) as stream:
         for row in csv.DictReader(stream):
@@ -52,6 +50,12 @@ def main(voltage_csv, database, png):
             points.append((float(row["X location"]), float(row["Y location"]), drop_mv, row["Instance"]))
     if not points:
         sys.exit(f"ir_drop_map: {voltage_csv} holds no voltage")
+    return net, supply, points
+
+
+def main(voltage_csv, database, png):
+    net, supply, points = read_drops(voltage_csv)
+    limit_mv = 10 * LIMIT_PCT * supply
 
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
@@ -124,4 +128,5 @@ def main(voltage_csv, database, png):
     })
 
 
-main(sys.argv[1], sys.argv[2], sys.argv[3])
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2], sys.argv[3])
