@@ -94,10 +94,10 @@ Clocks and resets
    * - ``ring_rst_n``
      - reset of the ring domain, active low, asynchronous, at least 8 ``ring_clk`` cycles (80 ns)
 
-Each reset is synchronized inside the block by two flops, so assertion and release take effect on
-the second edge of the domain's clock after the input changes. The minimum lengths cover those two
-edges and the crossings between the domains. The block needs no timing relation between a reset
-input and a clock edge.
+Each reset is synchronized inside the block by two flops, so the block's registers are reset or
+released from the third edge of the domain's clock after the input changes. The minimum lengths
+cover the two synchronizer edges and the crossings between the domains. The block needs no timing
+relation between a reset input and a clock edge.
 
 ``rst_n`` must reset the mesh stop and the memory controller's ports together with the slice, since
 transfers in flight on those ports are discarded on both sides. A reset of one slice alone is not

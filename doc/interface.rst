@@ -22,21 +22,26 @@ Clocks and resets
    * - ``ring_rst_n``
      - Ring reset, active low, asynchronous to the slice and sampled on ``ring_clk``. It must stay low for at least 8 ``ring_clk`` cycles.
 
-Each reset is synchronized inside the slice by two flops, so both its assertion and its release
-take effect on the second ``clk`` (or ``ring_clk``) edge after the input changes. The slice may
-still drive or accept a transfer in the two cycles after a reset input falls.
+Each reset is synchronized inside the slice by two flops. At the first two ``clk`` (or ``ring_clk``)
+edges after a reset input changes, the registers of its domain go on as before the change, and from
+the third edge they are reset or released. After a fall, an output loaded at those two edges may
+still be valid, and from the third edge the domain drives no valid, ready or credit (in the ring
+domain, ``ring_out_valid`` is low). After a rise, inputs are taken from the third edge, so a ring
+flit or an output credit pulse sampled at the first two edges is lost. Output credits given during
+the sweep that follows are counted.
 
 ``rst_n`` is the reset of the chip's core clock domain. It resets the mesh stop and the memory
 controller's ports at the same time as the slice, so every transfer in flight on the mesh and
 memory ports is discarded on both sides. A reset of one slice alone is not supported.
 
-While ``rst_n`` is low, and until the directory sweep that follows it ends, the slice drives
-no valid, asserts no ready and returns no credit. The sweep writes every way of all 256 sets
-to the free state and takes 256 cycles after the synchronized release. At its end the slice
-returns its initial credits (8 request, 8 response and 8 data credits, one pulse a cycle on each
-credit output) and sets ``STATUS.ready``. A request may be sent in the cycle after its first credit
-pulse. The core reset does not touch the ring registers except that ``STATUS`` and the counters
-read their reset values once the next status snapshot is taken.
+From the third edge after ``rst_n`` falls until the directory sweep that follows its rise ends,
+the slice drives no valid, asserts no ready and returns no credit. The sweep writes every way of
+all 256 sets to the free state and takes 256 cycles after the synchronized release. At its end the
+slice returns its initial credits (8 request, 8 response and 8 data credits, one pulse a cycle on
+each credit output) and sets ``STATUS.ready``. A request may be sent in the cycle after its first
+credit pulse. The core reset touches no ring register except the four that the core keeps
+(``STATUS``, ``ERROR_COUNT``, ``ERROR_LOG`` and ``REQUEST_COUNT``), which it returns to their
+reset values.
 
 ``ring_rst_n`` resets the ring node and the ring registers. ``ring_out_valid`` is low while the
 ring is in reset. The core keeps running. A configuration value (``SLICE_ID``) that the core holds
@@ -70,7 +75,7 @@ zero on outputs and ignored on inputs, as are fields that a message does not use
      - the requester's transaction number, echoed in every message of the transaction
    * - 32:28
      - ``revision``
-     - directory revision (writebacks, clean evicts, forwards, grants and exclusive fills)
+     - directory revision. ``WRITEBACK`` and ``CLEAN_EVICT`` carry that of the grant they end, ``FWD_SHARED`` the line's, and ``INV``, ``FWD_OWN``, ``GRANT`` and ``FILL_OWN`` the revision after the grant
    * - 38:33
      - ``home``
      - the slice's pending-table entry, sent on forwards and ``WB_GO`` and echoed on acknowledgements, downgrade data and writeback data
@@ -107,10 +112,10 @@ is PA[17:10] and the tag is PA[41:18].
      - 1, 2
      - ``FILL_SHARED``, ``FILL_OWN``
 
-Any other opcode on an input, an acknowledgement for an entry that waits for none, and data for
-an entry that waits for no data of its kind (``DG_DATA`` after ``FWD_SHARED``, ``WB_DATA`` after
-``WB_GO``) are unexpected. They are dropped, and counted and logged in ``ERROR_COUNT`` and
-``ERROR_LOG``.
+Any other opcode on an input, an acknowledgement for an entry that waits for none of its kind,
+and data for an entry that waits for no data of its kind (``DG_DATA`` after ``FWD_SHARED``,
+``WB_DATA`` after ``WB_GO``) are unexpected. They are dropped, and counted and logged in
+``ERROR_COUNT`` and ``ERROR_LOG``.
 
 Mesh ports
 ----------
@@ -283,7 +288,7 @@ ownership is the entry's revision plus one.
      - M(R)
    * - ``WRITEBACK``
      - M, owner R, revision equal
-     - ``WB_GO`` to R; ``WB_DATA`` from R is written to memory, then ``WB_ACK``
+     - ``WB_GO`` to R, and ``WB_DATA`` from R is written to memory. ``WB_ACK`` is sent once the line write is queued, and the write may cross the memory port later, ahead of every later command
      - I
    * - ``WRITEBACK``
      - any other (stale)
@@ -324,6 +329,8 @@ Outcomes where requests meet
      - Outcome
    * - two requests for one line
      - served in acceptance order; the second waits in the line's queue, no NACK
+   * - a ``WRITEBACK`` and an earlier read, upgrade or clean evict of its line that still waits at the west edge
+     - either order; the writeback is current or stale by the state it finds
    * - an ``INV`` and the receiving agent's outstanding ``RD_SHARED``
      - the ``INV`` is answered at once; the request that sent it completes without waiting for the agent's fill or for its read queued in the slice, which is served afterwards
    * - ``FWD_SHARED`` or ``FWD_OWN`` and the receiving agent's outstanding request
@@ -384,7 +391,8 @@ Memory port
      - 1, 1, 256, 8, 1
      - read data: two beats for a line, one for a directory entry (bits 63:0)
 
-A transfer takes place in a cycle where valid and ready are both high. The controller returns the
+A transfer takes place in a cycle where valid and ready are both high. A valid, once high, stays
+high with its fields unchanged until the transfer. The controller returns the
 beats of one read together, and reads with different tags in any order. Line commands to one
 address take effect in command order, and so do directory commands to one address. The
 controller initializes every directory word to zero (state I) during its own initialization,
@@ -461,7 +469,7 @@ the previous one has come back. A slice relies on this rule whenever it holds a 
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ready (the sweep has ended), bit 1 table full, bit 2 line buffer full
+     - bit 0 ready (the sweep has ended), bit 1 no entry left for an ordinary request (``PENDING_ENTRIES - 8`` ordinary requests held, or every entry held), bit 2 all 48 fill lines held
    * - 0x04
      - ``ERROR_COUNT``
      - RO, write clears
@@ -476,7 +484,7 @@ the previous one has come back. A slice relies on this rule whenever it holds a 
      - ``REQUEST_COUNT``
      - RO
      - 0
-     - requests accepted, modulo 65536
+     - requests of a known opcode taken into the table, one found unexpected later included, modulo 65536
 
 A read of any other address returns 0, and a write to it or to a read-only register is ignored.
 ``ERROR_COUNT`` counts every unexpected message, also when several are found in the same ``clk``
@@ -487,7 +495,7 @@ first of them in this order:
 2. an unknown opcode on ``mesh_in_rsp``,
 3. an unknown opcode on ``mesh_in_dat``,
 4. a request from the line's owner,
-5. an acknowledgement for an entry that waits for none,
+5. an acknowledgement for an entry that waits for none of its kind,
 6. data for an entry that waits for no data of its kind.
 
 The first three are found in the cycle after the west edge registers the message (its last beat

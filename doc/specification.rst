@@ -422,10 +422,11 @@ and data held stable until the acknowledgement. Paths between the domains carry 
 one ``clk`` period, so that the held data settles before the synchronized request is seen.
 
 Each reset is an asynchronous input with its own two-flop ``reset_synchronizer``, which samples it
-and asserts and releases the domain's reset on the second edge after the input changes. Every register
-has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset, so the
-synchronizer flops are plain scan flops in the chains like every other. The minimum reset lengths
-below cover the two sampling edges.
+and asserts and releases the domain's reset on the second edge after the input changes, so the
+registers are reset or released from the third edge. Every register has a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous reset, so the synchronizer flops are plain
+scan flops in the chains like every other. The minimum reset lengths below cover the two sampling
+edges.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +436,7 @@ below cover the two sampling edges.
      - Effect of this reset alone
    * - ``rst_n``
      - 64 ``clk`` cycles (80 ns)
-     - The chip's core clock domain is reset, with the mesh stop and the memory controller's ports, so transfers in flight on the mesh and memory ports are discarded on both sides. The slice drives no valid, asserts no ready and returns no credit until the sweep of all 256 sets to F ends, 256 cycles after the synchronized release. It then returns 8 request, 8 response and 8 data credits, one pulse a cycle on each output, and sets ``STATUS.ready``. The ring runs on, and only ``STATUS`` and the counters read their reset values after the next snapshot.
+     - The chip's core clock domain is reset, with the mesh stop and the memory controller's ports, so transfers in flight on the mesh and memory ports are discarded on both sides. The slice drives no valid, asserts no ready and returns no credit until the sweep of all 256 sets to F ends, 256 cycles after the synchronized release. It then returns 8 request, 8 response and 8 data credits, one pulse a cycle on each output, and sets ``STATUS.ready``. The ring runs on. The ring registers that the core reset clears are listed in *Interface of the home directory slice*, section Clocks and resets.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (80 ns)
      - The ring node and ring registers are reset and ``ring_out_valid`` stays low. The core runs on and keeps ``SLICE_ID``. The ring side of each crossing returns to idle, and a transfer cut by the reset is completed in full or not at all.

@@ -321,8 +321,8 @@ downgrade data, its extra data credit is retired as when that data has arrived a
 The slice writes nothing to memory and sends the fill from the speculative read, or, when that
 read's beats were squashed or none was recorded, from an ordinary line read sent by a ``COMPLETE``
 pass. A ``FWD_CLEAN`` for an entry that waits for neither answer is unexpected, and is counted and
-logged as an acknowledgement for an entry that waits for none. ``base`` counts opcode 3 as unknown,
-so agents must not send ``FWD_CLEAN`` to a ``base`` slice.
+logged as an acknowledgement for an entry that waits for none of its kind. ``base`` counts opcode 3
+as unknown, so agents must not send ``FWD_CLEAN`` to a ``base`` slice.
 
 Outcomes where a speculative fill meets other traffic
 -----------------------------------------------------
