@@ -154,7 +154,7 @@ Mesh ports
    * - ``mesh_out_dat_valid``, ``mesh_out_dat_hdr``, ``mesh_out_dat_data``, ``mesh_out_dat_last``
      - out
      - 1, 128, 256, 1
-     - fills, two beats a line, header repeated
+     - fills, two beats a line. The second beat repeats the header of the first, also when a ``SLICE_ID`` write reaches the core between them
    * - ``mesh_out_fwd_credit``, ``mesh_out_rsp_credit``, ``mesh_out_dat_credit``
      - in
      - 1 each
@@ -512,7 +512,7 @@ register. The slice drops the read's flit 1 and sends the response once the snap
 back. The timing of a held read, counted from the ``ring_clk`` edge that samples its flit 0, is:
 
 - the slice asks the core on the next ``ring_clk`` edge,
-- the core takes the snapshot within 4 ``clk`` cycles of that edge,
+- the core takes the snapshot within 4 ``clk`` cycles of that edge, outside a core reset,
 - flit 0 of the response is driven on ``ring_out`` at most 4 ``ring_clk`` edges after the snapshot.
 
 With the clocks of this slice (8 ``clk`` cycles per ``ring_clk`` cycle), flit 0 of the response is
@@ -536,9 +536,11 @@ held read included. Because the core keeps its copy of ``SLICE_ID``, a ring rese
 
 After a core reset the core loads ``SLICE_ID`` again from the ring register, within 4 ``clk`` cycles
 of the rise of ``rst_n`` if the ring has been out of reset for 4 ``ring_clk`` cycles by then. This is
-long before the sweep ends and the first output header can be sent. A held read that meets a core
-reset waits until the reset has ended. Its response then carries either the value from before the
-reset or the reset value.
+long before the sweep ends and the first output header can be sent. The core takes no snapshot
+during a core reset. A held read whose snapshot was taken before the reset may complete during it,
+with the value from before the reset. Otherwise the read waits until the reset has ended, and the
+snapshot then taken holds the reset value. A held read that meets a core reset therefore carries
+either the value from before the reset or the reset value.
 
 Scan
 ----

@@ -59,10 +59,14 @@ register.
 A fill beat is registered by ``memory_port`` at F0 and by ``line_buffer`` at F1, selected against
 staged fills at F2, and loaded into ``mesh_egress``'s output register at F3. A beat at F1 goes
 straight to F2 (bypass) when no staged fill waits and F2 is free or sending. Only a beat that
-cannot bypass is written into its line, because a bypassed beat is never read back. Staged beats
-win the line buffer's write port over ingress beats, and ``mem_rd_ready`` falls only while an
-ingress beat is refused. Fills that bypass therefore leave the write port to writeback and
-downgrade data.
+cannot bypass is written into its line, because a bypassed beat is never read back. Fills that
+bypass therefore leave the write port to writeback and downgrade data.
+
+Staged beats win the line buffer's write port, and ingress beats that lose it wait in the
+four-beat ingress queue of ``mesh_ingress``. ``mem_rd_ready`` falls while two or more beats will wait in that
+queue after the edge. It is registered, so two fill beats already past it can still take the write
+port, which the queue absorbs only while at most two beats wait. An assertion in ``mesh_ingress``
+checks that the queue never overflows.
 
 Accept stage rules
 ------------------

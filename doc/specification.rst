@@ -417,9 +417,12 @@ Clocks, resets and scan
 
 Clock gates are not written in the RTL. Synthesis infers one per enable group with
 ``ICGx1_ASAP7_75t_R``, and its test enable is ``scan_en``, so every gated clock runs during shift. The ring
-talks to the core only through handshakes, so each crossing is a two-flop synchronizer on the request
-and data held stable until the acknowledgement. Paths between the domains carry a maximum delay of
-one ``clk`` period, so that the held data settles before the synchronized request is seen.
+talks to the core only through four-phase handshakes, with a two-flop synchronizer on each request
+and each acknowledgement. Data sent with a request is held stable until its acknowledgement. A
+snapshot sent back with an acknowledgement changes only as the acknowledgement rises, and the core
+takes none during a core reset, because the reset clears the acknowledgement while the ring side may
+still be reading the snapshot. Paths between the domains carry a maximum delay of one ``clk``
+period, so that held data settles before the synchronized request or acknowledgement is seen.
 
 Each reset is an asynchronous input with its own two-flop ``reset_synchronizer``, which samples it
 and asserts and releases the domain's reset on the second edge after the input changes, so the
@@ -445,9 +448,10 @@ A reset of one slice alone is not supported. Both resets may be asserted togethe
 
 The synchronous resets clear every pipeline at the first synchronized edge, so the minimum length is
 set by the crossings. A crossing cut by a core reset is seen idle by the ring side after its two-flop
-synchronizer (20 ns), and the ring side then drops its own half, which the core sees within two ``clk``
-cycles. 80 ns, which is 64 ``clk`` or 8 ``ring_clk`` cycles, covers this with room for the reset
-synchronizer itself, and the same length serves the ring reset.
+synchronizer (20 ns). A transfer whose acknowledgement the ring side saw before then is completed
+and its request dropped, which the core sees within two ``clk`` cycles, and a request still standing
+is answered after the reset. 80 ns, which is 64 ``clk`` or 8 ``ring_clk`` cycles, covers this with
+room for the reset synchronizer itself, and the same length serves the ring reset.
 
 Scan is full in both domains. After floorplan an odb script swaps every flop to ``SDFHx1_ASAP7_75t_R``,
 and after global placement the flops are stitched by location into 16 chains. Chains 0 to 14 hold the
@@ -836,9 +840,8 @@ and an ordinary read follows if the owner answers without data later. Each squas
 beats of memory read data and a command to the sums above, and a miss's fill that is kept and then
 dropped adds two line-buffer writes. The throughput targets are unchanged. Memory read data becomes
 the busiest port of the mix (1.86 beats a request in the spec workload run), so a pass beat may
-bypass ahead of staged lines and ``mem_rd_ready`` falls only at a backlog of two ingress beats. The
-workload run gives 1.931 cycles a request and 1.940 a line (run SP2). The outline, the pins and
-``mem_cmd_spare`` are frozen from ``base``, where the bit is 0.
+bypass ahead of staged lines. The workload run gives 1.931 cycles a request and 1.940 a line (run
+SP2). The outline, the pins and ``mem_cmd_spare`` are frozen from ``base``, where the bit is 0.
 
 The speculative read, the drop scoreboard, the owner's answer without data and the outcomes where a
 speculative fill meets other traffic are given in *Speculative memory reads of the home directory

@@ -264,17 +264,12 @@ Memory read hold
 ~~~~~~~~~~~~~~~~
 
 Kept and staged beats win the line buffer's write port, and ``WB_DATA`` and ``DG_DATA`` beats that
-lose it wait in the four-beat ingress queue. ``mem_rd_ready`` falls while two or more beats will
-wait in that queue after the edge. It is registered, so two fill beats that passed it before it fell
-can still take the write port, and the queue absorbs them only while at most two beats wait. An
-assertion in ``mesh_ingress`` checks that the queue never overflows.
-
-The ``base`` rule, which lowers ``mem_rd_ready`` only while an ingress beat is refused, lets the
-queue stay partly full without a hold. With kept and staged beats taking the port every few cycles
-the queue then overflows, under either bypass order, and the workload and ``spec_resources`` runs
-hang. A hold while any beat waits is safe but costs read data cycles that the workload mix cannot
-spare: with the bypass order above and that hold, the workload run took 1.974 to 2.024 cycles a
-request over seeds 1 to 10.
+lose it wait in the four-beat ingress queue. Memory read data is held as in ``base``
+(*Microarchitecture of the home directory slice*, section Request pipeline), with ``mem_rd_ready``
+low while two or more beats will wait in that queue after the edge. A hold while any beat waits is
+also safe, but it costs read data cycles that the ``spec`` workload mix cannot spare. With the
+bypass order above and that hold, the workload run took 1.974 to 2.024 cycles a request over seeds
+1 to 10.
 
 A used speculative fill ends like an ordinary one. Its last beat at the west edge frees the line and
 reports the entry on ``fill_done``. A dropped one does not reach F2 and reports nothing.
@@ -610,10 +605,9 @@ select's one-hot slot (70 ps) and setup, the picked flag is set about 565 ps aft
 
 The bypass order leaves the F1 to F2 select and the write data select as short as in ``base``,
 because the bypass term takes its gate from a flop where ``base`` compares the stage count. The F2
-load of a staged beat gains one AND-OR gate of flops beside ``f2_free``. The memory read hold adds
-the ingress queue's count after the edge and its compare with two (about 3 levels, 105 ps) to the
-path that ``base`` already has from the write decision and the ingress queue to the ``mem_rd_ready``
-register at the east edge, which crosses the block.
+load of a staged beat gains one AND-OR gate of flops beside ``f2_free``. The memory read hold is
+the logic of ``base``, from the write decision through the ingress queue's count after the edge to
+the ``mem_rd_ready`` register at the east edge, and gains no gate.
 
 The paths that the slot write and the owner's answers add stay inside the west end of the middle
 band, beside the table's event decode. The routed ``base`` misses setup at SS by 42.5 ps (run R7),
@@ -750,8 +744,7 @@ Open points
   84,068 cells against the base's 74,056.
 - *Specification of the home directory slice*, section The spec revision, says that the line buffer
   still writes at most two beats a request. That holds except for the fills counted in p above.
-- The squash lookup crosses the block twice, and its margin rests on estimated wire delay. So does
-  the memory read hold, from the line buffer's write decision to ``mem_rd_ready`` at the east edge.
+- The squash lookup crosses the block twice, and its margin rests on estimated wire delay.
 - The workload mix uses 1.87 of the 2 beats of memory read data a request. A mix with more reads of
   owned lines answered with data, or fewer writebacks by owners, moves it past the limit, and the
   request rate then follows the read data rather than the way port.
