@@ -143,7 +143,7 @@ in the router's own session: the saved route is extracted in a process of its ow
 capacitance, setup and hold are repaired on that timing, and the router takes up only what the
 repair changed), `make eco` (extracted timing of the routed database, read back), `make final` (fill and GDS),
 `make own-checks` (scan shift simulation, four-state Icarus run, module test of the directory cache, utilization, SLVT share,
-density beside the spec revision's logic and clock report, each with its planted-fault test),
+density beside the spec revision's logic and clock report, and the IR share, each with its planted-fault test),
 `make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (GDS, abstract, netlist,
 SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, for
 the base at both grades, from the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
@@ -233,8 +233,6 @@ the Debian packages it can.
 - Clock skew of clk at SS is 100.3 ps on A3's base (release 1.1: 114.4 ps), above the 80 ps aimed
   at. The last level now brings each group's mean arrival within 30 ps at SS (run T2); what is left
   is the early arrival of the clock gates' and macros' own pins, which the design report counts.
-- The base's ingress data queue keeps its rule of holding `mem_rd_ready` only while a beat is
-  refused. No base run has overflowed it, but that is not proved.
 - The testbench's checks for WB_ACK before the writeback data, a forward between WB_GO and WB_ACK,
   a shared home, a line write before its data, and WB_GO to an agent with no data have not been
   seen to fail on a faulty RTL; five spec checks have not either (doc/verification.rst). The slice
@@ -242,6 +240,13 @@ the Debian packages it can.
   writeback's entry.
 - Two surviving mutants in each revision are held unreachable at the ports (doc/verification.rst);
   signoff did not prove them equivalent.
+- The block is held to 1.5% of static drop from its M9 pins, its share of the specification's 2.5%
+  (*Integration notes for the home directory slice*, Power), but signoff 1.6d refuses that bar in
+  a configuration's `[limits]` ("already set, to another value, by an included file"), although
+  its help says that `[limits]` can tighten a bar. The sign-off configurations therefore still judge
+  `ir` at 2.5%, the item stands in signoff/pending as a `tool:` row, and `make ir-share` (in
+  own-checks, with its planted fault) holds each rail of every configuration to 1.5% from the
+  sign-off's voltage files.
 - The ir check adds the configuration's `macro_mw` to the macros' own Liberty power (4.94 mW at
   the payload macro), which may count a macro twice; this is not settled.
 - flow/clock_tree.tcl groups the gates and the leaf buffers again in two loops of one shape, each
