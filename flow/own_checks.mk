@@ -52,9 +52,12 @@ four-state-bad:
 	  $(call expect_failure,four-state-bad,$(OWN)/four_state_bad.txt,tests/cases/four_state_bad.expect)
 
 # MODULE TESTS
-# directory_cache against its reference model in tests/directory_cache_tb.sv, two seeds under Icarus.
-# Each planted fault is a patch on a copy of the revision's RTL, tests/cases/directory_cache_NAME_bad.patch.
-MODULE_FAULTS = oldest late drain
+# directory_cache against its reference model in tests/directory_cache_tb.sv, two seeds under Icarus,
+# and ring_registers with the ring node and both reset synchronizers in tests/ring_registers_tb.sv.
+# Each planted fault is a patch on a copy of the revision's RTL, tests/cases/MODULE_NAME_bad.patch,
+# and runs only its own module's test.
+MODULE_TESTS = directory_cache ring_registers
+MODULE_FAULTS = directory_cache_oldest directory_cache_late directory_cache_drain ring_registers_snapshot
 
 module-tests:
 	mkdir -p $(OWN)
@@ -67,10 +70,11 @@ module-tests-bad: $(addprefix module-tests-bad-,$(MODULE_FAULTS))
 # Pattern targets are not phony, because make skips the rule search for phony targets.
 module-tests-bad-%:
 	rm -rf $(OWN)/module_tests_bad_$* && mkdir -p $(OWN)/module_tests_bad_$*/$(dir $(RTL_DIR)) && cp -r $(RTL_DIR) $(OWN)/module_tests_bad_$*/$(dir $(RTL_DIR))
-	patch -s -p1 -d $(OWN)/module_tests_bad_$*/$(dir $(RTL_DIR)) < tests/cases/directory_cache_$*_bad.patch
+	patch -s -p1 -d $(OWN)/module_tests_bad_$*/$(dir $(RTL_DIR)) < tests/cases/$*_bad.patch
 	@$(PYTHON) scripts/module_tests.py --design $(DESIGN_JSON) --rtl-root $(OWN)/module_tests_bad_$* --out $(OWN)/module_tests_bad_$*/run \
+	  --tests $(foreach test,$(MODULE_TESTS),$(if $(filter $(test)_%,$*),$(test))) \
 	  --report $(OWN)/module_tests_bad_$*.txt > $(OWN)/module_tests_bad_$*.log 2>&1; \
-	  $(call expect_failure,module-tests-bad-$*,$(OWN)/module_tests_bad_$*.txt,tests/cases/directory_cache_$*_bad.expect)
+	  $(call expect_failure,module-tests-bad-$*,$(OWN)/module_tests_bad_$*.txt,tests/cases/$*_bad.expect)
 
 # DESIGN REPORT
 design-report:
