@@ -587,6 +587,48 @@ The test leaves out the order among several free, hit or used ways (round robin 
 during the sweep, which the pending table never sends, and a lookup without a way read of its set
 in the cycle before.
 
+Module test of the ring registers
+---------------------------------
+
+A core reset clears the snapshot acknowledge while the ring side may still be loading its reply
+from ``snapshot_value``. A snapshot taken again in that window is a setup or hold hazard on 16 flops
+in silicon, but in a zero-delay simulation the response still carries the old value or the reset
+value, so the top-level testbench cannot see it, and a check on the internal value would not
+elaborate on the netlists. ``tests/ring_registers_tb.sv`` therefore drives ``ring_registers`` under
+Icarus with ``ring_node`` and both reset synchronizers, connected as in ``dir_slice``, and reads the
+core's acknowledge and ``snapshot_value`` inside the module.
+
+- Each trial sets ``REQUEST_COUNT`` to 0x00FF or ``ERROR_COUNT`` to 0x0055, reads it at hop 0, and
+  lets ``rst_n`` fall alone for 64 ``clk`` cycles. The fall comes N and a half cycles after the
+  ``clk`` edge that raised the acknowledge, for every offset N from 0 to 39. The ring runs on, and the
+  counters are left idle until the response has left.
+- ``snapshot_value`` must not change from the last rise of the acknowledge until the ``ring_clk`` edge
+  that drives flit 1 of the response, and flit 1 must carry the value from before the reset or 0.
+- The 80 trials are repeated at four phases of ``ring_clk`` against ``clk``, 320 held reads in about
+  1 s. The run fails unless some responses leave during the reset with the value from before it,
+  some leave before the reset takes effect, and some carry the reset value.
+
+On the present RTL, 200 responses leave during the reset with the value from before it, 100 leave
+before the reset takes effect, and 20 carry the reset value. Those 20 are at offsets 0 to 1 or 0 to
+2, depending on the phase, where the acknowledge is cleared before the ring side has seen it and the
+core takes a new snapshot after the reset. ``make module-tests`` and ``make module-tests-bad`` run
+this test after the directory cache's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Result
+   * - ``ring_registers_snapshot_bad``: ``snapshot_take`` without its ``core_rst_n`` term, so the core
+       takes the snapshot again in every reset cycle
+     - 136 of 320 held reads fail, at offsets 2 to 19. In 16 of them ``snapshot_value`` changes after
+       the edge that loaded the reply and before flit 1 left.
+
+The test leaves out metastability, which a zero-delay simulation cannot show, so it checks the
+window in which the ring side may sample rather than the value sampled. The ring period is exactly
+eight ``clk`` periods in each sweep, the core reset has its minimum length only, and ``STATUS`` and
+``ERROR_LOG`` are not read.
+
 Reference model
 ---------------
 

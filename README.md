@@ -127,7 +127,7 @@ database and `signoff run signoff/dir_slice_spec.toml -j 12 --record` on its spe
 
     bash .ci/run
 
-It runs `make ci`: the module test of the directory cache with its planted faults
+It runs `make ci`: the module tests of the directory cache and the ring registers with their planted faults
 (`make module-tests`, `make module-tests-bad`, about 30 s), the flow through global placement and scan stitching (failing on an
 unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the stitched database, `scripts/check_floorplan.py`, which holds
@@ -142,7 +142,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` (detailed ro
 in the router's own session: the saved route is extracted in a process of its own, slew,
 capacitance, setup and hold are repaired on that timing, and the router takes up only what the
 repair changed), `make eco` (extracted timing of the routed database, read back), `make final` (fill and GDS),
-`make own-checks` (scan shift simulation, four-state Icarus run, module test of the directory cache, utilization, SLVT share,
+`make own-checks` (scan shift simulation, four-state Icarus run, module tests of the directory cache and the ring registers, utilization, SLVT share,
 density beside the spec revision's logic and clock report, and the IR share, each with its planted-fault test),
 `make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (GDS, abstract, netlist,
 SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, for
