@@ -63,7 +63,7 @@
       "+test=fanout +seed=4",
       "+test=races +seed=5",
       "+test=misses +seed=6",
-      "+test=credits +seed=7",
+      "+test=credits,ingress +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
       "+test=registers +seed=10",
