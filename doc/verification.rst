@@ -136,7 +136,8 @@ Where the interface leaves a choice, the testbench takes the reading below.
 - The acceptance order of requests other than writebacks is their arrival order.
 - ``STATUS`` bit 1 is set while the table cannot take a request.
 - The beats of two data messages are not interleaved, on inputs or outputs.
-- ``SLICE_ID`` is kept through a core reset, which touches only ``STATUS`` and the counters.
+- ``SLICE_ID`` is kept through a core reset, which touches only ``STATUS``, ``ERROR_LOG`` and the
+  counters.
 - Messages with a bad opcode on the request channel are not counted in ``REQUEST_COUNT``, so that
   count is checked only before such messages are sent. Unexpected data counts once per message.
 - The response to a write carries flit 1 of the write as it was sent, also for a read-only or unused
@@ -151,7 +152,8 @@ Runs
 ----
 
 Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each. A bench may have at most
-twelve runs, so the latency cases are played at the start of the burst run.
+twelve runs, so the latency cases are played at the start of the burst run, and the ingress test
+follows the credits test in one run, from a new power-up.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +199,7 @@ twelve runs, so the latency cases are played at the start of the burst run.
      - Requests for every cached line of a set right behind a miss that replaces one of them, with
        the victim's directory write held in the command queue, the evicted-owner case, and random
        traffic over 4 sets of 20 lines with memory latency from 1 to 60 cycles and back-pressure.
-   * - ``+test=credits +seed=7``
+   * - ``+test=credits,ingress +seed=7``
      - Output credits limited to 4, eight writebacks with their headers in reverse order and their
        data sent as soon as ``WB_GO`` arrives, eight whose data follows ``WB_GO`` by 40 to 75 cycles,
        twelve writebacks 20 cycles apart while eight reads wait for held downgrade data, so that
@@ -215,6 +217,17 @@ twelve runs, so the latency cases are played at the start of the burst run.
        held by the data credit, then data credits one every 5 to 9 cycles while reads keep arriving,
        so that staged fills leave as others are staged, and traffic with each credit class, the
        memory ports and the inputs throttled in turn.
+   * - ``ingress``, the second test of ``+test=credits,ingress +seed=7``
+     - One credit on ``mesh_out_dat``, given back 1 to 2 cycles after each fill, so that nearly every
+       fill is staged in the line buffer. Memory latency is 1 to 8 cycles, and agents answer
+       ``FWD_SHARED`` with ``DG_DATA`` and ``WB_GO`` with ``WB_DATA`` within 1 to 2 cycles. Each of
+       eight rounds sets up 12 owned and 8 shared lines. Then eight reads of the shared lines and
+       twelve requests that bring data (six owners' writebacks and reads of the other six owned
+       lines) arrive two cycles apart, the first read 4 to 18 cycles ahead of the first data request.
+       The data then comes back to back while the reads' fills return from memory and take the line
+       buffer's write port. Every request must be answered and every line written with its own data
+       within 3,000 cycles of each round. A round that does not drain is reported, the slice is
+       reset, and the run goes on. The run prints how many rounds did not drain, 0 with seed 7.
    * - ``+test=reset_core +seed=8``
      - Power-up with ``rst_n`` at its minimum of 64 cycles and a request sent in the first credited
        cycle, while the memory controller is still initializing. Then twice ``rst_n`` alone in
@@ -466,6 +479,36 @@ The present bench fails on the RTL from before the change, as it must. That slic
 8 other writebacks answered within 208 cycles in its first case and fails every case, and the races
 run does not drain within 20,000 cycles.
 
+The ingress test fails on the base RTL from before the memory read hold of *Speculative memory
+reads of the home directory slice* was adopted there. That RTL lowered ``mem_rd_ready`` only while
+an ingress beat was refused, so the four-beat ingress queue could sit at three beats without a hold
+and overflow on the fill beats already past ``mem_rd_ready``. The overwritten beat leaves a
+``WRITEBACK`` that got ``WB_GO`` and sent its data without ``WB_ACK``, or a read of an owned line
+waiting for its ``DG_DATA``, and some lines are written with another line's data. The other eleven
+runs pass on that RTL, and the ``spec`` revision, which had the hold, passes the test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Rounds that did not drain, RTL before the hold
+     - With the hold
+   * - base, ``+test=credits,ingress +seed=7``
+     - 5 of 8 (first at cycle 19,805, a lead of 6 cycles)
+     - 0 of 8
+   * - base at 1,176 ps (design_850.json)
+     - 6 of 8
+     - 0 of 8
+   * - base, ``+test=ingress``, seeds 1 to 40
+     - 4 to 8 of 8 in every seed
+     - 0 of 8 in every seed
+   * - ``spec``, ``+test=ingress``, seeds 1 to 40
+     - 0 of 8 in every seed
+     - 0 of 8 in every seed
+
+Over those 40 seeds the leads of 6 to 14 cycles hung in 38 to 40 seeds each, and the leads of 4, 16
+and 18 cycles in 17, 34 and 9. Eight seeds also wrote a line with another line's data.
+
 The overload run failed on R16 until downgrade data got data credits of its own: reads of owned
 lines filled the table and held every request credit, while writeback data ahead of its headers
 took every data credit, so the traffic did not drain within 3,000 cycles. The two other faults
@@ -519,6 +562,9 @@ memory reads of the home directory slice*, section Hazard cases:
    * - ``+test=workload +seed=1``
      - on spec, reads of owned lines answered with ``FWD_CLEAN`` in the mix, and kind 3 data deferred
        by up to 24 cycles
+   * - ``+test=credits,ingress +seed=7``
+     - on spec, the ingress rounds with speculative reads of the owned lines beside the staged fills,
+       and owners that may answer with ``FWD_CLEAN``
 
 Every new check was seen to fail on a one-line fault in a copy of the spec RTL, with the RTL's own
 assertions taken out (19 faults, each failing a run). Among them are ``mem_cmd_spare`` forced to 0,
@@ -652,6 +698,11 @@ What is not covered
   a used link live is caught only by the RTL's own assertion, which neither Yosys nor the mutants
   see, and not by the scoreboards.
 - ``STATUS`` bit 2 set, since the table size keeps reads below the 48 fill lines.
+- Output credits limited to 4 in the credits run: the limit is set after power-up, when the mesh
+  stop has already given its 15 credits, so the run plays 15.
+- The bound of four beats in the ingress data queue, which the ports show only as lost or misplaced
+  data. The ingress test plays one fill credit, and only the RTL's assertion on the queue count
+  checks the bound directly, which the mutants and netlist runs do not contain.
 - Scan, which the RTL ties off.
 - The reset lengths are tested at their minimum only, not shorter.
 - ``WB_DATA`` that names the entry of another agent's waiting writeback is never sent. The
