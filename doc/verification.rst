@@ -699,7 +699,7 @@ What is not covered
   see, and not by the scoreboards.
 - ``STATUS`` bit 2 set, since the table size keeps reads below the 48 fill lines.
 - Output credits limited to 4 in the credits run: the limit is set after power-up, when the mesh
-  stop has already given its 15 credits, so the run plays 15.
+  stop has already given its 15 credits, so the slice starts the run with 15 on each output.
 - The bound of four beats in the ingress data queue, which the ports show only as lost or misplaced
   data. The ingress test plays one fill credit, and only the RTL's assertion on the queue count
   checks the bound directly, which the mutants and netlist runs do not contain.
