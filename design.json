@@ -69,7 +69,7 @@
       "+test=registers +seed=10",
       "+test=models +seed=11",
       "+test=overload +seed=12",
-      "+test=wb_order +seed=13"
+      "+test=wb_order,fill_header +seed=13,14"
     ]
   },
   "spec": "doc/specification.rst",
