@@ -84,7 +84,7 @@ expected message.
 - **Messages.** Every forward, invalidation, grant, acknowledgement and fill must be expected by the
   reference model, and every expected one must come exactly once. Headers are compared field by
   field: ``opcode``, ``src`` (the requester), ``dst``, ``txn``, ``revision``, ``home`` and PA[41:6],
-  with PA[9:6] equal to ``SLICE_ID`` and bits 127 to 78 zero. A grant comes only after every
+  with PA[9:6] from ``SLICE_ID`` as below and bits 127 to 78 zero. A grant comes only after every
   ``INV_ACK`` has been delivered, and a line read for ownership likewise.
 - **Writebacks.** A current writeback gets exactly one ``WB_GO`` (``dst`` and ``src`` the writing
   agent, its ``txn``, revision 0 and the table entry in ``home``), then ``WB_ACK`` only after both
@@ -96,6 +96,14 @@ expected message.
 - **Data.** Every fill and every owner's answer must hold the value of the last store. Every line
   write must hold the data of the writeback or downgrade that caused it, and comes after that data
   has been taken. A stale writeback must not be written.
+- **Slice number.** The testbench watches ``ring_in`` for writes of ``SLICE_ID`` at hop count 0. From
+  the ``ring_clk`` edge that samples flit 1 of such a write until one ``ring_clk`` cycle and 6 ``clk``
+  cycles later, a header may carry the old or the new value in PA[9:6], and after that only the new
+  one. The interface gives the write one ``ring_clk`` cycle and 4 ``clk`` cycles to reach the core,
+  and a header is loaded one edge after that and sampled one edge later. A second write in that time
+  extends it by as much again. A ring reset in that time leaves either value, and the first header
+  after it decides. Both beats of a fill must carry one header, and each beat must hold the data of
+  the line that its header names.
 - **Single owner.** An agent in M is the only holder of its line, checked at every change of an
   agent's copy.
 - **Directory cache.** A directory read is allowed only for a line that is not cached, and at most
@@ -152,8 +160,11 @@ Runs
 ----
 
 Every run uses a fixed seed. Sign-off adds ``+period_ns=1.25`` to each. A bench may have at most
-twelve runs, so the latency cases are played at the start of the burst run, and the ingress test
-follows the credits test in one run, from a new power-up.
+twelve runs, so the latency cases are played at the start of the burst run, the ingress test
+follows the credits test in one run, from a new power-up, and ``fill_header`` is played after
+``wb_order`` in the run ``+test=wb_order,fill_header +seed=13,14``. A list of seeds gives each test
+of a list its own seed. The offset of ``ring_clk`` is drawn from the first seed, so ``fill_header``
+alone with seed 14 does not repeat the same cycles.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +290,15 @@ follows the credits test in one run, from a new power-up.
        owner has written back and then sent in order or reversed. Only the last owner's writeback
        may get ``WB_GO``. Each case prints what it waited for, and fails when that has not finished
        within the bound below. After a hang the slice is reset, so the run goes on.
+   * - ``+test=fill_header +seed=14``
+     - ``SLICE_ID`` writes while fills stream. From ``SLICE_ID`` = 0, 2,560 reads of new lines, one
+       every 1 to 4 cycles, miss in the directory cache and keep ``mesh_out_dat`` busy, with data
+       credits returned within 1 to 3 cycles. Meanwhile the ring writes ``SLICE_ID`` = 10 and then
+       other values, one write every 150 to 300 cycles (29 to 32 writes). A line leaves in two beats,
+       so about half of the writes reach the core between the beats of a fill, whose header must not
+       change. The run prints how many writes had fills of both values in their time (19 of 31 in
+       base) and fails when fewer than a third had. Last, ``SLICE_ID`` is read back and one more fill
+       must carry the last value written.
 
 Every run ends by waiting until all traffic has drained, then reads ``STATUS`` (0x0001) and, except
 in the registers and overload runs, ``REQUEST_COUNT``.
@@ -509,6 +529,33 @@ runs pass on that RTL, and the ``spec`` revision, which had the hold, passes the
 Over those 40 seeds the leads of 6 to 14 cycles hung in 38 to 40 seeds each, and the leads of 4, 16
 and 18 cycles in 17, 34 and 9. Eight seeds also wrote a line with another line's data.
 
+The ``fill_header`` test fails on the RTL from before the mend, whose second fill beat took the slice
+number of its own cycle, and passes on the mended RTL. The first failure in base reads
+``fill header split: the first beat carries PA[9:6] = 0, the second 10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``SLICE_ID`` writes
+     - Split fills before the mend
+     - Mended RTL
+   * - base, 800 MHz
+     - 31
+     - 9
+     - all 16 bench items pass
+   * - base, 850 MHz
+     - 29
+     - 6
+     - all 16 bench items pass
+   * - spec
+     - 29
+     - 9
+     - all 16 bench items pass
+
+Every other run passes on that RTL. Over seeds 1 to 20 of the test alone (base, 800 MHz) it finds 5
+to 15 split fills in every seed.
+
 The overload run failed on R16 until downgrade data got data credits of its own: reads of owned
 lines filled the table and held every request credit, while writeback data ahead of its headers
 took every data credit, so the traffic did not drain within 3,000 cycles. The two other faults
@@ -538,7 +585,8 @@ bench adds these rules:
 
 Twelve runs make the spec's list. ``reset_core`` and ``reset_ring`` play in one run, and so do
 ``registers`` and ``overload``, which leaves room for two runs of directed cases of *Speculative
-memory reads of the home directory slice*, section Hazard cases:
+memory reads of the home directory slice*, section Hazard cases. ``wb_order`` and ``fill_header``
+share a run as on base.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +613,9 @@ memory reads of the home directory slice*, section Hazard cases:
    * - ``+test=credits,ingress +seed=7``
      - on spec, the ingress rounds with speculative reads of the owned lines beside the staged fills,
        and owners that may answer with ``FWD_CLEAN``
+   * - ``+test=wb_order,fill_header +seed=13,14``
+     - on spec, every read of ``fill_header`` misses and sends a kind 2 read, and each of the 2,561
+       fills comes from its speculative read (16 of 29 writes had fills of both values)
 
 Every new check was seen to fail on a one-line fault in a copy of the spec RTL, with the RTL's own
 assertions taken out (19 faults, each failing a run). Among them are ``mem_cmd_spare`` forced to 0,
@@ -688,6 +739,10 @@ The file states its generator in its first line.
 What is not covered
 -------------------
 
+- Within the time that a ``SLICE_ID`` write has to reach the core, the order of old and new values
+  among headers is not checked, and the edge at which the core takes the value is not visible at
+  the ports. ``fill_header`` spaces its writes, so a second write that waits for the first is not
+  played under traffic, and its own count of writes that met fills looks at fills alone.
 - On ``spec``, the same-edge coincidences of cases 9, 16 and 25 are swept around but the exact edge is
   not visible at the ports. Case 24 reaches the reused entry only in its ``FWD_CLEAN`` form, and
   fills kept and then dropped cannot be seen at the ports, so the workload prints them as 0.
