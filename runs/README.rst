@@ -64,6 +64,15 @@ each run is beside this table.
      - n/a
      - n/a
      - 12 of 12 runs pass; workload 1.935 a request, 1.932 a line; coverage 100%; mutants 28 of 30 and 20 of 20
+   * - B5, `b5_rtl_faults.rst`
+     - 65c0b41 (mended RTL of 9823614) and the same tree with the RTL of 35f6aea
+     - testbench on RTL (base at 800 and 850 MHz, spec); module tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - before the mends: bench 14 of 16 (base), 15 of 16 (spec), the ring registers' module test fails; after: 16 of 16 in each, module tests pass, figures unchanged
    * - A1, `a1_backend.rst`
      - RTL of b38696d, flow scripts being written
      - global route (stopped)
