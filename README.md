@@ -10,7 +10,12 @@ revisions, `base` and `spec` (speculative memory reads), in one outline with ide
 
 ![Run R16 (the same as A3), base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/a3_final.png)
 
-**Status: release 1.1 (commit 187f481, runs R14 and R15) stays the signed-off release of both
+**Status: the RTL of main carries three mends of commit 9823614 (both beats of a fill carry one
+header, the base holds memory read data while ingress beats back up, and no status snapshot is
+taken during a core reset), with a test for each (run B5, runs/b5_rtl_faults.rst). No layout of the
+mended RTL has been signed off yet: the figures below are of the RTL before the mends.**
+
+**Release 1.1 (commit 187f481, runs R14 and R15) stays the signed-off release of both
 revisions at 800 MHz. Release 1.2 is not complete: run R16, `make signoff` from a clean clone of
 commit 25799f2 with an empty build link, signed off its base at both grades and failed one check
 of its spec revision.** R16 (record runs/r16_release_signoff.rst) gave SIGNOFF PASS for `dir_slice`
