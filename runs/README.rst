@@ -469,3 +469,12 @@ each run is beside this table.
      - not run
      - the split went in (9 of 18 loads behind a new BUFx12f), but the router in the new session began a whole detailed route; stopped
      - 
+   * - E2, `e2_scan_enable_rebuild.rst`
+     - R17's spec ``4_1_cts.odb`` with the scan enable tree built again (`e2_scan_enable_rebuild.tcl`), 2 threads; not in the design
+     - clock tree stage, placement estimate
+     - not run
+     - not run
+     - not run
+     - not run
+     - scan enable pins over 320 ps: 82 before (largest leaf 95 loads, worst 579.5 ps), 0 after (largest leaf 10)
+     - 
