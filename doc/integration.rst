@@ -219,10 +219,11 @@ The static IR limit is 2.5% on each rail. The chip's grid adds its own drop in s
 block's, so we share the limit between the levels: the block is held to 1.5% from its M9 pins, and
 1% is left to the chip's grid down to those pins. The analysis takes 2.0 mW for each way macro, 1.5 mW
 for each line-buffer macro and 0.5 mW for the table macro, with the standard cells' power from the
-sustained workload's activity. Run R14's sign-off measured 1.42% (9.93 mV) on VDD at the table
-macro (run R12: 1.42%, 9.97 mV), which is within the block's share, with the macro grids' M7 straps at 0.544 um (run R11,
-with 1.0 um straps that the deck does not allow, measured 1.34% on VDD and 1.26% on VSS). The spec
-revision's sign-off (run R14) measured 1.42% (9.95 mV) on VDD at the same macro (run SL2: 1.43%).
+sustained workload's activity. Run R17's sign-off measured 1.421% (9.95 mV) on VDD at the table
+macro at 800 MHz and 1.499% (10.49 mV) at the 850 MHz grade, so the faster grade uses the block's
+whole share. VSS measured 1.354% and 1.429%. The spec revision measured 1.424% (9.97 mV) on VDD and 1.357% on VSS. The
+sign-off configurations judge the drop at the specification's 2.5%, and ``make ir-share`` holds each
+rail to the block's 1.5%.
 
 Memory controller
 -----------------

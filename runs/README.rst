@@ -460,6 +460,15 @@ each run is beside this table.
      - 0 (spec 37.27% of resources at global route)
      - base: SIGNOFF PASS at 800 MHz (28 passed) and at 850 MHz (28 passed), release bars SIGNOFF PASS at both grades (29 passed each); spec: SIGNOFF FAIL, electrical only (4 scan enable pins at 330.9 ps against 320 ps)
      - base 52.5%, spec 56.7% final; ``make signoff`` 4 h 34 min 32 s, peak 40.8 GB
+   * - R17, `r17_release_signoff.rst`
+     - 3bf393a (the RTL mends of 9823614, scan enable leaves of at most 16 pins), ``make signoff`` from a clean clone; 6 threads, route stage 12; the clone brought to 5ad9234 (testbench and own checks only) before the spec's sign-off
+     - both revisions: GDS and sign-off; the base at 800 and 850 MHz
+     - base -24.7 at 1,176 ps (global route), -60.9 (readback), +1.9 at 850 MHz and +75.9 at 800 MHz (32 VT swaps); spec +10.7 (global route), -14.0 (readback), +5.1 (1 VT swap)
+     - 0 (final, both)
+     - base +6.3 at FF; spec +9.8 at FF
+     - 0 (base 34.42%, spec 37.46% of resources at global route)
+     - base: SIGNOFF PASS at 800 MHz and at 850 MHz (28 passed each), function checks again with the new testbench pass; spec: SIGNOFF FAIL, electrical only (25 scan enable pins, 418.0 ps at SS, trial E2)
+     - base 52.4%, spec 57.5% final; ``make signoff`` 4 h 47 min 42 s, peak 40.4 GB
    * - E1, `e1_load_split.rst`
      - R16's spec databases with runs/e1_load_split.patch (load split in the ECO stage); not in the design
      - ECO stage, stopped in its reroute

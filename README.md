@@ -8,69 +8,71 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R16 (the same as A3), base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/a3_final.png)
+![Run R17, base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r17_final.png)
 
-**Status: the RTL of main carries three mends of commit 9823614 (both beats of a fill carry one
-header, the base holds memory read data while ingress beats back up, and no status snapshot is
-taken during a core reset), with a test for each (run B5, runs/b5_rtl_faults.rst). No layout of the
-mended RTL has been signed off yet: the figures below are of the RTL before the mends.**
-
-**Release 1.1 (commit 187f481, runs R14 and R15) stays the signed-off release of both
-revisions at 800 MHz. Release 1.2 is not complete: run R16, `make signoff` from a clean clone of
-commit 25799f2 with an empty build link, signed off its base at both grades and failed one check
-of its spec revision.** R16 (record runs/r16_release_signoff.rst) gave SIGNOFF PASS for `dir_slice`
-at 800 MHz (28 passed, the lock included; setup +77.5 ps at SS, hold +9.8 ps at FF) and SIGNOFF
-PASS for `dir_slice_850` at the 850 MHz grade (28 passed; setup +3.5 ps at SS after 7 VT swaps on
-the routed database), both on one base final database, which is byte for byte run A3's
-(runs/a3_850_build.rst). `dir_slice_spec` failed only `electrical` (28 passed): four scan enable
-pins of the line buffer and the pending table at 330.9 ps at SS against 320 ps, on one scan
-enable net whose 18 loads span 64 um behind a BUFx12f, which the ECO stage had already moved to
-SLVT. The pins were under the limit on the extracted route before the route stage's ECO and at
-342 ps after its reroute; the flow has no step that splits a net's loads on the routed database
-(open items). Every own check of
-both revisions passed but two: the spec's design report misses the density beside the fill bypass
-(66.1%, listed in signoff/pending), and the design report's planted-fault test stopped in both
-revisions, since odb refused to swap the dont_touch spare gates' masters (ODB-0368); the test now
-leaves them out (commit e032333) and fails on every planted fault, as it must, on R16's final
-databases of both revisions. `make signoff` took 4 h 34 min 32 s (16,472 s, exit status 2 for the
-spec's failures), with a peak of 40.8 GB for its process tree. Main's later commits change records, documents and the
-planted-fault test above; no stage input. Trial E1 (runs/e1_load_split.rst) split the failing net's
-loads in the ECO stage, but the router then began a whole detailed route in that session, so the
-split belongs in the route stage's own session; it is not in the design.
+**Status: the base revision of the mended RTL is signed off at 800 MHz and at the 850 MHz grade;
+its spec revision is not signed off. Release 1.1 (commit 187f481, runs R14 and R15) stays the
+signed-off release of the spec revision.** Run R17 (record runs/r17_release_signoff.rst) is
+`make signoff` from a clean clone of commit 3bf393a with an empty build link. That commit holds
+the three RTL mends of 9823614 (both beats of a fill carry one header, the base holds memory read
+data while ingress beats back up, and no status snapshot is taken during a core reset; run B5,
+runs/b5_rtl_faults.rst) and scan enable leaves of at most 16 pins. R17 gave SIGNOFF PASS for
+`dir_slice` at 800 MHz (28 passed, the lock included; setup +75.9 ps at SS, hold +6.3 ps at FF)
+and SIGNOFF PASS for `dir_slice_850` (28 passed; setup +1.9 ps at SS after 32 VT swaps on the
+routed database), both on one base final database. `dir_slice_spec` failed only `electrical` (28 passed): 25 scan enable pins of the line
+buffer's clock gate copies at up to 418.0 ps at SS against 320 ps, on one leaf of the scan enable
+tree that the clock tree stage's gate copies had grown from 9 pins to 47 (trial E2,
+runs/e2_scan_enable_rebuild.rst, found the cause and a fix that needs both revisions laid out
+again; open items).
+The clone was brought to commit 5ad9234 during the base's own checks, after its sign-offs and
+before the spec's. That commit changes no stage input, only the testbench (the new `fill_header`
+and `ingress` tests), the own checks (the ring registers' module test and `ir-share`), documents
+and records. So the base's two sign-offs ran the testbench of 3bf393a; its new own checks were run
+by hand in the clone and pass, and its function checks (design, bench, gate simulation, coverage,
+mutants) were run again with the new testbench on the same base database:
+all pass at both grades (bench 16 of 16 items, gate simulation 24 of 24, coverage 100%, mutants 26 of 30 and 18 of 20). The spec's sign-off and own checks ran with the new testbench. `make signoff` took
+4 h 47 min 42 s (17,263 s, exit status 2 for the spec's failures), with a peak of 40.4 GB for its
+process tree. Every own check of both revisions passed but the spec's design report, which misses
+the density beside the fill bypass (66.7%, listed in signoff/pending); `make ir-share` passed for
+all three configurations.
 
 | Target | Limit | base at 800 MHz (`dir_slice`) | base at 850 MHz (`dir_slice_850`) | spec at 800 MHz (`dir_slice_spec`) |
 |---|---|---|---|---|
-| Sign-off, whole (R16) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF FAIL: electrical, 4 scan enable pins at 330.9 ps against 320 ps; 28 passed |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 2,670 s on 4 threads) | SIGNOFF PASS, 29 passed (the record included; 2,725 s on 4 threads) | not run (the sign-off fails) |
-| Setup, func, SS / TT / FF | WNS >= 0 | +77.5 / +257.6 / +348.4 ps | +3.5 / +183.6 / +274.4 ps | +5.5 / +260.6 / +369.6 ps (11 VT swaps) |
-| Setup, output ports at SS | WNS >= 0 | +78.3 ps (`mem_wr_data`) | +4.3 ps | +59.8 ps |
-| Hold, func, SS / TT / FF | WNS >= 0 | +24.6 / +16.0 / +9.8 ps | the same | +13.3 / +10.6 / +6.9 ps |
-| Setup, shift at SS | WNS >= 0 | +800.9 ps | +726.9 ps (crossings at 1,176 ps) | +795.4 ps |
-| Signal slew at SS / TT / FF | 320 ps | no pin over | the same | 4 scan enable pins over, 330.9 / 329.7 / 335.4 ps |
-| Port-register skew at SS | 5% of the period | 16.9 ps (62.5 allowed) | 16.9 ps (58.8 allowed) | 25.4 ps |
-| Clock slew at TT | 60 ps | 58.0 ps | the same | 56.9 ps |
-| clk insertion and skew at SS (design report) | about 80 ps of skew aimed at | 247.2 to 347.6 ps, 100.3 ps (TT 79.0, FF 67.8) | the same | 254.9 to 362.6 ps, 107.7 ps (TT 83.9, FF 71.2) |
-| Utilization, final | base at most 56%, spec at most 60% | 52.5% (48.6% at the floorplan's measure) | the same | 56.7% (52.7% at the floorplan's measure) |
-| SLVT share | at most 32% | 13.6% | the same | 13.7% |
-| Density beside the table, arbiter, bypass | 60% | 49.9%, 52.8%, 58.8% | the same | 55.4%, 56.8%, 66.1% (the bypass listed, finding S7) |
-| Spare gates | spread, tied, outside the chains | 31 clusters, 403 cells, 46.6 um2 | the same | 31 clusters, 403 cells, 46.6 um2 |
-| Cells | 100,000 counted (spec 108,000) | 64,534 counted, 71,157 synthesized | the same | 74,546 counted, 81,823 synthesized |
-| Routing, DRC, LVS, IR | clean, 2.5% | clean, 0 router markers; IR 1.42% | the same; IR 1.50% | clean, 0 router markers; IR 1.42% |
+| Sign-off, whole (R17) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF FAIL: electrical, 25 scan enable pins over (418.0 ps at SS); 28 passed |
+| Function checks with the new testbench (bench, gate simulation, coverage, mutants) | pass | pass: bench 16 of 16, gate simulation 24 of 24, coverage 100% / 100%, mutants 26 of 30, 18 of 20 | pass, the same counts | in the sign-off |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | not run | not run | not run (the sign-off fails) |
+| Setup, func, SS / TT / FF | WNS >= 0 | +75.9 / +258.2 / +352.3 ps | +1.9 / +184.2 / +278.3 ps (32 VT swaps) | +5.1 / +253.3 / +366.5 ps (1 VT swap) |
+| Setup, output ports at SS | WNS >= 0 | +78.1 ps (`mem_wr_data`) | +4.1 ps | +8.7 ps |
+| Hold, func, SS / TT / FF | WNS >= 0 | +19.0 / +13.4 / +6.3 ps | the same | +11.7 / +13.7 / +9.8 ps |
+| Setup, shift at SS | WNS >= 0 | +735.7 ps | +661.7 ps (crossings at 1,176 ps) | +793.6 ps |
+| Signal slew at SS / TT / FF | 320 ps | no pin over (worst 306.5 / 306.6 / 317.0 ps) | the same | 25, 24, 24 scan enable pins over, worst 418.0 / 414.5 / 420.2 ps (`lines/_25079_/SE`) |
+| Port-register skew at SS | 5% of the period | 18.8 ps (62.5 allowed) | 18.8 ps (58.8 allowed) | 16.6 ps |
+| Clock slew at TT | 60 ps | 57.4 ps | the same | 57.1 ps |
+| clk insertion and skew at SS (design report) | about 80 ps of skew aimed at | 233.7 to 333.6 ps, 99.9 ps (TT 80.0, FF 68.9) | the same | 255.8 to 345.4 ps, 89.6 ps (TT 69.2, FF 58.7) |
+| Utilization, final | base at most 56%, spec at most 60% | 52.4% | the same | 57.5% |
+| SLVT share | at most 32% | 13.8% | the same | 13.5% |
+| Density beside the table, arbiter, bypass | 60% | 50.9%, 52.8%, 57.4% | the same | 57.4%, 59.4%, 66.7% (the bypass listed, finding S7) |
+| Spare gates | spread, tied, outside the chains | 31 clusters of 12 gates and a tie cell | the same | the same |
+| Cells | 100,000 counted (spec 108,000) | 64,510 counted, 70,965 synthesized | the same | 74,559 counted, 81,837 synthesized |
+| Routing, DRC, LVS | clean | clean, 0 router markers, 0 opens of 80,346 nets | the same | clean, 0 router markers, 0 opens of 92,581 nets |
+| IR drop, VDD / VSS (sign-off's figure; `make ir-share` at 1.5%) | 2.5% in the sign-off, 1.5% the block's share | 1.421% (9.95 mV) / 1.354%, within the share | 1.499% (10.49 mV) / 1.429%, within the share by 0.001 point | 1.424% (9.97 mV) / 1.357%, within the share |
 | Frozen pins, pin order, outline | equal to the base |  |  | 0 changes |
 | Bench: cycles a request, a line; latency of a request, a fill | 2.0, 2.0; 6, 4 | 1.937, 1.942; 5, 3 | 1.92, 1.923; 5, 3 | 1.931, 1.940; 6, 3 |
 | Mutants: all, control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (the grade's run list) | 26 of 30, 18 of 20 |
-| Power on the workload run | none stated | 83.8 mW at TT | 87.5 mW | 85.7 mW |
-| Scan chains (own check) | 16 chains, every flop shifts | 16,055 scan flops, shift clean | the same | 17,793 scan flops, shift clean |
-| Hand-off views (`make handoff`, R16 clone) | every view written | 13 of 13, the SDC of both modes at 1,250 and 1,176 ps | (the same files) | 11 of 11; LEF abstract equal to the base's in size and 1,938 pins (`make compare-lef`) |
+| Power on the workload run | none stated | 83.8 mW at TT | 87.6 mW | 85.8 mW |
+| Scan chains (own check) | 16 chains, every flop shifts | 16,059 scan flops, shift clean | the same | 17,797 scan flops, shift clean |
+| Hand-off views (`make handoff`, R17 clone) | every view written | 13 of 13, the SDC of both modes at 1,250 and 1,176 ps | (the same files) | 11 of 11 (524 s); LEF abstract equal to the base's in size and 1,938 pins (`make compare-lef`) |
 
-Release 1.2's base gains 76.4 ps of setup margin at 800 MHz over release 1.1 (+77.5 against
-+1.1 ps at SS), with 7 VT swaps on the routed database in place of 63 and no capture-clock move.
-The 850 MHz grade uses 13.6% SLVT cells (limit 32%). The layout picture of the base is
-runs/a3_final.png (the same file from R16's database), its congestion map runs/a3_congestion.png
-and its drop map runs/r16_ir_vdd.png; the spec's are runs/r16_spec_final.png,
-runs/r16_spec_congestion.png and runs/r16_spec_ir_vdd.png.
+The base of R17 keeps the setup margin of release 1.2's at 800 MHz (+75.9 against +77.5 ps at SS)
+and closes the 850 MHz grade by 1.9 ps, with 32 VT swaps on the routed database (R16: 7), all on
+cells of the table, the directory and the ingress; the grade uses 13.8% SLVT cells (limit 32%).
+The spec revision's failing pins are the `SE` inputs of 25 of the 47 pins behind
+`scan_enable_tree_0_443`, which the ECO stage had already moved to SLVT; every other check of the
+spec passed, setup by 5.1 ps at SS after 1 VT swap.The layout picture of the base is runs/r17_final.png, its congestion map
+runs/r17_congestion.png and its drop map runs/r17_ir_vdd.png; the spec's are
+runs/r17_spec_final.png and runs/r17_spec_congestion.png.
 
-The rest of this README, below, describes release 1.1 and runs R14 and R15 unless it names A3 or R16.
+The rest of this README, below, describes release 1.1 and runs R14 and R15 unless it names a later run.
 
 Base (run R14, 6 threads, route stage 12): routing and DRC with no marker, LVS, the rtl check,
 equivalence, gate simulation, setup and hold in both modes at SS, TT and FF (worst setup +1.1 ps
@@ -90,7 +92,7 @@ each revision at the counts of its run.
 |---|---|---|---|---|
 | Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | R14, `signoff run` on the final databases; R15, `make signoff` from a clean clone of 187f481: SIGNOFF PASS for both (27 and 28 passed, lock not applicable in the clone), databases equal to R14's |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock not applicable in the clone) | SIGNOFF PASS, 29 passed (the same) | R15, the commands of `make release` in the clean clone (release 1.0: R12, SL2, R13) |
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 31 min 56 s with NUM_CORES=3 and an empty environment beside R17's build (65c0b41); in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +1.1 ps at SS after 63 VT swaps and 3 capture-clock moves (-48.9 ps before; R11 before the fixes: -19.3 ps), +136.9 ps at TT, +213.6 ps at FF | +3.4 ps at SS after VT swaps of the ingress registers (-10.0 ps before), +150.1 ps at TT, +221.8 ps at FF | R14, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +860.9, +967.6, +1,026.1 ps | +746.4, +898.5, +984.4 ps | R14, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +11.4, +7.0, +3.3 ps | +26.4, +16.6, +8.7 ps | R14, sign-off |
@@ -156,7 +158,7 @@ planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout
 revisions, at the thread counts of their signed-off runs; the spec revision's route alone, since
 it holds up to 35 GB and a sign-off run 10 to 20 GB of the 47 GB (run M1); the 850 MHz sign-off
 beside the base's 800 MHz sign-off, 6 threads each, then the base's own checks, then the spec's
-sign-off and own checks; 4 h 34 min 32 s in run R16, outside CI), `make release` (the release bars of the three configurations on what
+sign-off and own checks; 4 h 47 min 42 s in run R17, outside CI), `make release` (the release bars of the three configurations on what
 `make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
@@ -190,41 +192,46 @@ the Debian packages it can.
 
 ## Open items
 
-- The spec revision's density beside the fill bypass is 66.1% against 60% (R16; R14: 66.0%; SL2: up to 72.4%;
+- The spec revision's density beside the fill bypass is 66.7% against 60% (R17; R16: 66.1%; R14: 66.0%; SL2: up to 72.4%;
   review finding S7), listed in signoff/pending with the attempts made: SL2's placement, a global
   placement target of 0.56 (run P1), and the slimmer scoreboard built for its area (run SB1,
   runs/sb1_slim_scoreboard.rst). Its utilization is now held to the specification's ceiling for
   spec, 60% (the requirements' about 54% at the floorplan's measure, plus 6 points for the flow's
-  growth), and passes at 56.7% (R16; R14: 57.6%), 52.7% at the floorplan's measure (A3, R16).
+  growth), and passes at 57.5% (R17; R16: 56.7%; R14: 57.6%), 52.7% at the floorplan's measure (A3, R16).
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
   reroute (`EST-0027`), so it repairs setup with a margin of 5 ps. The ECO stage's VT swaps work
   only while the worst path, or the driver of a pin over the slew limit, has a cell that is not
   already SLVT, and its capture-clock moves only while hold and the clock slew allow.
-- Release 1.2 is not complete. Run R16's spec revision fails the sign-off's `electrical` check:
-  four scan enable pins (`lines/f1_data[46]`, `[57]`, `table_unit/entry_info[1][35]`, `[9][35]`)
-  at 330.9 ps at SS, 329.7 at TT and 335.4 at FF against 320 ps, on one net of the scan enable tree
-  (`scan_enable_tree_0_607`, 18 loads over x = 152 to 216 um, its BUFx12f at x = 208 um). The
-  route stage's ECO left them at 342 ps after its reroute, where the extracted route before it had
-  them under the limit; the ECO stage's slew swap took the driver to SLVT (335 ps), and no step
-  splits a net's loads on the routed database. Trial E1 put such a split in the ECO stage, and the
-  router then began a whole detailed route in that new session (stopped); the split belongs in the
-  route stage's own session, after its ECO reroute. The spec's release bars were not run. The base's
-  release bars at 850 MHz: SIGNOFF PASS, 29 passed, and at 800 MHz SIGNOFF PASS, 29 passed (in the R16 clone). The 850 MHz grade's mutants pass only with the grade's
-  own seeds (`misses` 1, `models` 23 in place of 6 and 11): with the 800 MHz list the locked
-  testbench catches 24 of 30 at 1,176 ps. Mutants 21, 26 and control mutant 100, in the directory
-  cache's new bypass logic, survive every seed tried, as do 16 and 23 from before. The module test
-  of the directory cache (`make module-tests`) catches such faults but has another top, so the
-  check cannot count it.
+- The spec revision is not signed off. Run R17's spec fails the sign-off's `electrical` check:
+  25 scan enable pins at up to 418.0 ps at SS (24 at 414.5 ps at TT, 420.2 ps at FF) against
+  320 ps, all on leaf `scan_enable_tree_0_443`. The placement stage builds the scan enable tree
+  over the placed pins (that leaf drove 9 pins within 2 um), and the clock tree stage then connects
+  the `SE` pins of its gate copies to the nets of the original gates, so the leaf drove 47 pins
+  over 75 x 42 um. No later stage rebuilds the tree, and the ECO stage's slew swap (BUFx12f to
+  SLVT) is its only remedy. Trial E2 (runs/e2_scan_enable_rebuild.rst) built the tree again after
+  the clock tree stage and left no `SE` pin over the limit at the placement estimate (82 before,
+  largest leaf 10 pins in place of 95), so the tree must be built again in that stage, which
+  changes both revisions' layouts. Run R16's spec failed the same check on another leaf (4 pins at
+  330.9 ps); trial E1 (runs/e1_load_split.patch, which applies to flow/eco.tcl of 25799f2) split
+  such a net on the routed database, where the router began a whole detailed route. The release
+  bars of the three configurations were not run for R17. The 850 MHz grade's run list gives `misses` and
+  `models` seeds of their own (1 and 23 in place of 6 and 11), with which its mutants pass (in run
+  R16, 24 of 30 with the 800 MHz list). Mutants 16, 21, 23
+  and 26 and control mutants 99 and 108 survive in the base (spec: 5, 18, 23, 28 and control 91,
+  102); 21 and 26 sit in the directory cache's bypass logic, which the module test of the
+  directory cache (`make module-tests`) exercises, but it has another top, so the check cannot
+  count it.
 - The stage keys of scripts/stage.py hash the inputs' paths with their content, so a clone in
   another folder builds every stage again; a later session in the same folder reuses them.
-- A3's base closes 850 MHz by 3.5 ps at SS, after 7 VT swaps on the routed database (global route
-  -8.6 ps, readback -36.9 ps). Its worst paths are the accept loop into the writeback head
-  register: the candidate's select in the table drives the line compare of all 32 entries across
-  the core (an AO21x2 at 32.9 fF). Trial C1 (runs/c1_registered_candidate.patch) registers the
+- R17's base closes 850 MHz by 1.9 ps at SS, after 32 VT swaps on the routed database (global
+  route -24.7 ps, readback -60.9 ps; A3, with the RTL before the mends: 3.5 ps after 7 swaps). The
+  ECO stage stopped with no cell left to swap on the worst path. Its worst paths are the accept loop
+  into the writeback head register: the candidate's select in the table drives the line compare of
+  all 32 entries across the core. Trial C1 (runs/c1_registered_candidate.patch) registers the
   candidate in the ingress, with four copies of its line beside the quarters of the table; it is
   cycle-exact in side-by-side runs, but run A4 placed it at -28.6 ps at global route (A3 -8.6 ps),
   with the protocol engine's clock gate enables worst, so it is not in the design.
-- The clock slew at TT is 58.0 ps on A3's base against the limit of 60 ps (release 1.1: 44.3 ps):
+- The clock slew at TT is 57.4 ps on R17's base against the limit of 60 ps (A3: 58.0 ps, release 1.1: 44.3 ps):
   the last level's slower drivers for small groups (LVT and RVT ICGx1, ICGx2, BUFx2) trade slew for
   balance. The tree stage holds its drivers to 75 ps at SS, about 54 ps at TT by the library's
   ratio, which the routed wires exceeded by 4 ps.
@@ -235,7 +242,7 @@ the Debian packages it can.
   13 aborts on or rejects an assignment to a field of one element of an unpacked array;
   scripts/four_state.py checks that the RTL holds each original block exactly once and fails
   otherwise.
-- Clock skew of clk at SS is 100.3 ps on A3's base (release 1.1: 114.4 ps), above the 80 ps aimed
+- Clock skew of clk at SS is 99.9 ps on R17's base (A3: 100.3 ps, release 1.1: 114.4 ps), above the 80 ps aimed
   at. The last level now brings each group's mean arrival within 30 ps at SS (run T2); what is left
   is the early arrival of the clock gates' and macros' own pins, which the design report counts.
 - The testbench's checks for WB_ACK before the writeback data, a forward between WB_GO and WB_ACK,
