@@ -82,7 +82,8 @@ none after it. The spec revision's ring registers, ring node and synchronizers a
 Not run here
 ------------
 
-Gate simulation, coverage and mutants of the new bench on both revisions run in the sign-off of
-run R17 (``runs/r17_release_signoff.rst``). The module test is not part of the sign-off's mutants or
+Gate simulation, coverage and mutants of the new bench ran in run R17 (``runs/r17_release_signoff.rst``):
+in the spec's sign-off, and for the base in a second run of its function checks on R17's final
+database, since the base's sign-offs ran the bench from before these tests; all pass. The module test is not part of the sign-off's mutants or
 netlist runs. The ingress test plays one of the two inputs of the fault's description (one fill
 credit); the other, 4 to 6 fill credits given back 4 to 6 cycles after each fill, is not played.

@@ -266,7 +266,11 @@ the Debian packages it can.
   key and so both revisions' layouts, and waits for the next closure. rtl/mesh_ingress.sv keeps
   the request FIFO's and the writeback queue's head registers in two blocks of one shape
   (`duplicates`), one for each queue. scripts/module_tests.py builds and runs its Icarus testbench
-  with the same steps as scripts/four_state.py; a shared helper would serve both.
+  with the same steps as scripts/four_state.py; a shared helper would serve both. tests/ring_registers_tb.sv
+  connects ring_node and ring_registers as rtl/dir_slice.sv does, in two port lists of one shape,
+  and restates the ring's register addresses that rtl/dir_pkg.sv holds, since the module test is
+  written from the interface; the testbench's ingress test sets its traffic settings in the shape
+  of the workload run's.
 - The three handshake crossings of ring_registers repeat one pattern and could share a module;
   in scripts/, the per-corner library loading (design report, hand-off) is repeated; the message
   models pop their forward queues and FIFOs with two procedures of one shape, and two of the
