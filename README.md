@@ -66,9 +66,9 @@ all three configurations.
 The base of R17 keeps the setup margin of release 1.2's at 800 MHz (+75.9 against +77.5 ps at SS)
 and closes the 850 MHz grade by 1.9 ps, with 32 VT swaps on the routed database (R16: 7), all on
 cells of the table, the directory and the ingress; the grade uses 13.8% SLVT cells (limit 32%).
-The spec revision's failing pins are the `SE` inputs of 25 of the 47 pins behind
-`scan_enable_tree_0_443`, which the ECO stage had already moved to SLVT; every other check of the
-spec passed, setup by 5.1 ps at SS after 1 VT swap.The layout picture of the base is runs/r17_final.png, its congestion map
+The spec revision's failing pins are 25 of the 47 `SE` pins behind `scan_enable_tree_0_443`,
+whose buffer the ECO stage had already moved to SLVT. Every other check of the spec passed, setup
+by 5.1 ps at SS after 1 VT swap. The layout picture of the base is runs/r17_final.png, its congestion map
 runs/r17_congestion.png and its drop map runs/r17_ir_vdd.png; the spec's are
 runs/r17_spec_final.png and runs/r17_spec_congestion.png.
 
