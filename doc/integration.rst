@@ -153,12 +153,11 @@ The worst clock to output is that of ``mem_wr_data``, at 10 fF, which is selecte
 data buffer after its registers. Every arc of the model counts from the clock pin, so it holds the
 insertion delay.
 
-Run A3's base (main's design, not yet released; ``make handoff`` on its final database, with the
-850 MHz SDC of both modes) gives clk 229.5 to 299.8 ps at SS, 172.8 to 229.6 ps at TT and 139.5 to
-189.6 ps at FF, ring_clk 78.1 to 88.5, 57.1 to 66.3 and 45.4 to 54.6 ps, and a worst clock to
-output of 775.2, 560.6 and 446.0 ps, still at ``mem_wr_data``, whose port bits now come from an
-and-or of the write data registers with one select flop a lane. The worst hold at an input is
-209.2, 150.6 and 123.3 ps. One set of views serves both grades; only the SDC differs.
+Run R17's base (``make handoff`` on its final database, with the 850 MHz SDC of both modes) gives
+clk 215.3 to 286.5 ps at SS, 160.4 to 219.3 ps at TT and 128.8 to 180.9 ps at FF, ring_clk 85.5 to
+103.3, 64.4 to 76.9 and 51.5 to 61.9 ps, and a worst clock to output of 776.9, 558.4 and 438.9 ps,
+still at ``mem_wr_data``, whose port bits come from an and-or of the write data registers with one
+select flop a lane. The worst hold at an input is 172.0, 137.4 and 120.2 ps. One set of views serves both grades; only the SDC differs.
 
 Port budgets
 ------------
