@@ -135,7 +135,7 @@ database and `signoff run signoff/dir_slice_spec.toml -j 12 --record` on its spe
     bash .ci/run
 
 It runs `make ci`: the module tests of the directory cache and the ring registers with their planted faults
-(`make module-tests`, `make module-tests-bad`, about 30 s), the flow through global placement and scan stitching (failing on an
+(`make module-tests`, `make module-tests-bad`, about 40 s), the flow through global placement and scan stitching (failing on an
 unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the stitched database, `scripts/check_floorplan.py`, which holds
 the placement to the floorplan and scan targets and is run once on a database with planted faults,
