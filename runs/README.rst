@@ -467,7 +467,7 @@ each run is beside this table.
      - 0 (final, both)
      - base +6.3 at FF; spec +9.8 at FF
      - 0 (base 34.42%, spec 37.46% of resources at global route)
-     - base: SIGNOFF PASS at 800 MHz and at 850 MHz (28 passed each), function checks again with the new testbench pass; spec: SIGNOFF FAIL, electrical only (25 scan enable pins, 418.0 ps at SS, trial E2)
+     - base: SIGNOFF PASS at 800 MHz and at 850 MHz (28 passed each), function checks again with the new testbench pass, release bars SIGNOFF PASS at both grades (29 passed each, new testbench); spec: SIGNOFF FAIL, electrical only (25 scan enable pins, 418.0 ps at SS, trial E2)
      - base 52.4%, spec 57.5% final; ``make signoff`` 4 h 47 min 42 s, peak 40.4 GB
    * - E1, `e1_load_split.rst`
      - R16's spec databases with runs/e1_load_split.patch (load split in the ECO stage); not in the design

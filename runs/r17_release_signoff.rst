@@ -201,6 +201,13 @@ side at about 40 GB).
 Pictures: runs/r17_final.png, runs/r17_congestion.png and runs/r17_ir_vdd.png for the base,
 runs/r17_spec_final.png and runs/r17_spec_congestion.png for the spec revision.
 
-Not run: the release bars (``signoff run --release``) of the three configurations. The spec's
-sign-off fails, and the base's two were left out, since each takes about 45 minutes and holds up
-to 20 GB beside the spec's sign-off.
+Release bars of the base, after ``make signoff`` had ended, in the clone at 5ad9234 (the new
+testbench), side by side on 6 threads each (``signoff run signoff/NAME.toml --release -j 6``):
+
+.. code-block:: text
+
+    SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (1,449 s)
+    SIGNOFF PASS dir_slice_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (1,467 s)
+
+``record`` passed 20 of 20 items against the clone's runs/signoff.csv, which R17's sign-offs had
+written. The spec's release bars were not run, since its sign-off fails.

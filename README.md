@@ -29,8 +29,9 @@ before the spec's. That commit changes no stage input, only the testbench (the n
 and `ingress` tests), the own checks (the ring registers' module test and `ir-share`), documents
 and records. So the base's two sign-offs ran the testbench of 3bf393a; its new own checks were run
 by hand in the clone and pass, and its function checks (design, bench, gate simulation, coverage,
-mutants) were run again with the new testbench on the same base database:
-all pass at both grades (bench 16 of 16 items, gate simulation 24 of 24, coverage 100%, mutants 26 of 30 and 18 of 20). The spec's sign-off and own checks ran with the new testbench. `make signoff` took
+mutants) were run again with the new testbench on the same base database, and so were the
+release bars of both grades (`signoff run --release`, every check):
+all pass at both grades (bench 16 of 16 items, gate simulation 24 of 24, coverage 100%, mutants 26 of 30 and 18 of 20), and the release bars give SIGNOFF PASS, 29 passed, at both. The spec's sign-off and own checks ran with the new testbench. `make signoff` took
 4 h 47 min 42 s (17,263 s, exit status 2 for the spec's failures), with a peak of 40.4 GB for its
 process tree. Every own check of both revisions passed but the spec's design report, which misses
 the density beside the fill bypass (66.7%, listed in signoff/pending); `make ir-share` passed for
@@ -40,7 +41,7 @@ all three configurations.
 |---|---|---|---|---|
 | Sign-off, whole (R17) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF FAIL: electrical, 25 scan enable pins over (418.0 ps at SS); 28 passed |
 | Function checks with the new testbench (bench, gate simulation, coverage, mutants) | pass | pass: bench 16 of 16, gate simulation 24 of 24, coverage 100% / 100%, mutants 26 of 30, 18 of 20 | pass, the same counts | in the sign-off |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | not run | not run | not run (the sign-off fails) |
+| Release bars (`signoff run --release`, R17 clone at 5ad9234, the new testbench) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 1,449 s on 6 threads) | SIGNOFF PASS, 29 passed (1,467 s on 6 threads, side by side) | not run (the sign-off fails) |
 | Setup, func, SS / TT / FF | WNS >= 0 | +75.9 / +258.2 / +352.3 ps | +1.9 / +184.2 / +278.3 ps (32 VT swaps) | +5.1 / +253.3 / +366.5 ps (1 VT swap) |
 | Setup, output ports at SS | WNS >= 0 | +78.1 ps (`mem_wr_data`) | +4.1 ps | +8.7 ps |
 | Hold, func, SS / TT / FF | WNS >= 0 | +19.0 / +13.4 / +6.3 ps | the same | +11.7 / +13.7 / +9.8 ps |
@@ -213,8 +214,8 @@ the Debian packages it can.
   largest leaf 10 pins in place of 95), so the tree must be built again in that stage, which
   changes both revisions' layouts. Run R16's spec failed the same check on another leaf (4 pins at
   330.9 ps); trial E1 (runs/e1_load_split.patch, which applies to flow/eco.tcl of 25799f2) split
-  such a net on the routed database, where the router began a whole detailed route. The release
-  bars of the three configurations were not run for R17. The 850 MHz grade's run list gives `misses` and
+  such a net on the routed database, where the router began a whole detailed route. The spec's release
+  bars were not run for R17. The 850 MHz grade's run list gives `misses` and
   `models` seeds of their own (1 and 23 in place of 6 and 11), with which its mutants pass (in run
   R16, 24 of 30 with the 800 MHz list). Mutants 16, 21, 23
   and 26 and control mutants 99 and 108 survive in the base (spec: 5, 18, 23, 28 and control 91,
