@@ -336,6 +336,13 @@ foreach clock {clk ring_clk} {
   incr removed $fewer
 }
 puts "Clock tree: leaf buffers grouped again, $made added, $removed removed"
+
+# SCAN ENABLE TREE AGAIN
+# Each gate copy took its test enable from the original gate's net, a leaf of the scan enable
+# tree, which can now hold dozens of pins spread across the groups. The tree is built again for
+# the gates and registers where they now stand, by the repair stage's rule.
+source [file join [file dirname [info script]] scan_enable.tcl]
+build_scan_enable_tree
 detailed_placement -max_displacement {200 100}
 
 # TREE
