@@ -459,10 +459,12 @@ core domain and chain 15 holds the ring domain, so no chain mixes clocks and no 
 needed. In ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is high. The RTL ties
 ``scan_out`` low. The chain lengths are measured in the runs.
 
-``scan_en`` reaches about 16,800 pins (every scan flop and clock gate). Before timing repair the flow
-gives it a tree built by location, with leaves of at most 24 pins and at most 12 buffers a branch
-above them, four levels in all. Left to the repair tools, these pins hung on a single chain of
-about twenty buffers, 1.4 ns long.
+``scan_en`` reaches every scan flop and clock gate, about 17,000 pins in ``base`` and 19,000 in
+``spec``. Before timing repair the flow gives it a tree built by location, with leaves of at most
+16 pins and at most 12 buffers a branch above them, four levels in all. Left to the repair tools,
+these pins hung on a single chain of about twenty buffers, 1.4 ns long. The clock tree stage copies
+clock gates for their register groups, and each copy takes its test enable from the original gate's
+leaf, so that stage builds the tree again where the gates and flops then stand.
 
 Floorplan
 ---------
