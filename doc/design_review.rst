@@ -216,5 +216,5 @@ runs of the old and new modules. No case changed a port within the interface rul
    * - V5
      - The testbench cannot tell a wrong pick among buffered directory words: a copy of the new bypass that takes the oldest word of a set and way instead of the youngest passed every run, and gave 12,399 differences in a side-by-side run.
      - low
-     - A module testbench of ``directory_cache`` against a reference model (see the verification notes).
-     - module test of the directory cache
+     - A module testbench of ``directory_cache`` against a reference model (see the verification notes). The burst run later gained a case that holds the way port busy, so that several words of one way wait in the buffer when a writeback is looked up.
+     - module test of the directory cache; burst run

@@ -192,7 +192,9 @@ alone with seed 14 does not repeat the same cycles.
        it on ``mesh_out_dat``. The worst of each must be at most 6 and 4. Then 24 hits queued at once,
        same-line requests back to back, different lines of one set back to back (free ways, then a miss
        followed at once by requests for every cached line of the set), and a join arriving at every
-       offset from its head's retirement for clean evict, grant and fill heads.
+       offset from its head's retirement for clean evict, grant and fill heads. Last, 64 rounds of
+       buffered directory words and 16 staged fills at the line rate (Cases for the update buffer and
+       the stage queue, below).
    * - ``+test=fanout +seed=4``
      - The 146 reference steps, pointer fan-out, all 256 agents sharing one line and an upgrade
        that finds the coarse vector (255 invalidations and a fill), a clean evict of a coarse entry,
@@ -248,7 +250,10 @@ alone with seed 14 does not repeat the same cycles.
        shared line are evicted, so that DRAM holds their words. In the first credited cycle after the
        reset the old owner reads its line for ownership, and a new agent then reads the shared line.
        Both must be served as uncached. The traffic after the reset uses the lines of before.
-       ``REQUEST_COUNT`` and ``SLICE_ID`` are read after each reset.
+       ``REQUEST_COUNT`` and ``SLICE_ID`` are read after each reset. Last, ``rst_n`` falls six times
+       while twelve reads of one line join a head that waits on a held owner, at offsets of 0 to 5
+       cycles from the arrival of the third join, and the same agents, the owner and four more read
+       the line again after each reset.
    * - ``+test=reset_ring +seed=9``
      - ``ring_rst_n`` alone for 8 ring cycles three times in mid-traffic, cutting a ring packet, with
        the core traffic checked throughout. A ring reset at each half cycle from the start of a
@@ -336,6 +341,87 @@ in the models run. Each case also passes through the scoreboards above.
    * - ``join_at_head_retirement``
      - One line, 16 agents, requests spaced 1 to 14 cycles apart, three rounds at each spacing, with
        clean evicts, reads and, on a second line, reads for ownership, upgrades and writebacks.
+
+Cases for the update buffer and the stage queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant draws of the present RTL left faults in the directory cache's bypass of its
+update buffer and, on ``spec``, in the order of the stage queue's reads, which no run reached. The
+burst run ends with two cases for them, and the reset_core run with a third for a reset survivor.
+
+- **Buffered directory words.** Seven reads of owned lines of set 171 wait on owners that hold
+  their answers, so seven ways of the set are held. A read of an eighth line of the set then finds
+  one open way and stays at the head of the request FIFO, where it takes the way port in every
+  cycle, so the update buffer drains only when it is full. Behind it, a chain of three or four reads
+  for ownership of one line of set 170 is released and writes its last two or three words of one
+  way into the buffer. The last owner's writeback passes the blocked read and is looked up against
+  those words, and it must get ``WB_GO``. A wrong pick gives it an older owner, so that it is stale,
+  or no word, so that it misses and reads the directory word of a cached line. Each of the eight
+  ways gets eight rounds, four with chains of three and four with chains of four. A round moves the
+  buffer's slots by its number of updates, and since the two lengths differ by one update, one of
+  them moves the youngest word through all four slots when the other updates of a round are as many
+  in every round.
+- **Staged fills at the line rate.** With the west data credits withheld, 16 reads that hit shared
+  lines of 16 sets have their fills staged in the line buffer. The credits then return, and the
+  fills must leave at no more than 2.0 cycles a line, counted from their last beats as in the
+  workload run. Every configuration gives 2.000, and so do seeds 1 to 20 of the burst run in base
+  at both periods and in ``spec``.
+- **Core reset behind joins.** ``rst_n`` falls while twelve reads join one line's head, which waits
+  on a held owner, at six offsets from the arrival of the third join. In a copy of the RTL with a
+  print of the table's link queue, three or four links are queued at the first reset edge in each
+  of the six resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Mutants caught, before
+     - With the new cases
+     - Survivors left
+   * - base, 800 MHz (``signoff/dir_slice.toml``)
+     - 26 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 16 and 23 (held unreachable, below), control 108
+   * - base, 850 MHz (``signoff/dir_slice_850.toml``)
+     - 26 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - the same
+   * - ``spec`` (``signoff/dir_slice_spec.toml``)
+     - 26 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+     - 5 and 18 (held unreachable)
+
+The counts come from ``signoff run signoff/NAME.toml --only mutants -j 3`` on the draw of each
+configuration. In base, the burst run catches mutants 21 and 26 and control mutant 99, and in
+``spec`` mutants 23 and 28 and control mutants 91 and 102. Each new check was also seen to fail on
+a copy of the RTL with the fault made by hand, and to pass on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in a copy of the RTL
+     - First failure, burst run, seed 3
+   * - bit 0 of the youngest words' tag match dropped in every way (as mutant 21)
+     - cycle 9,291, a directory read of a cached line of set 170 for the writeback
+   * - bit 3 of the newer-than flags read inverted (as mutant 26)
+     - cycle 8,960, the same
+   * - slot 0 marked newest at every update (our reading of control mutant 99)
+     - cycle 7,354, the same
+   * - the oldest buffered word of a way taken (the copy of review finding V5)
+     - cycle 7,353, ``WB_ACK`` without ``WB_GO``, the writeback served as stale
+   * - ``spec``, the read after a staged first beat taken from the next staged line (as control
+       mutant 91)
+     - cycle 27,376, the staged fills leave at 3.000 cycles a line
+
+Control mutant 108 leaves the link queue of ``pending_table`` out of the core reset, and no legal
+input can show it. ``sweep_done`` falls at the first reset edge, so no request is accepted during
+the reset, and the queue drains one link a cycle. The table's write register is held in reset, so
+these drains write nothing. A reset of 64 cycles therefore leaves the queue empty, with only its
+head pointer changed, and every access takes the pointer as an offset. The copy of the RTL with the
+mutant made by hand passes the reset_core run, with three or four links queued at each of the six
+resets and none at the release. Only a core reset that lasts fewer than five edges after its
+synchronizer, which the interface forbids, could tell the two apart. Seeds 1 to 20 of the reset_core
+run pass in base and in ``spec``.
 
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -637,17 +723,19 @@ table entry that the directed cases, which mostly used low entries, never reache
 cases of ``spec_resources`` catch four of them, for 28 of 30 and 19 of 20 in control logic (run
 SP4). The two left change a reset write of ``entry_ack_count`` that allocation clears before it is
 read, and a directory-read flag that only a beat with no directory read outstanding, which the
-interface rules out, could show. The base draw has the same two survivors.
+interface rules out, could show. The base draw has the same two survivors. In the present draws
+they are mutants 5 and 18 of ``spec`` and 23 and 16 of base.
 
 Module test of the directory cache
 ----------------------------------
 
 The top-level testbench sees the directory cache only through the protocol, and a wrong choice
-among the buffered words of one set and way passed it. ``tests/directory_cache_tb.sv`` therefore
+among the buffered words of one set and way passed it until the burst run gained its case of
+buffered directory words, which tries one such lookup a round. ``tests/directory_cache_tb.sv``
 drives ``directory_cache`` alone under Icarus, with ``way_sram`` over the ``fakeram_256x64`` model
-of tb/macros, and compares it in every cycle with a model of its own. The model keeps the last word
-written to each set and way, and the four-entry update buffer only for the way port's arbitration
-and for the report of a mismatch.
+of tb/macros, and compares every lookup in every cycle with a model of its own. The model keeps the
+last word written to each set and way, and the four-entry update buffer only for the way port's
+arbitration and for the report of a mismatch.
 
 - Every cycle: ``sweep_done`` rises 256 edges after reset ends, ``way_read_ready`` is high exactly
   when the sweep has ended and fewer than four updates are buffered, and ``result_valid`` follows
@@ -774,13 +862,13 @@ What is not covered
   the twelve runs. The grade's configuration (design_850.json) runs ``misses`` with seed 1 and
   ``models`` with seed 23 in place of seeds 6 and 11, which catch both at 1,176 ps (run A3); the
   sign-off allows twelve runs.
-- On the RTL restructured for the 850 MHz grade the draw changes, and four mutants of 30 survive
-  at both grades (run A3): the two below, and two in the directory cache's
-  new bypass logic (the youngest match's valid bit 0 stuck at 0, bit 3 of a slot's newer-than
-  flags inverted), with control mutant 100 (the newer-than flags' update). The testbench cannot
-  tell a wrong pick among buffered directory words (review finding V5); the module test of the
-  directory cache catches such picks, but the sign-off's mutants check counts only benches of the
-  top. Release 1.1's RTL, below, gave these figures.
+- On the RTL restructured for the 850 MHz grade the draw changed, and four mutants of 30 survived
+  at both grades (run A3): the two below, and two in the directory cache's bypass logic, with
+  control mutant 100. The draws of the present RTL left the same kind at both grades (mutants 21
+  and 26, control mutant 99) and in ``spec`` (23, 28 and control 102), with control mutant 108 of
+  base and 91 of ``spec``. The burst run now catches all of them but 108, which no legal input
+  reaches (Cases for the update buffer and the stage queue). Release 1.1's RTL, below, gave the
+  figures of the next point.
 - Two mutants of the sign-off draw survive, and we hold both to be equivalent at the ports (run
   B4). With the writeback rule the draw catches 28 of 30 mutants and 20 of 20 in control logic, and
   the runs reach every line and branch of the RTL (1,368 lines, 544 branches). The first draw on

@@ -217,11 +217,10 @@ the Debian packages it can.
   such a net on the routed database, where the router began a whole detailed route. The spec's release
   bars were not run for R17. The 850 MHz grade's run list gives `misses` and
   `models` seeds of their own (1 and 23 in place of 6 and 11), with which its mutants pass (in run
-  R16, 24 of 30 with the 800 MHz list). Mutants 16, 21, 23
-  and 26 and control mutants 99 and 108 survive in the base (spec: 5, 18, 23, 28 and control 91,
-  102); 21 and 26 sit in the directory cache's bypass logic, which the module test of the
-  directory cache (`make module-tests`) exercises, but it has another top, so the check cannot
-  count it.
+  R16, 24 of 30 with the 800 MHz list). The burst run's cases for the update buffer and the stage
+  queue catch mutants 21 and 26 and control mutant 99 of the base draw at both grades, and 23, 28
+  and control mutants 91 and 102 of the spec draw. Mutants 16 and 23 and control mutant 108
+  survive in the base (spec: 5 and 18).
 - The stage keys of scripts/stage.py hash the inputs' paths with their content, so a clone in
   another folder builds every stage again; a later session in the same folder reuses them.
 - R17's base closes 850 MHz by 1.9 ps at SS, after 32 VT swaps on the routed database (global
@@ -251,8 +250,9 @@ the Debian packages it can.
   seen to fail on a faulty RTL; five spec checks have not either (doc/verification.rst). The slice
   matches WB_DATA by home alone, and no run sends data from another agent naming a waiting
   writeback's entry.
-- Two surviving mutants in each revision are held unreachable at the ports (doc/verification.rst);
-  signoff did not prove them equivalent.
+- Two surviving mutants in each revision are held unreachable at the ports (doc/verification.rst),
+  and so is the base's control mutant 108, a link queue left out of the core reset, which drains
+  during any reset of the interface's length; signoff did not prove them equivalent.
 - The block is held to 1.5% of static drop from its M9 pins, its share of the specification's 2.5%
   (*Integration notes for the home directory slice*, Power), but signoff 1.6d refuses that bar in
   a configuration's `[limits]` ("already set, to another value, by an included file"), although
