@@ -251,8 +251,98 @@ proc skew_capture {max_moves} {
   puts "Capture clock: $moves clock drivers moved"
 }
 
-if {[sta::worst_slack -max -scene SS] < 0} {
-  skew_capture 10
+# LAUNCH CLOCK
+# A setup miss left once every cell of the worst path is SLVT can also be taken by clocking the
+# register that launches it a little earlier: the first driver on its clock path, from its own
+# pin up towards the root, that has a faster flavour moves to SLVT, with the same footprint. The
+# move also advances every register below that driver, so it is undone if hold then misses at
+# either corner, if the worst setup slack does not improve, or if the driver's clock pins go over
+# 55 ps of slew at SS. A driver that both paths share gains nothing, since the clock reconvergence
+# pessimism removal takes it out. In run R18 the base's worst path at 1,176 ps, from
+# ingress/req_filled[0] to the request FIFO's head, stood at -19.9 ps after the VT swaps, with its
+# launch clocked 45 ps after its capture; the capture moves alone left -13.2 ps, and moving the
+# launch's leaf buffer to SLVT gained 9.2 ps (trial E3).
+proc clock_drivers {register} {
+  set drivers {}
+  set pin ""
+  foreach candidate [get_pins -of_objects $register] {
+    if {[get_property $candidate is_register_clock]} {
+      set pin $candidate
+    }
+  }
+  while {$pin ne ""} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      break
+    }
+    lappend drivers $driver
+    set pin ""
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[llength [get_property $input clocks]] && [get_full_name [get_nets -of_objects $input]] ne ""} {
+        set pin $input
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
+proc skew_launch {max_moves} {
+  set moves 0
+  set tried [dict create]
+  while {$moves < $max_moves && [sta::worst_slack -max -scene SS] < 0} {
+    set path_end [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0]
+    set start [get_property $path_end startpoint]
+    if {[get_property $start is_port]} {
+      puts "Launch clock: [get_full_name $start] is a port"
+      break
+    }
+    set chosen ""
+    set net ""
+    foreach driver [clock_drivers [get_cells -of_objects $start]] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set fast [faster_flavour [[$inst getMaster] getName]]
+      if {$fast ne "" && [llength [get_lib_cells -quiet */$fast]] && ![dict exists $tried [$inst getName]]} {
+        set chosen $inst
+        set net [get_nets -of_objects $driver]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "Launch clock: no clock driver of [get_full_name $start] left to move"
+      break
+    }
+    set name [$chosen getName]
+    dict set tried $name 1
+    set slow [[$chosen getMaster] getName]
+    set fast [faster_flavour $slow]
+    set before [sta::worst_slack -max -scene SS]
+    set cell [get_cells $name]
+    replace_cell $cell [lindex [get_lib_cells */$fast] 0]
+    set after [sta::worst_slack -max -scene SS]
+    set slew [clock_pin_slew $net]
+    if {![hold_met] || $after <= $before || $slew > 55} {
+      puts [format "Launch clock: %s %s to %s refused, SS setup WNS %.1f to %.1f ps, clock pin slew %.1f ps, hold %s" \
+        $name $slow $fast $before $after $slew [expr {[hold_met] ? "met" : "missed"}]]
+      replace_cell $cell [lindex [get_lib_cells */$slow] 0]
+      continue
+    }
+    incr moves
+    puts [format "Launch clock: %s %s to %s for %s, SS setup WNS %.1f to %.1f ps, clock pin slew %.1f ps" \
+      $name $slow $fast [get_full_name $start] $before $after $slew]
+  }
+  puts "Launch clock: $moves clock drivers moved"
+}
+
+# Launch and capture moves alternate, since a capture move can leave a path of another launch
+# worst. In R18 ten capture moves after the launch move left -4.5 ps on a few endpoints of the
+# request FIFO's head, each in a group of its own.
+foreach round {1 2 3} {
+  if {[sta::worst_slack -max -scene SS] >= 0} {
+    break
+  }
+  skew_launch 10
+  skew_capture 40
   report_corners
 }
 
