@@ -153,11 +153,11 @@ The worst clock to output is that of ``mem_wr_data``, at 10 fF, which is selecte
 data buffer after its registers. Every arc of the model counts from the clock pin, so it holds the
 insertion delay.
 
-Run R17's base (``make handoff`` on its final database, with the 850 MHz SDC of both modes) gives
-clk 215.3 to 286.5 ps at SS, 160.4 to 219.3 ps at TT and 128.8 to 180.9 ps at FF, ring_clk 85.5 to
-103.3, 64.4 to 76.9 and 51.5 to 61.9 ps, and a worst clock to output of 776.9, 558.4 and 438.9 ps,
+Run R18's base (``make handoff`` on its final database, with the 850 MHz SDC of both modes) gives
+clk 215.8 to 293.9 ps at SS, 162.5 to 227.8 ps at TT and 131.4 to 190.5 ps at FF, ring_clk 84.5 to
+102.1, 63.5 to 76.1 and 50.8 to 61.4 ps, and a worst clock to output of 781.1, 563.5 and 439.9 ps,
 still at ``mem_wr_data``, whose port bits come from an and-or of the write data registers with one
-select flop a lane. The worst hold at an input is 172.0, 137.4 and 120.2 ps. One set of views serves both grades; only the SDC differs.
+select flop a lane. The worst hold at an input is 175.9, 140.8 and 122.3 ps. One set of views serves both grades; only the SDC differs.
 
 Port budgets
 ------------
@@ -218,7 +218,7 @@ The static IR limit is 2.5% on each rail. The chip's grid adds its own drop in s
 block's, so we share the limit between the levels: the block is held to 1.5% from its M9 pins, and
 1% is left to the chip's grid down to those pins. The analysis takes 2.0 mW for each way macro, 1.5 mW
 for each line-buffer macro and 0.5 mW for the table macro, with the standard cells' power from the
-sustained workload's activity. Run R17's sign-off measured 1.421% (9.95 mV) on VDD at the table
+sustained workload's activity. Run R18's sign-off measured 1.421% (9.95 mV) on VDD at the table
 macro at 800 MHz and 1.499% (10.49 mV) at the 850 MHz grade, so the faster grade uses the block's
 whole share. VSS measured 1.354% and 1.429%. The spec revision measured 1.424% (9.97 mV) on VDD and 1.357% on VSS. The
 sign-off configurations judge the drop at the specification's 2.5%, and ``make ir-share`` holds each

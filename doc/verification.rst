@@ -391,8 +391,9 @@ burst run ends with two cases for them, and the reset_core run with a third for 
      - 28 of 30, 20 of 20
      - 5 and 18 (held unreachable)
 
-The counts come from ``signoff run signoff/NAME.toml --only mutants -j 3`` on the draw of each
-configuration. In base, the burst run catches mutants 21 and 26 and control mutant 99, and in
+The counts with the new cases are those of run R18's sign-offs (runs/r18_release_signoff.rst),
+which the same draws with ``signoff run signoff/NAME.toml --only mutants -j 3`` on commit c8d0cac
+gave first; the counts before are run R17's. In base, the burst run catches mutants 21 and 26 and control mutant 99, and in
 ``spec`` mutants 23 and 28 and control mutants 91 and 102. Each new check was also seen to fail on
 a copy of the RTL with the fault made by hand, and to pass on the RTL:
 

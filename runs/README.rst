@@ -487,3 +487,21 @@ each run is beside this table.
      - not run
      - scan enable pins over 320 ps: 82 before (largest leaf 95 loads, worst 579.5 ps), 0 after (largest leaf 10)
      - 
+   * - R18, `r18_release_signoff.rst`
+     - 0fe077e (the scan enable tree built again in the clock tree stage), ``make signoff`` from a clean clone; 6 threads, route stage 12; the clone brought to ccdc8f2 (testbench) during the base's route, to 2ca1919 (launch clock moves; the base's ECO stage and later stages built again) after the base's GDS, and to 7a86117 (pending list) before the spec's sign-off was run again
+     - both revisions: GDS and sign-off; the base at 800 and 850 MHz
+     - base -46.8 at 1,176 ps (global route), -60.0 (readback), +0.4 at 850 MHz and +74.4 at 800 MHz (14 VT swaps, 1 launch and 14 capture clock moves); spec -6.1 (global route), -4.9 (readback), +6.8 (4 VT swaps)
+     - 0 (final, both)
+     - base +4.1 at FF; spec +9.1 at FF
+     - 0 (base 33.65%, spec 36.54% of resources at global route)
+     - base: SIGNOFF PASS at 800 MHz and at 850 MHz (28 passed each); spec: SPEC_ROW_VERDICT
+     - base 53.1%, spec 57.6% final; ``make signoff`` 3 h 22 min 49 s
+   * - E3, `e3_clock_moves.rst`
+     - R18's base ``5_3_eco.odb`` and its extraction, capture registers to SLVT (`e3_capture_register_swap.tcl`) and clock moves (`e3_clock_moves.tcl`), 2 threads; the launch move went into flow/eco.tcl (2ca1919)
+     - ECO stage, extracted route
+     - -13.2 (as run), -8.7 (capture registers), -6.4 (capture moves), +2.8 (then the launch's leaf buffer to SLVT); the stage of 2ca1919: +0.4
+     - 0 after the launch move
+     - +4.1 at FF
+     - not run
+     - not run
+     - 

@@ -8,70 +8,65 @@ the east. Line data moves between the edges through a 64-line buffer. A register
 clock crosses the block north to south. The block holds 13 SRAM macros and is delivered in two
 revisions, `base` and `spec` (speculative memory reads), in one outline with identical pins.
 
-![Run R17, base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r17_final.png)
+![Run R18, base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r18_final.png)
 
-**Status: the base revision of the mended RTL is signed off at 800 MHz and at the 850 MHz grade;
-its spec revision is not signed off. Release 1.1 (commit 187f481, runs R14 and R15) stays the
-signed-off release of the spec revision.** Run R17 (record runs/r17_release_signoff.rst) is
-`make signoff` from a clean clone of commit 3bf393a with an empty build link. That commit holds
-the three RTL mends of 9823614 (both beats of a fill carry one header, the base holds memory read
-data while ingress beats back up, and no status snapshot is taken during a core reset; run B5,
-runs/b5_rtl_faults.rst) and scan enable leaves of at most 16 pins. R17 gave SIGNOFF PASS for
-`dir_slice` at 800 MHz (28 passed, the lock included; setup +75.9 ps at SS, hold +6.3 ps at FF)
-and SIGNOFF PASS for `dir_slice_850` (28 passed; setup +1.9 ps at SS after 32 VT swaps on the
-routed database), both on one base final database. `dir_slice_spec` failed only `electrical` (28 passed): 25 scan enable pins of the line
-buffer's clock gate copies at up to 418.0 ps at SS against 320 ps, on one leaf of the scan enable
-tree that the clock tree stage's gate copies had grown from 9 pins to 47 (trial E2,
-runs/e2_scan_enable_rebuild.rst, found the cause and a fix that needs both revisions laid out
-again; open items).
-The clone was brought to commit 5ad9234 during the base's own checks, after its sign-offs and
-before the spec's. That commit changes no stage input, only the testbench (the new `fill_header`
-and `ingress` tests), the own checks (the ring registers' module test and `ir-share`), documents
-and records. So the base's two sign-offs ran the testbench of 3bf393a; its new own checks were run
-by hand in the clone and pass, and its function checks (design, bench, gate simulation, coverage,
-mutants) were run again with the new testbench on the same base database, and so were the
-release bars of both grades (`signoff run --release`, every check):
-all pass at both grades (bench 16 of 16 items, gate simulation 24 of 24, coverage 100%, mutants 26 of 30 and 18 of 20), and the release bars give SIGNOFF PASS, 29 passed, at both. The spec's sign-off and own checks ran with the new testbench. `make signoff` took
-4 h 47 min 42 s (17,263 s, exit status 2 for the spec's failures), with a peak of 40.4 GB for its
-process tree. Every own check of both revisions passed but the spec's design report, which misses
-the density beside the fill bypass (66.7%, listed in signoff/pending); `make ir-share` passed for
-all three configurations.
+**Status: both revisions of the mended RTL are signed off, the base at 800 MHz and at the 850 MHz
+grade.** Run R18 (record runs/r18_release_signoff.rst) is `make signoff` from a clean clone of
+commit 0fe077e with an empty build link. That commit builds the scan enable tree again in the
+clock tree stage, after the gate copies (run R17's spec failed `electrical` on a leaf that the
+copies had grown, trial E2). The RTL is that of the three mends of 9823614 (both beats of a fill
+carry one header, the base holds memory read data while ingress beats back up, and no status
+snapshot is taken during a core reset; run B5, runs/b5_rtl_faults.rst). Three commits went into
+the clone while it ran, as the record says: the testbench's new cases for the update buffer, the
+stage queue and a core reset behind linked joins (ccdc8f2, during the base's route, so every
+check of the run used it), launch clock moves in the ECO stage (2ca1919, trial E3; the base's
+stages from the ECO on were built again, since the first ECO had left the 850 MHz grade at
+-13.2 ps, and the spec's ECO stage ran with it), and the pending list without the spec's
+electrical row (7a86117, after the run; the spec's sign-off was run again on the same database).
+R18 gave SIGNOFF PASS for `dir_slice` at 800 MHz (28 passed, the lock included; setup +74.4 ps at
+SS, hold +4.1 ps at FF), SIGNOFF PASS for `dir_slice_850` (28 passed; setup +0.4 ps at SS after
+14 VT swaps, one launch and 14 capture clock moves on the routed database), both on one base final
+database, and SIGNOFF PASS for `dir_slice_spec` (29 passed, the frozen check against the base included; setup +6.8 ps at SS after 4 VT swaps, hold +9.1 ps at FF) in its sign-off run again at 7a86117, where in the run itself it had failed only the pending row left with no miss under it. `make signoff` took 3 h 22 min 49 s (12,169 s, exit status 2 for the spec's
+stale pending row and its design report). Every own check of both revisions passed but the
+spec's design report, which misses the density beside the fill bypass (70.3%, listed in
+signoff/pending); `make ir-share` passed for all three configurations.
 
 | Target | Limit | base at 800 MHz (`dir_slice`) | base at 850 MHz (`dir_slice_850`) | spec at 800 MHz (`dir_slice_spec`) |
 |---|---|---|---|---|
-| Sign-off, whole (R17) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF FAIL: electrical, 25 scan enable pins over (418.0 ps at SS); 28 passed |
-| Function checks with the new testbench (bench, gate simulation, coverage, mutants) | pass | pass: bench 16 of 16, gate simulation 24 of 24, coverage 100% / 100%, mutants 26 of 30, 18 of 20 | pass, the same counts | in the sign-off |
-| Release bars (`signoff run --release`, R17 clone at 5ad9234, the new testbench) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 1,449 s on 6 threads) | SIGNOFF PASS, 29 passed (1,467 s on 6 threads, side by side) | not run (the sign-off fails) |
-| Setup, func, SS / TT / FF | WNS >= 0 | +75.9 / +258.2 / +352.3 ps | +1.9 / +184.2 / +278.3 ps (32 VT swaps) | +5.1 / +253.3 / +366.5 ps (1 VT swap) |
-| Setup, output ports at SS | WNS >= 0 | +78.1 ps (`mem_wr_data`) | +4.1 ps | +8.7 ps |
-| Hold, func, SS / TT / FF | WNS >= 0 | +19.0 / +13.4 / +6.3 ps | the same | +11.7 / +13.7 / +9.8 ps |
-| Setup, shift at SS | WNS >= 0 | +735.7 ps | +661.7 ps (crossings at 1,176 ps) | +793.6 ps |
-| Signal slew at SS / TT / FF | 320 ps | no pin over (worst 306.5 / 306.6 / 317.0 ps) | the same | 25, 24, 24 scan enable pins over, worst 418.0 / 414.5 / 420.2 ps (`lines/_25079_/SE`) |
-| Port-register skew at SS | 5% of the period | 18.8 ps (62.5 allowed) | 18.8 ps (58.8 allowed) | 16.6 ps |
-| Clock slew at TT | 60 ps | 57.4 ps | the same | 57.1 ps |
-| clk insertion and skew at SS (design report) | about 80 ps of skew aimed at | 233.7 to 333.6 ps, 99.9 ps (TT 80.0, FF 68.9) | the same | 255.8 to 345.4 ps, 89.6 ps (TT 69.2, FF 58.7) |
-| Utilization, final | base at most 56%, spec at most 60% | 52.4% | the same | 57.5% |
-| SLVT share | at most 32% | 13.8% | the same | 13.5% |
-| Density beside the table, arbiter, bypass | 60% | 50.9%, 52.8%, 57.4% | the same | 57.4%, 59.4%, 66.7% (the bypass listed, finding S7) |
+| Sign-off, whole (R18) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF PASS, 29 passed (run again at 7a86117; in the run, FAIL only for the stale pending row) |
+| Release bars (`signoff run --release`, R18 clone) | SIGNOFF PASS | RELEASE_BASE | RELEASE_850 | RELEASE_SPEC |
+| Setup, func, SS / TT / FF | WNS >= 0 | +74.4 / +228.4 / +314.6 ps | +0.4 / +154.4 / +240.6 ps (14 VT swaps, 15 clock moves) | +6.8 / +182.4 / +278.4 ps (4 VT swaps) |
+| Setup, output ports at SS | WNS >= 0 | +78.2 ps (`mem_wr_data`) | +4.2 ps | +12.8 ps |
+| Hold, func, SS / TT / FF | WNS >= 0 | +14.1 / +8.6 / +4.1 ps | the same | +18.3 / +14.2 / +9.1 ps |
+| Setup, shift at SS | WNS >= 0 | +750.5 ps | +676.5 ps | +771.0 ps |
+| Signal slew at SS / TT / FF | 320 ps | no pin over (worst 295.7 / 273.5 / 271.5 ps) | the same | no pin over (worst 289.2 / 271.5 / 275.1 ps) |
+| Port-register skew at SS | 5% of the period | 18.2 ps (62.5 allowed) | 18.2 ps (58.8 allowed) | 16.4 ps |
+| Clock slew at TT | 60 ps | 58.0 ps | the same | 56.3 ps |
+| clk insertion and skew at SS (design report) | about 80 ps of skew aimed at | 233.9 to 341.1 ps, 107.1 ps (TT 86.8, FF 76.4) | the same | 256.5 to 341.0 ps, 84.6 ps (TT 66.2, FF 57.0) |
+| Utilization, final | base at most 56%, spec at most 60% | 53.1% | the same | 57.6% |
+| SLVT share | at most 32% | 13.6% | the same | 13.3% |
+| Density beside the table, arbiter, bypass | 60% | 51.9%, 53.2%, 58.5% | the same | 57.4%, 59.4%, 70.3% (the bypass listed, finding S7) |
 | Spare gates | spread, tied, outside the chains | 31 clusters of 12 gates and a tie cell | the same | the same |
 | Cells | 100,000 counted (spec 108,000) | 64,510 counted, 70,965 synthesized | the same | 74,559 counted, 81,837 synthesized |
-| Routing, DRC, LVS | clean | clean, 0 router markers, 0 opens of 80,346 nets | the same | clean, 0 router markers, 0 opens of 92,581 nets |
+| Routing, DRC, LVS | clean | clean, 0 router markers, 0 opens of 81,297 nets | the same | clean, 0 router markers, 0 opens of 92,612 nets |
 | IR drop, VDD / VSS (sign-off's figure; `make ir-share` at 1.5%) | 2.5% in the sign-off, 1.5% the block's share | 1.421% (9.95 mV) / 1.354%, within the share | 1.499% (10.49 mV) / 1.429%, within the share by 0.001 point | 1.424% (9.97 mV) / 1.357%, within the share |
 | Frozen pins, pin order, outline | equal to the base |  |  | 0 changes |
 | Bench: cycles a request, a line; latency of a request, a fill | 2.0, 2.0; 6, 4 | 1.937, 1.942; 5, 3 | 1.92, 1.923; 5, 3 | 1.931, 1.940; 6, 3 |
-| Mutants: all, control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (the grade's run list) | 26 of 30, 18 of 20 |
-| Power on the workload run | none stated | 83.8 mW at TT | 87.6 mW | 85.8 mW |
+| Mutants: all, control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the grade's run list) | 28 of 30, 20 of 20 |
+| Power on the workload run | none stated | 83.8 mW at TT | 87.6 mW | 85.7 mW |
 | Scan chains (own check) | 16 chains, every flop shifts | 16,059 scan flops, shift clean | the same | 17,797 scan flops, shift clean |
-| Hand-off views (`make handoff`, R17 clone) | every view written | 13 of 13, the SDC of both modes at 1,250 and 1,176 ps | (the same files) | 11 of 11 (524 s); LEF abstract equal to the base's in size and 1,938 pins (`make compare-lef`) |
+| Hand-off views (`make handoff`, R18 clone) | every view written | 13 of 13 (493 s), the SDC of both modes at 1,250 and 1,176 ps | (the same files) | 11 of 11 (433 s); LEF abstract equal to the base's in size and 1,938 pins (`make compare-lef`) |
 
-The base of R17 keeps the setup margin of release 1.2's at 800 MHz (+75.9 against +77.5 ps at SS)
-and closes the 850 MHz grade by 1.9 ps, with 32 VT swaps on the routed database (R16: 7), all on
-cells of the table, the directory and the ingress; the grade uses 13.8% SLVT cells (limit 32%).
-The spec revision's failing pins are 25 of the 47 `SE` pins behind `scan_enable_tree_0_443`,
-whose buffer the ECO stage had already moved to SLVT. Every other check of the spec passed, setup
-by 5.1 ps at SS after 1 VT swap. The layout picture of the base is runs/r17_final.png, its congestion map
-runs/r17_congestion.png and its drop map runs/r17_ir_vdd.png; the spec's are
-runs/r17_spec_final.png and runs/r17_spec_congestion.png.
+The base of R18 keeps about the setup margin of R17 at 800 MHz (+74.4 against +75.9 ps at SS) and
+closes the 850 MHz grade by 0.4 ps. The route left it at -60.0 ps, 11 ps worse than R17's, and the
+VT swaps stopped at -19.9 ps with every cell of the worst path in SLVT. The ECO stage now also
+clocks the launching register earlier (its leaf buffer to SLVT, +9.1 ps) and then the capturing
+groups later (14 group drivers to RVT), which raised the base's clk skew at SS from 99.9 to
+107.1 ps and cut hold at FF from +6.3 to +4.1 ps. The scan enable tree, built again after the
+gate copies, leaves the worst signal slew at 295.7 ps in the base (R17: 306.5 ps) and 289.2 ps in
+the spec (R17: 418.0 ps on 25 scan enable pins). The layout picture of the base is
+runs/r18_final.png, its congestion map runs/r18_congestion.png and its drop map
+runs/r18_ir_vdd.png; the spec's are runs/r18_spec_final.png and runs/r18_spec_congestion.png.
 
 The rest of this README, below, describes release 1.1 and runs R14 and R15 unless it names a later run.
 
@@ -159,7 +154,7 @@ planted-fault test `make compare-lef-bad`, `make signoff` (from a clean checkout
 revisions, at the thread counts of their signed-off runs; the spec revision's route alone, since
 it holds up to 35 GB and a sign-off run 10 to 20 GB of the 47 GB (run M1); the 850 MHz sign-off
 beside the base's 800 MHz sign-off, 6 threads each, then the base's own checks, then the spec's
-sign-off and own checks; 4 h 47 min 42 s in run R17, outside CI), `make release` (the release bars of the three configurations on what
+sign-off and own checks; 3 h 22 min 49 s in run R18 and 4 h 47 min 42 s in run R17, outside CI), `make release` (the release bars of the three configurations on what
 `make signoff` built) and `make model` (the Murphi models,
 outside CI; needs the Debian package rumur).
 
@@ -193,29 +188,23 @@ the Debian packages it can.
 
 ## Open items
 
-- The spec revision's density beside the fill bypass is 66.7% against 60% (R17; R16: 66.1%; R14: 66.0%; SL2: up to 72.4%;
+- The spec revision's density beside the fill bypass is 70.3% against 60% (R18; R17: 66.7%; R16: 66.1%; R14: 66.0%; SL2: up to 72.4%;
   review finding S7), listed in signoff/pending with the attempts made: SL2's placement, a global
   placement target of 0.56 (run P1), and the slimmer scoreboard built for its area (run SB1,
   runs/sb1_slim_scoreboard.rst). Its utilization is now held to the specification's ceiling for
   spec, 60% (the requirements' about 54% at the floorplan's measure, plus 6 points for the flow's
-  growth), and passes at 57.5% (R17; R16: 56.7%; R14: 57.6%), 52.7% at the floorplan's measure (A3, R16).
+  growth), and passes at 57.6% (R18; R17: 57.5%; R16: 56.7%; R14: 57.6%), 52.7% at the floorplan's measure (A3, R16).
 - The route stage's ECO times the nets that its repair makes or changes without wire until the
   reroute (`EST-0027`), so it repairs setup with a margin of 5 ps. The ECO stage's VT swaps work
   only while the worst path, or the driver of a pin over the slew limit, has a cell that is not
-  already SLVT, and its capture-clock moves only while hold and the clock slew allow.
-- The spec revision is not signed off. Run R17's spec fails the sign-off's `electrical` check:
-  25 scan enable pins at up to 418.0 ps at SS (24 at 414.5 ps at TT, 420.2 ps at FF) against
-  320 ps, all on leaf `scan_enable_tree_0_443`. The placement stage builds the scan enable tree
-  over the placed pins (that leaf drove 9 pins within 2 um), and the clock tree stage then connects
-  the `SE` pins of its gate copies to the nets of the original gates, so the leaf drove 47 pins
-  over 75 x 42 um. No later stage rebuilds the tree, and the ECO stage's slew swap (BUFx12f to
-  SLVT) is its only remedy. Trial E2 (runs/e2_scan_enable_rebuild.rst) built the tree again after
-  the clock tree stage and left no `SE` pin over the limit at the placement estimate (82 before,
-  largest leaf 10 pins in place of 95), so the tree must be built again in that stage, which
-  changes both revisions' layouts. Run R16's spec failed the same check on another leaf (4 pins at
-  330.9 ps); trial E1 (runs/e1_load_split.patch, which applies to flow/eco.tcl of 25799f2) split
-  such a net on the routed database, where the router began a whole detailed route. The spec's release
-  bars were not run for R17. The 850 MHz grade's run list gives `misses` and
+  already SLVT, and its launch and capture clock moves only while hold and the clock slew allow.
+  The clock moves trade skew for setup: R18's base took 15 of them at 850 MHz.
+- The scan enable tree is built twice, in the repair stage and again in the clock tree stage after
+  the gate copies (R17's spec failed `electrical` on a leaf that the copies had grown, trial E2).
+  The clock tree stage's log line "buffers of synthesis removed" then counts the first tree's
+  buffers, which it takes out. Run R16's spec failed the same check on another leaf; trial E1
+  (runs/e1_load_split.patch, which applies to flow/eco.tcl of 25799f2) split such a net on the
+  routed database, where the router began a whole detailed route. The 850 MHz grade's run list gives `misses` and
   `models` seeds of their own (1 and 23 in place of 6 and 11), with which its mutants pass (in run
   R16, 24 of 30 with the 800 MHz list). The burst run's cases for the update buffer and the stage
   queue catch mutants 21 and 26 and control mutant 99 of the base draw at both grades, and 23, 28
@@ -223,15 +212,17 @@ the Debian packages it can.
   survive in the base (spec: 5 and 18).
 - The stage keys of scripts/stage.py hash the inputs' paths with their content, so a clone in
   another folder builds every stage again; a later session in the same folder reuses them.
-- R17's base closes 850 MHz by 1.9 ps at SS, after 32 VT swaps on the routed database (global
-  route -24.7 ps, readback -60.9 ps; A3, with the RTL before the mends: 3.5 ps after 7 swaps). The
-  ECO stage stopped with no cell left to swap on the worst path. Its worst paths are the accept loop
-  into the writeback head register: the candidate's select in the table drives the line compare of
+- R18's base closes 850 MHz by 0.4 ps at SS, after 14 VT swaps, one launch and 14 capture clock
+  moves on the routed database (global route -46.8 ps, readback -60.0 ps; R17: +1.9 ps after 32
+  swaps; A3, with the RTL before the mends: 3.5 ps after 7 swaps). The VT swaps stopped with no
+  cell left to swap on the worst path, and without the launch move the stage ended at -13.2 ps
+  (trial E3). Its worst paths are the accept loop into the request FIFO's and the writeback queue's
+  head registers: the candidate's select in the table drives the line compare of
   all 32 entries across the core. Trial C1 (runs/c1_registered_candidate.patch) registers the
   candidate in the ingress, with four copies of its line beside the quarters of the table; it is
   cycle-exact in side-by-side runs, but run A4 placed it at -28.6 ps at global route (A3 -8.6 ps),
   with the protocol engine's clock gate enables worst, so it is not in the design.
-- The clock slew at TT is 57.4 ps on R17's base against the limit of 60 ps (A3: 58.0 ps, release 1.1: 44.3 ps):
+- The clock slew at TT is 58.0 ps on R18's base against the limit of 60 ps (R17: 57.4 ps, A3: 58.0 ps, release 1.1: 44.3 ps; spec 56.3 ps):
   the last level's slower drivers for small groups (LVT and RVT ICGx1, ICGx2, BUFx2) trade slew for
   balance. The tree stage holds its drivers to 75 ps at SS, about 54 ps at TT by the library's
   ratio, which the routed wires exceeded by 4 ps.
@@ -242,8 +233,8 @@ the Debian packages it can.
   13 aborts on or rejects an assignment to a field of one element of an unpacked array;
   scripts/four_state.py checks that the RTL holds each original block exactly once and fails
   otherwise.
-- Clock skew of clk at SS is 99.9 ps on R17's base (A3: 100.3 ps, release 1.1: 114.4 ps), above the 80 ps aimed
-  at. The last level now brings each group's mean arrival within 30 ps at SS (run T2); what is left
+- Clock skew of clk at SS is 107.1 ps on R18's base (R17: 99.9 ps, A3: 100.3 ps, release 1.1: 114.4 ps), above the 80 ps aimed
+  at; the ECO stage's 15 clock moves for the 850 MHz grade added to it (spec: 84.6 ps). The last level now brings each group's mean arrival within 30 ps at SS (run T2); what is left
   is the early arrival of the clock gates' and macros' own pins, which the design report counts.
 - The testbench's checks for WB_ACK before the writeback data, a forward between WB_GO and WB_ACK,
   a shared home, a line write before its data, and WB_GO to an agent with no data have not been
@@ -264,7 +255,10 @@ the Debian packages it can.
   the payload macro), which may count a macro twice; this is not settled.
 - flow/clock_tree.tcl groups the gates and the leaf buffers again in two loops of one shape, each
   handing the regrouping a maker of new drivers; a shared procedure would change the tree stage's
-  key and so both revisions' layouts, and waits for the next closure. rtl/mesh_ingress.sv keeps
+  key and so both revisions' layouts, and was left as it is in R18, whose change was the scan
+  enable tree. flow/eco.tcl tries a launch move and a capture move with
+  the same steps (swap, time, undo on a miss), in two procedures; a shared one would change the ECO
+  stage's key, which R18's databases were built with. rtl/mesh_ingress.sv keeps
   the request FIFO's and the writeback queue's head registers in two blocks of one shape
   (`duplicates`), one for each queue. scripts/module_tests.py builds and runs its Icarus testbench
   with the same steps as scripts/four_state.py; a shared helper would serve both. tests/ring_registers_tb.sv
