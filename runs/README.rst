@@ -494,7 +494,7 @@ each run is beside this table.
      - 0 (final, both)
      - base +4.1 at FF; spec +9.1 at FF
      - 0 (base 33.65%, spec 36.54% of resources at global route)
-     - base: SIGNOFF PASS at 800 MHz and at 850 MHz (28 passed each); spec: SPEC_ROW_VERDICT
+     - base: SIGNOFF PASS at 800 MHz and at 850 MHz (28 passed each), release bars SIGNOFF PASS at both (29 passed each); spec: SIGNOFF FAIL in the run for its pending row alone, SIGNOFF PASS (29 passed) run again at 7a86117, release bars SIGNOFF PASS (30 passed)
      - base 53.1%, spec 57.6% final; ``make signoff`` 3 h 22 min 49 s
    * - E3, `e3_clock_moves.rst`
      - R18's base ``5_3_eco.odb`` and its extraction, capture registers to SLVT (`e3_capture_register_swap.tcl`) and clock moves (`e3_clock_moves.tcl`), 2 threads; the launch move went into flow/eco.tcl (2ca1919)

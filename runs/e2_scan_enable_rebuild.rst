@@ -50,3 +50,6 @@ copies, before the tree's repair, with ``build_scan_enable_tree`` shared by both
 changes the keys of both revisions from the placement stage on, so it waits for the next layout of
 both; it is not in the design. The route, its extraction and the sign-off's own slew check were
 not run on the trial's database.
+
+The script runs at commit 3bf393a. Since commit 0fe077e the procs are in flow/scan_enable.tcl,
+which the clock tree stage calls after its regroup (run R18).

@@ -189,4 +189,25 @@ resident set of one process. The machine ran faster than in R17 (the base's rout
 Pictures: runs/r18_final.png, runs/r18_congestion.png and runs/r18_ir_vdd.png for the base,
 runs/r18_spec_final.png and runs/r18_spec_congestion.png for the spec revision.
 
-RELEASE_AND_HANDOFF
+Release bars, after ``make signoff`` and the spec's sign-off again, in the clone at 7a86117
+(``signoff run signoff/NAME.toml --release``), the base's two side by side on 6 threads each and
+then the spec's on 12:
+
+.. code-block:: text
+
+    SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (1,296 s)
+    SIGNOFF PASS dir_slice_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (1,300 s)
+    SIGNOFF PASS dir_slice_spec: 30 passed; not applicable: antenna, rebuilt, levels, faults             (1,296 s)
+
+``record`` passed against the clone's runs/signoff.csv, which R18's three sign-offs had written
+(committed on main).
+
+Hand-off, in the clone at 7a86117: ``make handoff`` wrote 13 of 13 base views in 493 s (the SDC of
+both modes at 1,250 and 1,176 ps), beside the spec's sign-off; ``make REVISION=spec handoff`` wrote
+11 of 11 spec views in 433 s; ``make compare-lef`` passed (size and 1,938 pins agree), and
+``make compare-lef-bad`` failed on every planted fault, as it must. The base's views give clk
+215.8 to 293.9 ps at SS and a worst clock to output of 781.1 ps at ``mem_wr_data``; the spec's clk
+239.0 to 293.3 ps and 847.5 ps.
+
+CI rehearsals (``bash .ci/run`` in a clean clone, an empty HOME and environment, NUM_CORES=3, beside
+R18's runs): 0fe077e passed in 1,327 s, 7a86117 (the new testbench) in 1,223 s.

@@ -34,7 +34,7 @@ signoff/pending); `make ir-share` passed for all three configurations.
 | Target | Limit | base at 800 MHz (`dir_slice`) | base at 850 MHz (`dir_slice_850`) | spec at 800 MHz (`dir_slice_spec`) |
 |---|---|---|---|---|
 | Sign-off, whole (R18) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF PASS, 29 passed (run again at 7a86117; in the run, FAIL only for the stale pending row) |
-| Release bars (`signoff run --release`, R18 clone) | SIGNOFF PASS | RELEASE_BASE | RELEASE_850 | RELEASE_SPEC |
+| Release bars (`signoff run --release`, R18 clone) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 1,296 s on 6 threads) | SIGNOFF PASS, 29 passed (1,300 s on 6 threads, side by side) | SIGNOFF PASS, 30 passed (1,296 s on 12 threads) |
 | Setup, func, SS / TT / FF | WNS >= 0 | +74.4 / +228.4 / +314.6 ps | +0.4 / +154.4 / +240.6 ps (14 VT swaps, 15 clock moves) | +6.8 / +182.4 / +278.4 ps (4 VT swaps) |
 | Setup, output ports at SS | WNS >= 0 | +78.2 ps (`mem_wr_data`) | +4.2 ps | +12.8 ps |
 | Hold, func, SS / TT / FF | WNS >= 0 | +14.1 / +8.6 / +4.1 ps | the same | +18.3 / +14.2 / +9.1 ps |
@@ -58,8 +58,8 @@ signoff/pending); `make ir-share` passed for all three configurations.
 | Hand-off views (`make handoff`, R18 clone) | every view written | 13 of 13 (493 s), the SDC of both modes at 1,250 and 1,176 ps | (the same files) | 11 of 11 (433 s); LEF abstract equal to the base's in size and 1,938 pins (`make compare-lef`) |
 
 The base of R18 keeps about the setup margin of R17 at 800 MHz (+74.4 against +75.9 ps at SS) and
-closes the 850 MHz grade by 0.4 ps. The route left it at -60.0 ps, 11 ps worse than R17's, and the
-VT swaps stopped at -19.9 ps with every cell of the worst path in SLVT. The ECO stage now also
+closes the 850 MHz grade by 0.4 ps. The route left it at -60.0 ps (R17: -60.9 ps), but the VT
+swaps stopped at -19.9 ps with every cell of the worst path in SLVT, where R17's reached +1.9 ps. The ECO stage now also
 clocks the launching register earlier (its leaf buffer to SLVT, +9.1 ps) and then the capturing
 groups later (14 group drivers to RVT), which raised the base's clk skew at SS from 99.9 to
 107.1 ps and cut hold at FF from +6.3 to +4.1 ps. The scan enable tree, built again after the
@@ -88,7 +88,7 @@ each revision at the counts of its run.
 |---|---|---|---|---|
 | Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | R14, `signoff run` on the final databases; R15, `make signoff` from a clean clone of 187f481: SIGNOFF PASS for both (27 and 28 passed, lock not applicable in the clone), databases equal to R14's |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock not applicable in the clone) | SIGNOFF PASS, 29 passed (the same) | R15, the commands of `make release` in the clean clone (release 1.0: R12, SL2, R13) |
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 31 min 56 s with NUM_CORES=3 and an empty environment beside R17's build (65c0b41); in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 20 min 23 s with NUM_CORES=3 and an empty environment beside R18's sign-off and hand-off (7a86117), and in 22 min 7 s beside R18's build (0fe077e); earlier in 31 min 56 s beside R17's build (65c0b41); in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +1.1 ps at SS after 63 VT swaps and 3 capture-clock moves (-48.9 ps before; R11 before the fixes: -19.3 ps), +136.9 ps at TT, +213.6 ps at FF | +3.4 ps at SS after VT swaps of the ingress registers (-10.0 ps before), +150.1 ps at TT, +221.8 ps at FF | R14, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +860.9, +967.6, +1,026.1 ps | +746.4, +898.5, +984.4 ps | R14, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +11.4, +7.0, +3.3 ps | +26.4, +16.6, +8.7 ps | R14, sign-off |
@@ -204,7 +204,11 @@ the Debian packages it can.
   The clock tree stage's log line "buffers of synthesis removed" then counts the first tree's
   buffers, which it takes out. Run R16's spec failed the same check on another leaf; trial E1
   (runs/e1_load_split.patch, which applies to flow/eco.tcl of 25799f2) split such a net on the
-  routed database, where the router began a whole detailed route. The 850 MHz grade's run list gives `misses` and
+  routed database, where the router began a whole detailed route. The trials' scripts stay in runs/, outside
+  the build and CI: runs/e2_scan_enable_rebuild.tcl runs at 3bf393a on R17's spec database (with
+  TRIAL_PROCS naming the procs of that commit's flow/repair.tcl; since 0fe077e they are
+  flow/scan_enable.tcl), and runs/e3_clock_moves.tcl and runs/e3_capture_register_swap.tcl run at
+  0fe077e on R18's first base ECO database (trial E3). The 850 MHz grade's run list gives `misses` and
   `models` seeds of their own (1 and 23 in place of 6 and 11), with which its mutants pass (in run
   R16, 24 of 30 with the 800 MHz list). The burst run's cases for the update buffer and the stage
   queue catch mutants 21 and 26 and control mutant 99 of the base draw at both grades, and 23, 28
