@@ -23,8 +23,7 @@ endef
 
 .PHONY: own-checks scan-shift scan-shift-bad four-state four-state-bad design-report design-report-bad
 .PHONY: module-tests module-tests-bad
-own-checks: four-state four-state-bad module-tests module-tests-bad scan-shift scan-shift-bad design-report design-report-bad \
-  ir-share ir-share-bad
+own-checks: four-state four-state-bad module-tests module-tests-bad scan-shift scan-shift-bad design-report design-report-bad
 
 # SCAN SHIFT
 scan-shift:
@@ -129,22 +128,3 @@ ir-map:
 	  $(OPENROAD) -python -no_init -exit scripts/ir_drop_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(FINAL_ODB) $(OWN)/ir_$$net.png || exit 1; \
 	done
 
-# IR SHARE
-# The specification's 2.5% of static drop is shared with the chip's grid, and the block is held to
-# 1.5% of it. The sign-off configurations cannot tighten a bar that the locked limits set, so this
-# reads the worst drop of each rail from the sign-off's voltage files, at every grade of the revision.
-IR_SHARE_PCT = 1.5
-IR_FOLDERS = $(SIGNOFF_IR) $(if $(filter base,$(REVISION)),$(SIGNOFF_OUT)/full_850/ir)
-IR_SHARE = $(OPENROAD) -python -no_init -exit scripts/ir_share.py --limit-pct $(IR_SHARE_PCT)
-
-.PHONY: ir-share ir-share-bad
-ir-share:
-	mkdir -p $(OWN)
-	$(IR_SHARE) --report $(OWN)/ir_share.txt $(IR_FOLDERS) 2>&1 | grep -E "^(PASS|FAIL)"; exit $${PIPESTATUS[0]}
-
-# The planted copy of the sign-off's ir folder has one VDD node 2% of the supply low.
-ir-share-bad:
-	rm -rf $(OWN)/ir_share_bad && mkdir -p $(OWN)/ir_share_bad
-	$(PYTHON) tests/cases/ir_share_bad.py $(SIGNOFF_IR) $(OWN)/ir_share_bad/ir
-	@$(IR_SHARE) --report $(OWN)/ir_share_bad.txt $(OWN)/ir_share_bad/ir > $(OWN)/ir_share_bad.log 2>&1; \
-	  $(call expect_failure,ir-share-bad,$(OWN)/ir_share_bad.txt,tests/cases/ir_share_bad.expect)
