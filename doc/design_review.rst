@@ -71,8 +71,8 @@ Murphi models described in *Specification of the home directory slice*, section 
    * - R10
      - The block was given the whole static IR limit of 2.5% from its M9 pins, while the chip's grid above adds its own drop in series.
      - medium
-     - The limit stays as it is, because the requirements give it per rail for this block and it is measured from the block's supply pins. The grid is planned for 1.5%, so that the chip's grid keeps a share, and the integration notes state the block's figure.
-     - ir check, with the measured drop recorded against the 1.5% plan
+     - The block's grid is held to 1.5% on each rail, so that the chip's grid keeps 1% of the 2.5%, and the integration notes state the block's figure.
+     - ir check at 1.5%, the bar of the specification's limits
    * - R11
      - In ``spec`` a read of an owned line writes its speculative fill and the owner's downgrade data into the line buffer, four write beats a request on one write port, so such reads run at one every four cycles.
      - medium

@@ -216,13 +216,12 @@ abstract blocks M1 to M9 over the whole block, so the chip routes nothing across
 
 The static IR limit is 2.5% on each rail. The chip's grid adds its own drop in series with the
 block's, so we share the limit between the levels: the block is held to 1.5% from its M9 pins, and
-1% is left to the chip's grid down to those pins. The analysis takes 2.0 mW for each way macro, 1.5 mW
+1% is left to the chip's grid down to those pins. The sign-off of every configuration judges each
+rail against the block's 1.5%. The analysis takes 2.0 mW for each way macro, 1.5 mW
 for each line-buffer macro and 0.5 mW for the table macro, with the standard cells' power from the
-sustained workload's activity. Run R18's sign-off measured 1.421% (9.95 mV) on VDD at the table
+sustained workload's activity. Run R19's sign-off measured 1.421% (9.95 mV) on VDD at the table
 macro at 800 MHz and 1.499% (10.49 mV) at the 850 MHz grade, so the faster grade uses the block's
-whole share. VSS measured 1.354% and 1.429%. The spec revision measured 1.424% (9.97 mV) on VDD and 1.357% on VSS. The
-sign-off configurations judge the drop at the specification's 2.5%, and ``make ir-share`` holds each
-rail to the block's 1.5%.
+whole share. VSS measured 1.354% and 1.429%. The spec revision measured 1.424% (9.97 mV) on VDD and 1.357% on VSS.
 
 Memory controller
 -----------------

@@ -51,7 +51,7 @@ Targets
    * - Routing layers
      - signal and clock on M1 to M7, M8 and M9 for power
    * - Static IR drop
-     - at most 2.5% on each rail, with 2.0 mW per way macro, 1.5 mW per line-buffer macro and 0.5 mW for the table macro
+     - at most 2.5% on each rail, shared with the chip's grid: 1.5% for the block from its M9 pins, analysed with 2.0 mW per way macro, 1.5 mW per line-buffer macro and 0.5 mW for the table macro
 
 Every achieved figure is measured in the runs.
 
@@ -757,11 +757,11 @@ Power grid
    * - M8, M9
      - straps, with the block's VDD and VSS pins on its M9 straps, where the chip's grid lands
 
-Static drop is measured from the M9 pins against the limit of 2.5% on each rail, with the macros at
-the given powers, 22.5 mW in all (8 x 2.0 + 4 x 1.5 + 0.5). The chip's grid above the block adds
-its own drop in series, so we plan the block's grid for 1.5% and leave the rest to the chip. The
-ways put 16 mW along the north row, which sets the strap pitch there. The measured drop is recorded in
-the runs against the 1.5% plan.
+Static drop is measured from the M9 pins on each rail, with the macros at the given powers,
+22.5 mW in all (8 x 2.0 + 4 x 1.5 + 0.5). The limit is 2.5%, but the chip's grid above the block
+adds its own drop in series, so the block's grid is held to 1.5%, its share, and the rest is left
+to the chip; the sign-off judges each rail at 1.5%. The ways put 16 mW along the north row, which
+sets the strap pitch there.
 
 Clock structure
 ---------------

@@ -505,3 +505,12 @@ each run is beside this table.
      - not run
      - not run
      - 
+   * - R19, `r19_ir_share_signoff.rst`
+     - 9823789 (limits files copied from the specification's lock: ``ir_drop_pct = 1.5`` on each rail) on R18's final databases; sign-off 6 threads each for the base's two side by side, 12 for the spec
+     - sign-off and release bars of the three configurations; no stage built again
+     - base +74.4 at 800 MHz, +0.4 at 850 MHz; spec +6.8 (as R18)
+     - 0
+     - base +4.1 at FF; spec +9.1 at FF
+     - not run
+     - SIGNOFF PASS for dir_slice, dir_slice_850 and dir_slice_spec (28, 28, 29 passed) with ``ir`` at 1.5% (VDD 1.421%, 1.499%, 1.424%); release bars SIGNOFF PASS (29, 29, 30 passed)
+     - base 53.1%, spec 57.6% final (R18)

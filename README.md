@@ -11,7 +11,8 @@ revisions, `base` and `spec` (speculative memory reads), in one outline with ide
 ![Run R18, base final database: ways north in four pairs, table macro west, line buffer south; cells in grey, pins in red](runs/r18_final.png)
 
 **Status: both revisions of the mended RTL are signed off, the base at 800 MHz and at the 850 MHz
-grade.** Run R18 (record runs/r18_release_signoff.rst) is `make signoff` from a clean clone of
+grade, with the static drop of each rail judged at the block's 1.5%.** The databases are those of
+run R18 (record runs/r18_release_signoff.rst), `make signoff` from a clean clone of
 commit 0fe077e with an empty build link. That commit builds the scan enable tree again in the
 clock tree stage, after the gate copies (run R17's spec failed `electrical` on a leaf that the
 copies had grown, trial E2). The RTL is that of the three mends of 9823614 (both beats of a fill
@@ -22,19 +23,22 @@ stage queue and a core reset behind linked joins (ccdc8f2, during the base's rou
 check of the run used it), launch clock moves in the ECO stage (2ca1919, trial E3; the base's
 stages from the ECO on were built again, since the first ECO had left the 850 MHz grade at
 -13.2 ps, and the spec's ECO stage ran with it), and the pending list without the spec's
-electrical row (7a86117, after the run; the spec's sign-off was run again on the same database).
-R18 gave SIGNOFF PASS for `dir_slice` at 800 MHz (28 passed, the lock included; setup +74.4 ps at
-SS, hold +4.1 ps at FF), SIGNOFF PASS for `dir_slice_850` (28 passed; setup +0.4 ps at SS after
-14 VT swaps, one launch and 14 capture clock moves on the routed database), both on one base final
-database, and SIGNOFF PASS for `dir_slice_spec` (29 passed, the frozen check against the base included; setup +6.8 ps at SS after 4 VT swaps, hold +9.1 ps at FF) in its sign-off run again at 7a86117, where in the run itself it had failed only the pending row left with no miss under it. `make signoff` took 3 h 22 min 49 s (12,169 s, exit status 2 for the spec's
-stale pending row and its design report). Every own check of both revisions passed but the
-spec's design report, which misses the density beside the fill bypass (70.3%, listed in
-signoff/pending); `make ir-share` passed for all three configurations.
+electrical row (7a86117, after the run). `make signoff` took 3 h 22 min 49 s (12,169 s, exit
+status 2 for the spec's stale pending row and its design report).
+Run R19 (record runs/r19_ir_share_signoff.rst) signed these databases off with the specification's
+limits, which hold `ir` to 1.5% on each rail, at commit 9823789: SIGNOFF PASS for `dir_slice` at
+800 MHz (28 passed, the lock included; setup +74.4 ps at SS, hold +4.1 ps at FF, VDD 1.421%),
+SIGNOFF PASS for `dir_slice_850` (28 passed; setup +0.4 ps at SS after 14 VT swaps, one launch and
+14 capture clock moves on the routed database, VDD 1.499%), both on one base final database, and
+SIGNOFF PASS for `dir_slice_spec` (29 passed, the frozen check against the base included; setup
++6.8 ps at SS after 4 VT swaps, hold +9.1 ps at FF, VDD 1.424%); the release bars of all three
+give SIGNOFF PASS. Every own check of both revisions passed in R18 but the spec's design report,
+which misses the density beside the fill bypass (70.3%, listed in signoff/pending).
 
 | Target | Limit | base at 800 MHz (`dir_slice`) | base at 850 MHz (`dir_slice_850`) | spec at 800 MHz (`dir_slice_spec`) |
 |---|---|---|---|---|
-| Sign-off, whole (R18) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (the grade's run list) | SIGNOFF PASS, 29 passed (run again at 7a86117; in the run, FAIL only for the stale pending row) |
-| Release bars (`signoff run --release`, R18 clone) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 1,296 s on 6 threads) | SIGNOFF PASS, 29 passed (1,300 s on 6 threads, side by side) | SIGNOFF PASS, 30 passed (1,296 s on 12 threads) |
+| Sign-off, whole (R19, on R18's databases) | SIGNOFF PASS | SIGNOFF PASS, 28 passed (1,323 s on 6 threads) | SIGNOFF PASS, 28 passed (the grade's run list; 1,334 s on 6 threads, side by side) | SIGNOFF PASS, 29 passed (1,317 s on 12 threads) |
+| Release bars (`signoff run --release`, R19) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the record included; 1,363 s on 6 threads) | SIGNOFF PASS, 29 passed (1,435 s on 6 threads, side by side) | SIGNOFF PASS, 30 passed (1,329 s on 12 threads) |
 | Setup, func, SS / TT / FF | WNS >= 0 | +74.4 / +228.4 / +314.6 ps | +0.4 / +154.4 / +240.6 ps (14 VT swaps, 15 clock moves) | +6.8 / +182.4 / +278.4 ps (4 VT swaps) |
 | Setup, output ports at SS | WNS >= 0 | +78.2 ps (`mem_wr_data`) | +4.2 ps | +12.8 ps |
 | Hold, func, SS / TT / FF | WNS >= 0 | +14.1 / +8.6 / +4.1 ps | the same | +18.3 / +14.2 / +9.1 ps |
@@ -49,13 +53,16 @@ signoff/pending); `make ir-share` passed for all three configurations.
 | Spare gates | spread, tied, outside the chains | 31 clusters of 12 gates and a tie cell | the same | the same |
 | Cells | 100,000 counted (spec 108,000) | 64,510 counted, 70,965 synthesized | the same | 74,559 counted, 81,837 synthesized |
 | Routing, DRC, LVS | clean | clean, 0 router markers, 0 opens of 81,297 nets | the same | clean, 0 router markers, 0 opens of 92,612 nets |
-| IR drop, VDD / VSS (sign-off's figure; `make ir-share` at 1.5%) | 2.5% in the sign-off, 1.5% the block's share | 1.421% (9.95 mV) / 1.354%, within the share | 1.499% (10.49 mV) / 1.429%, within the share by 0.001 point | 1.424% (9.97 mV) / 1.357%, within the share |
+| IR drop, VDD / VSS (R19, sign-off) | 1.5%, the block's share of the specification's 2.5% | 1.421% (9.95 mV) / 1.354% | 1.499% (10.49 mV) / 1.429%, within the limit by 0.001 point | 1.424% (9.97 mV) / 1.357% |
 | Frozen pins, pin order, outline | equal to the base |  |  | 0 changes |
 | Bench: cycles a request, a line; latency of a request, a fill | 2.0, 2.0; 6, 4 | 1.937, 1.942; 5, 3 | 1.92, 1.923; 5, 3 | 1.931, 1.940; 6, 3 |
 | Mutants: all, control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the grade's run list) | 28 of 30, 20 of 20 |
 | Power on the workload run | none stated | 83.8 mW at TT | 87.6 mW | 85.7 mW |
 | Scan chains (own check) | 16 chains, every flop shifts | 16,059 scan flops, shift clean | the same | 17,797 scan flops, shift clean |
 | Hand-off views (`make handoff`, R18 clone) | every view written | 13 of 13 (493 s), the SDC of both modes at 1,250 and 1,176 ps | (the same files) | 11 of 11 (433 s); LEF abstract equal to the base's in size and 1,938 pins (`make compare-lef`) |
+
+The sign-off figures of the table are R19's, equal to R18's on the same databases; the design
+report's, the scan chains' and the hand-off views' figures are R18's.
 
 The base of R18 keeps about the setup margin of R17 at 800 MHz (+74.4 against +75.9 ps at SS) and
 closes the 850 MHz grade by 0.4 ps. The route left it at -60.0 ps (R17: -60.9 ps), but the VT
@@ -88,7 +95,7 @@ each revision at the counts of its run.
 |---|---|---|---|---|
 | Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | R14, `signoff run` on the final databases; R15, `make signoff` from a clean clone of 187f481: SIGNOFF PASS for both (27 and 28 passed, lock not applicable in the clone), databases equal to R14's |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock not applicable in the clone) | SIGNOFF PASS, 29 passed (the same) | R15, the commands of `make release` in the clean clone (release 1.0: R12, SL2, R13) |
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 20 min 23 s with NUM_CORES=3 and an empty environment beside R18's sign-off and hand-off (7a86117), and in 22 min 7 s beside R18's build (0fe077e); earlier in 31 min 56 s beside R17's build (65c0b41); in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 20 min 42 s with NUM_CORES=3 and an empty environment beside R19's sign-offs (9823789); in 20 min 23 s with NUM_CORES=3 and an empty environment beside R18's sign-off and hand-off (7a86117), and in 22 min 7 s beside R18's build (0fe077e); earlier in 31 min 56 s beside R17's build (65c0b41); in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +1.1 ps at SS after 63 VT swaps and 3 capture-clock moves (-48.9 ps before; R11 before the fixes: -19.3 ps), +136.9 ps at TT, +213.6 ps at FF | +3.4 ps at SS after VT swaps of the ingress registers (-10.0 ps before), +150.1 ps at TT, +221.8 ps at FF | R14, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +860.9, +967.6, +1,026.1 ps | +746.4, +898.5, +984.4 ps | R14, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +11.4, +7.0, +3.3 ps | +26.4, +16.6, +8.7 ps | R14, sign-off |
@@ -146,7 +153,7 @@ in the router's own session: the saved route is extracted in a process of its ow
 capacitance, setup and hold are repaired on that timing, and the router takes up only what the
 repair changed), `make eco` (extracted timing of the routed database, read back), `make final` (fill and GDS),
 `make own-checks` (scan shift simulation, four-state Icarus run, module tests of the directory cache and the ring registers, utilization, SLVT share,
-density beside the spec revision's logic and clock report, and the IR share, each with its planted-fault test),
+density beside the spec revision's logic and clock report, each with its planted-fault test),
 `make ir-map` (pictures of the sign-off's drop on each rail), `make handoff` (GDS, abstract, netlist,
 SPEF, Liberty at SS, TT and FF, each written in a session of its own, and the SDC of both modes, for
 the base at both grades, from the final database), `make compare-lef` (the spec abstract against the base's, pin by pin) with its
@@ -249,12 +256,9 @@ the Debian packages it can.
   and so is the base's control mutant 108, a link queue left out of the core reset, which drains
   during any reset of the interface's length; signoff did not prove them equivalent.
 - The block is held to 1.5% of static drop from its M9 pins, its share of the specification's 2.5%
-  (*Integration notes for the home directory slice*, Power), but signoff 1.6d refuses that bar in
-  a configuration's `[limits]` ("already set, to another value, by an included file"), although
-  its help says that `[limits]` can tighten a bar. The sign-off configurations therefore still judge
-  `ir` at 2.5%, the item stands in signoff/pending as a `tool:` row, and `make ir-share` (in
-  own-checks, with its planted fault) holds each rail of every configuration to 1.5% from the
-  sign-off's voltage files.
+  (*Integration notes for the home directory slice*, Power), and the sign-off of each configuration
+  judges `ir` at 1.5%. The 850 MHz grade uses the share to within 0.001 point on VDD (1.499%, run
+  R19), so power added at that grade would miss it.
 - The ir check adds the configuration's `macro_mw` to the macros' own Liberty power (4.94 mW at
   the payload macro), which may count a macro twice; this is not settled.
 - flow/clock_tree.tcl groups the gates and the leaf buffers again in two loops of one shape, each
