@@ -63,6 +63,9 @@ The six runs took 5,415 s in all (22:28 to 23:58). CI (``bash .ci/run`` in a cle
 9823789 with NUM_CORES=3, an empty environment and an empty HOME) passed in 1,242 s beside the
 spec's sign-off and the base's release bars.
 
-No own check was run again: their inputs (the final databases, the RTL and scripts/) did not
-change, and the one own check that read the sign-off's voltage files, ``ir-share``, is gone. The
-hand-off views were not written again, since the databases are R18's.
+After the run, ``make -k REVISION=base own-checks`` in the clone at fd6a211 (the own checks without
+``ir-share``) passed in 386 s: four-state, both module tests, scan shift (16,059 scan flops), the
+design report (utilization 53.1%, SLVT 13.6%, density 51.9%, 53.2%, 58.5%), and each planted-fault
+test failed as it must. The spec's own checks were not run again; their inputs did not change. The
+hand-off views were not written again, since the databases are R18's. CI in a clean clone of
+fd6a211 (the same settings) passed in 1,195 s beside those own checks.

@@ -95,7 +95,7 @@ each revision at the counts of its run.
 |---|---|---|---|---|
 | Sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | R14, `signoff run` on the final databases; R15, `make signoff` from a clean clone of 187f481: SIGNOFF PASS for both (27 and 28 passed, lock not applicable in the clone), databases equal to R14's |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock not applicable in the clone) | SIGNOFF PASS, 29 passed (the same) | R15, the commands of `make release` in the clean clone (release 1.0: R12, SL2, R13) |
-| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 20 min 42 s with NUM_CORES=3 and an empty environment beside R19's sign-offs (9823789); in 20 min 23 s with NUM_CORES=3 and an empty environment beside R18's sign-off and hand-off (7a86117), and in 22 min 7 s beside R18's build (0fe077e); earlier in 31 min 56 s beside R17's build (65c0b41); in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
+| CI (`bash .ci/run`), clean clone, empty HOME | 20 minutes aimed | passes in 19 min 55 s with NUM_CORES=3 and an empty environment beside the base's own checks (fd6a211, whose CI inputs are 9823789's), and in 20 min 42 s beside R19's sign-offs (9823789); in 20 min 23 s with NUM_CORES=3 and an empty environment beside R18's sign-off and hand-off (7a86117), and in 22 min 7 s beside R18's build (0fe077e); earlier in 31 min 56 s beside R17's build (65c0b41); in 29 min 14 s at 8 threads beside R16's release bars and hand-off (e032333) and in 26 min 58 s with NUM_CORES=3 beside R16's build (25799f2); earlier: 21 min 34 s at the default 8 threads (rehearsal of 0d9f1b0, whose CI inputs are 187f481's); 22 min 50 s with NUM_CORES=3 beside R15's build (187f481); 22 min 45 s beside R14's base route (ff4a224); 19 min 44 s beside run P3b's placement (20183a3); 21 min 31 s at the default 8 threads (8b42bfc) | in the same run | clean clone, empty HOME |
 | Setup, func | WNS >= 0 at SS, TT, FF | +1.1 ps at SS after 63 VT swaps and 3 capture-clock moves (-48.9 ps before; R11 before the fixes: -19.3 ps), +136.9 ps at TT, +213.6 ps at FF | +3.4 ps at SS after VT swaps of the ingress registers (-10.0 ps before), +150.1 ps at TT, +221.8 ps at FF | R14, sign-off |
 | Setup, shift | WNS >= 0 at SS, TT, FF | +860.9, +967.6, +1,026.1 ps | +746.4, +898.5, +984.4 ps | R14, sign-off |
 | Hold, func and shift | WNS >= 0 at SS, TT, FF | +11.4, +7.0, +3.3 ps | +26.4, +16.6, +8.7 ps | R14, sign-off |
